@@ -89,3 +89,29 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# SCAN
+# The flow swaps every flop for SDFH after floorplan and stitches four chains after global
+# placement, so the synthesized netlist has neither.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+# INTENDED STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a DLLx1 lockup latch, which holds its last bit half a cycle against the next chain's clock"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's clock gates take scan_en as their test enable; test_mode is kept so that every tile has the top's test ports"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "TT"
