@@ -64,14 +64,16 @@ set outside [at_mean_arrival clk]
 # RING PORTS
 # A ring segment is sender register and on-ramp mux (330 ps, of which the mux select's fanout
 # to the 151 bits takes about 100), channel or row turnaround wire with repeaters (450 ps),
-# then receiver input buffer to ring register (163 ps).
+# then receiver input buffer to ring register (163 ps). The sender's output holds for 35 ps after
+# its clock, so the receiver needs no hold buffer ahead of its input buffer, where setup is tight.
 set ring_sender 330
+set ring_hold 35
 set ring_wire 450
 set ring_receiver [expr {943 - $ring_sender - $ring_wire}]
 set_input_delay {*}$outside -max [expr {$ring_sender + $ring_wire}] $ring_inputs
-set_input_delay {*}$outside -min 10 $ring_inputs
+set_input_delay {*}$outside -min $ring_hold $ring_inputs
 set_output_delay {*}$outside -max [expr {$ring_wire + $ring_receiver}] $ring_outputs
-set_output_delay {*}$outside -min -20 $ring_outputs
+set_output_delay {*}$outside -min [expr {-$ring_hold}] $ring_outputs
 
 # ELEMENT PORTS
 # Elements are clocked at 595 ps from the block pin, the tile pin at about 200 ps (trunk budget), so

@@ -57,9 +57,33 @@ tile-place: tile-floorplan
 tile-cts: tile-place
 	$(TILE_STAGE) $(TILE_STAMPS)/cts $(TILE_RESULTS)/4_cts.odb "$(TILE_DONT_USE)" \
 	  -- $(TILE_STAMPS)/place $(TILE_SDC) flow/rib_tile/cts.mk flow/rib_tile/clock_tree.tcl flow/rib_tile/post_cts.tcl \
+	     flow/common/scan_reorder.tcl \
 	  -- "$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-cts"
 	$(call tile_status,clock tree)
 	@{ echo; cat $(TILE_BUILD)/cts_report.txt; } >> $(TILE_BUILD)/STATUS
+
+# ROUTING AND GDS
+.PHONY: tile-grt tile-route tile-final
+tile-grt: tile-cts
+	$(TILE_STAGE) $(TILE_STAMPS)/grt $(TILE_RESULTS)/5_1_grt.odb "$(TILE_DONT_USE)" \
+	  -- $(TILE_STAMPS)/cts flow/rib_tile/route.mk \
+	  -- "$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_1_grt"
+	$(call tile_status,global route)
+
+tile-route: tile-grt
+	$(TILE_STAGE) $(TILE_STAMPS)/route $(TILE_RESULTS)/5_route.odb "$(TILE_DONT_USE)" \
+	  -- $(TILE_STAMPS)/grt \
+	  -- "$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	$(call tile_status,detailed route)
+
+tile-final: tile-route
+	$(TILE_STAGE) $(TILE_STAMPS)/final $(TILE_RESULTS)/6_final.gds "$(TILE_DONT_USE)" \
+	  -- $(TILE_STAMPS)/route \
+	  -- "$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-finish do-gds"
+	$(TILE_STAGE) $(TILE_STAMPS)/routed_picture $(TILE_BUILD)/rib_tile_routed.png "" \
+	  -- $(TILE_STAMPS)/final flow/common/layout_image.py \
+	  -- "$(IMAGE_PYTHON) flow/common/layout_image.py --odb $(TILE_RESULTS)/6_final.odb --png $(TILE_BUILD)/rib_tile_routed.png"
+	$(call tile_status,final)
 
 # VIEWS
 # Each corner is written in a session of its own, because with both loaded the fast view

@@ -9,6 +9,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export TILE_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+export SCAN_REORDER_TCL = $(COMMON_FLOW)/scan_reorder.tcl
 
 # HOLD MARGIN
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone. A margin above

@@ -14,6 +14,9 @@ while {$delay_buffers < 8 && [mean_clock_arrival clk slow] < $::env(TILE_CLOCK_M
   insert_buffer -net clk -buffer_cell BUFx4_ASAP7_75t_L -location $delay_location -buffer_name clock_delay_$delay_buffers
 }
 
+# SCAN ORDER ON THE BUILT TREE
+source $::env(SCAN_REORDER_TCL)
+
 # PORT BUDGETS ON THE BUILT TREE
 # The SDC is read again, so port delays count from the mean register arrival.
 source $::env(TILE_SDC)
