@@ -15,6 +15,7 @@ TOP_TILE_LIB_SLOW ?= $(abspath $(BUILD))/rib_tile/views/rib_tile_slow.lib
 TOP_TILE_LIB_TYPICAL ?= $(abspath $(BUILD))/rib_tile/views/rib_tile_typical.lib
 TOP_TILE_LIB_FAST ?= $(abspath $(BUILD))/rib_tile/views/rib_tile_fast.lib
 TOP_TILE = $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST)
+TOP_TILE_GDS ?= $(abspath $(BUILD))/rib_tile/results/asap7/rib_tile/base/6_final.gds
 
 # DONT_USE_CELLS replaces the platform's list, so that list is repeated here. DFFHQx4 has no
 # scan twin. Synthesis leaves out scan flops, which only the scan swap brings in.
@@ -36,19 +37,19 @@ endef
 top-synth: $(TOP_TILE_VIEWS)
 	@mkdir -p $(TOP_BUILD)
 	$(TOP_STAGE) $(TOP_STAMPS)/synth $(TOP_RESULTS)/1_synth.odb "$(TOP_SYNTH_DONT_USE)" \
-	  -- $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE) \
+	  -- $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) flow/aucilla_rib/synth.mk $(TOP_TILE) \
 	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' clean_synth do-yosys-canonicalize do-yosys do-1_synth"
 	$(call top_status,synthesis)
 
 top-floorplan: top-synth
 	$(TOP_STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb "$(TOP_DONT_USE)" \
-	  -- $(TOP_STAMPS)/synth $(TOP_CONFIG) $(TOP_FLOORPLAN_HOOKS) flow/common/scan_swap.tcl \
+	  -- $(TOP_STAMPS)/synth flow/aucilla_rib/floorplan.mk $(TOP_FLOORPLAN_HOOKS) flow/common/scan_swap.tcl \
 	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' clean_floorplan do-floorplan"
 	$(call top_status,floorplan)
 
 top-place: top-floorplan
 	$(TOP_STAGE) $(TOP_STAMPS)/place $(TOP_RESULTS)/3_place.odb "$(TOP_DONT_USE)" \
-	  -- $(TOP_STAMPS)/floorplan $(TOP_CONFIG) flow/common/scan_stitch.tcl flow/aucilla_rib/place_report.tcl \
+	  -- $(TOP_STAMPS)/floorplan flow/aucilla_rib/place.mk flow/common/scan_stitch.tcl flow/aucilla_rib/place_report.tcl \
 	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' clean_place do-place"
 	$(TOP_STAGE) $(TOP_STAMPS)/picture $(TOP_BUILD)/aucilla_rib_placed.png "" \
 	  -- $(TOP_STAMPS)/place flow/common/layout_image.py \
@@ -57,9 +58,32 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb "$(TOP_DONT_USE)" \
-	  -- $(TOP_STAMPS)/place $(TOP_CONFIG) $(TOP_SDC) flow/aucilla_rib/clock_tree.tcl flow/aucilla_rib/post_cts.tcl \
+	  -- $(TOP_STAMPS)/place flow/aucilla_rib/cts.mk $(TOP_SDC) flow/aucilla_rib/clock_tree.tcl flow/aucilla_rib/post_cts.tcl \
 	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' clean_cts do-cts"
 	$(call top_status,clock tree)
+
+# ROUTING AND GDS
+.PHONY: top-grt top-route top-final
+top-grt: top-cts
+	$(TOP_STAGE) $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb "$(TOP_DONT_USE)" \
+	  -- $(TOP_STAMPS)/cts \
+	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_1_grt"
+	$(call top_status,global route)
+
+top-route: top-grt
+	$(TOP_STAGE) $(TOP_STAMPS)/route $(TOP_RESULTS)/5_route.odb "$(TOP_DONT_USE)" \
+	  -- $(TOP_STAMPS)/grt \
+	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+	$(call top_status,detailed route)
+
+top-final: top-route
+	$(TOP_STAGE) $(TOP_STAMPS)/final $(TOP_RESULTS)/6_final.gds "$(TOP_DONT_USE)" \
+	  -- $(TOP_STAMPS)/route flow/aucilla_rib/route.mk flow/aucilla_rib/final_layer_rc.tcl $(TOP_TILE_GDS) \
+	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) do-finish do-gds"
+	$(TOP_STAGE) $(TOP_STAMPS)/routed_picture $(TOP_BUILD)/aucilla_rib_routed.png "" \
+	  -- $(TOP_STAMPS)/final flow/common/layout_image.py \
+	  -- "$(PYTHON) flow/common/layout_image.py --odb $(TOP_RESULTS)/6_final.odb --png $(TOP_BUILD)/aucilla_rib_routed.png --width 500"
+	$(call top_status,final)
 
 # BUMP FEED POINTS
 # The sign-off sources are written from the built grid and committed, so regenerate them whenever

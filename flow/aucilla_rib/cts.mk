@@ -1,0 +1,15 @@
+# CLOCK TREE
+# clock_tree.tcl builds the trunk along the spine and the H-tree to one tap per tile column, and the
+# tree builder works only below them. The SDC is read again once the tree is built, so port budgets
+# follow the real register arrivals.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_CLOCK_TRUNK_STEP = 50
+# The delay stages ahead of the top's own sinks stand for the tile's internal tree less the tree that
+# the builder adds below a tap. Six is an estimate: on the first tree, with a tile view of 300 ps
+# insertion, the top's mean arrival at SS came to 460 ps and the tile clock pins to 135 to 165 ps.
+export TOP_CLOCK_DELAY_STAGES = 6
+export TOP_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
