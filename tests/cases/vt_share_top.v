@@ -1,0 +1,23 @@
+module aucilla_rib (a, y);
+  input a;
+  output y;
+  wire n0;
+  wire n1;
+  wire n2;
+  wire n3;
+  wire n4;
+  wire n5;
+  wire n6;
+  wire n7;
+  wire n8;
+  BUFx2_ASAP7_75t_L u_buffer_0 (.A(a), .Y(n0));
+  rib_tile u_tile_0 (.a(n0), .y(n1));
+  rib_tile u_tile_1 (.a(n1), .y(n2));
+  rib_tile u_tile_2 (.a(n2), .y(n3));
+  rib_tile u_tile_3 (.a(n3), .y(n4));
+  rib_tile u_tile_4 (.a(n4), .y(n5));
+  rib_tile u_tile_5 (.a(n5), .y(n6));
+  rib_tile u_tile_6 (.a(n6), .y(n7));
+  rib_tile u_tile_7 (.a(n7), .y(n8));
+  BUFx2_ASAP7_75t_L u_buffer_1 (.A(n8), .Y(y));
+endmodule
