@@ -23,3 +23,41 @@ sdc = ["constraints/aucilla_rib.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/aucilla_rib.sdc"]
+
+# SCAN
+# The flow swaps the spine's flops for SDFH after floorplan and stitches chains 32 and 33 after
+# global placement. Chains 0 to 31 run through the tiles, whose views already hold them.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops and the two spine chains are added by the flow after synthesis"
+
+# INTENDED STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wstrb"]
+reason = "every register write acts on the whole register, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+         "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register field lies above bit 19"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI response is OKAY, as the interface specification states"
+
+# POWER
+[power]
+workload = "test=workload"
+mode = "func"
+corner = "TT"
