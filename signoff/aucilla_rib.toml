@@ -57,7 +57,10 @@ names = ["s_axi_bresp", "s_axi_rresp"]
 reason = "every AXI response is OKAY, as the interface specification states"
 
 # POWER
+# Activity is taken over the workload's 3,000 counted cycles, after the 300-cycle ramp and before the drain.
 [power]
 workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
 mode = "func"
 corner = "TT"

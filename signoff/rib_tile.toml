@@ -111,7 +111,10 @@ names = ["test_mode"]
 reason = "the tile's clock gates take scan_en as their test enable; test_mode is kept so that every tile has the top's test ports"
 
 # POWER
+# Activity is taken over the workload's 3,000 counted cycles, after the 300-cycle ramp and before the drain.
 [power]
 workload = "test=workload"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
 mode = "func"
 corner = "TT"
