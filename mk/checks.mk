@@ -51,7 +51,8 @@ flat-timing-fails: flat-timing-fails-spef flat-timing-fails-annotation flat-timi
 
 flat-timing-fails-spef:
 	@mkdir -p $(FLAT_FAILS)
-	! $(FLAT_ONE_SESSION) --out $(FLAT_FAILS)/no_spef > $(FLAT_FAILS)/no_spef.log 2>&1
+	! $(FLAT_ONE_SESSION) --top-parasitics $(FLAT_FAILS)/no_spef --block-parasitics $(FLAT_FAILS)/no_spef \
+	  --out $(FLAT_FAILS)/no_spef > $(FLAT_FAILS)/no_spef.log 2>&1
 	grep 'parasitics missing' $(FLAT_FAILS)/no_spef.log
 
 flat-timing-fails-annotation:
@@ -61,7 +62,7 @@ flat-timing-fails-annotation:
 	  $(CHECK_TILE_RUN)/parasitics/SS.spef $(CHECK_TILE_RUN)/parasitics/SS.spef > $(FLAT_FAILS)/cut_spef/tile/SS.spef
 	! $(FLAT_ONE_SESSION) --top-parasitics $(FLAT_FAILS)/cut_spef/top --block-parasitics $(FLAT_FAILS)/cut_spef/tile \
 	  --out $(FLAT_FAILS)/cut_spef/run > $(FLAT_FAILS)/cut_spef.log 2>&1
-	grep 'nets have no parasitics' $(FLAT_FAILS)/cut_spef.log
+	grep 'loaded nets have no parasitics' $(FLAT_FAILS)/cut_spef.log
 
 flat-timing-fails-slack:
 	@mkdir -p $(FLAT_FAILS)

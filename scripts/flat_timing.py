@@ -120,9 +120,10 @@ def session(args, mode, corner, libs, spefs):
         return mode, corner, figures, faults
     if int(figures["copies"]) != args.copies:
         faults.append(f"{figures['copies']} copies of {args.block}, expected {args.copies}")
-    unannotated = int(figures["unannotated"])
-    if unannotated and not args.estimate:
-        faults.append(f"{unannotated} nets have no parasitics or only part of them")
+    if int(figures["unannotated"]) and not args.estimate:
+        faults.append(f"{figures['unannotated']} loaded nets have no parasitics")
+    if int(figures["partially_annotated"]) and not args.estimate:
+        faults.append(f"{figures['partially_annotated']} nets have parasitics for only part of their pins")
     if int(figures["unclocked_flops"]):
         faults.append(f"{figures['unclocked_flops']} flops get no clock")
     for check in ("setup", "hold"):

@@ -23,25 +23,23 @@ if {$::env(FLAT_TOP_SPEF) ne ""} {
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation] || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "flat_timing.tcl: report_parasitic_annotation gave no count"
 }
 set unannotated {}
 set unloaded 0
 foreach line [split $annotation "\n"] {
   set name [string trim $line]
+  if {[string match "Found * partially *" $name]} break
   if {$name eq "" || [string match "Found *" $name]} continue
   if {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
+    set driver [get_ports $name]
   } elseif {[get_pins -quiet $name] ne ""} {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
+    set driver [get_pins $name]
   } else {
     error "flat_timing.tcl: unknown unannotated driver $name"
   }
-  set loads {}
-  if {$net ne ""} {
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-  }
+  set loads [lsearch -all -inline -not -exact [lmap pin [get_fanout -from $driver -pin_levels 1 -flat] { get_full_name $pin }] $name]
   if {[llength $loads]} {
     lappend unannotated $name
   } else {
@@ -53,6 +51,7 @@ puts $listing [join $unannotated "\n"]
 close $listing
 puts "FLAT unannotated [llength $unannotated]"
 puts "FLAT unloaded_drivers $unloaded"
+puts "FLAT partially_annotated $partial"
 
 # CONSTRAINTS
 # The SDC reads SIGNOFF_MODE and SIGNOFF_CORNER from the environment, so one session times one mode at one corner.
