@@ -78,15 +78,17 @@ CLOCK_TREE = $(PYTHON) scripts/clock_tree_report.py --max-insertion $(CLOCK_MAX_
 clock-tree:
 	$(CLOCK_TREE) --session $(CLOCK_SESSION)
 
-# The check must refuse the same session with one tile flop clocked 150 ps late, and a missing session.
+# The check must refuse the same session with its latest flop clocked 150 ps later, which breaks the
+# insertion limit, and a missing session.
 CLOCK_FAILS = $(CHECKS_DIR)/clock_tree_fails
 clock-tree-fails:
 	@rm -rf $(CLOCK_FAILS) && mkdir -p $(CLOCK_FAILS)/late
 	cp $(CLOCK_SESSION)/session.log $(CLOCK_FAILS)/late/
-	awk -F '\t' -v OFS='\t' '!late && $$1 ~ /^u_tile_3\// { $$4 += 150; $$5 += 150; late = 1 } { print }' \
-	  $(CLOCK_SESSION)/clock_pins.tsv > $(CLOCK_FAILS)/late/clock_pins.tsv
+	awk -F '\t' -v OFS='\t' 'NR == FNR { if (FNR > 1 && $$5 > latest) latest = $$5; next } \
+	  FNR > 1 && !moved && $$5 == latest { $$4 += 150; $$5 += 150; moved = 1 } { print }' \
+	  $(CLOCK_SESSION)/clock_pins.tsv $(CLOCK_SESSION)/clock_pins.tsv > $(CLOCK_FAILS)/late/clock_pins.tsv
 	! $(CLOCK_TREE) --session $(CLOCK_FAILS)/late > $(CLOCK_FAILS)/late.log
-	grep '^ERROR skew' $(CLOCK_FAILS)/late.log
+	grep '^ERROR insertion' $(CLOCK_FAILS)/late.log
 	! $(CLOCK_TREE) --session $(CLOCK_FAILS)/none > $(CLOCK_FAILS)/none.log
 	grep 'missing' $(CLOCK_FAILS)/none.log
 	@echo "clock-tree-fails: both bad inputs were refused"

@@ -28,7 +28,6 @@ def main():
     parser.add_argument("--max-skew", type=float, required=True, help="ps between the earliest and the latest flop")
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--copy-pattern", default=r"^(u_tile_\d+)/")
-    parser.add_argument("--estimate", action="store_true", help="the session had no parasitics extracted from a routed layout")
     args = parser.parse_args()
 
     # SESSION
@@ -41,7 +40,8 @@ def main():
         figures = dict(re.findall(r"^FLAT (\w+) (\S+)$", handle.read(), re.M))
     if "done" not in figures:
         fail(f"the flat session did not finish; see {log_path}")
-    if int(figures["unannotated"]) and not args.estimate:
+    estimate = figures.get("estimate") == "1"
+    if int(figures["unannotated"]) and not estimate:
         fail(f"{figures['unannotated']} loaded nets have no parasitics")
     if int(figures["unclocked_flops"]):
         fail(f"{figures['unclocked_flops']} flops get no clock")
@@ -105,7 +105,7 @@ def main():
     else:
         lines.append("element-port flops: none found")
     lines.append("Arrivals from the clk port at SS, midway between early and late, in func mode.")
-    if args.estimate:
+    if estimate:
         lines.append("ESTIMATE: the session had no parasitics extracted from a routed layout.")
 
     faults = []
@@ -117,7 +117,7 @@ def main():
         faults.append("no element-port flop was found")
     lines += [f"ERROR {fault}" for fault in faults]
     verdict = "FAIL" if faults else "PASS"
-    lines.append(f"CLOCK TREE {'ESTIMATE ' if args.estimate else ''}{verdict}")
+    lines.append(f"CLOCK TREE {'ESTIMATE ' if estimate else ''}{verdict}")
     with open(os.path.join(args.session, "clock_tree.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

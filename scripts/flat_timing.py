@@ -7,6 +7,7 @@ import glob
 import gzip
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -96,12 +97,14 @@ def estimate_views(args, level, odb, libs, corners):
 # SESSIONS
 def session(args, mode, corner, libs, spefs):
     folder = os.path.join(args.out, f"{mode}_{corner}")
-    os.makedirs(folder, exist_ok=True)
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
     environment = dict(os.environ, SIGNOFF_MODE=mode, SIGNOFF_CORNER=corner, SIGNOFF_ROLE=ROLES[corner],
                        FLAT_LIBS=" ".join(libs), FLAT_TOP=args.top, FLAT_BLOCK=args.block,
                        FLAT_TOP_NETLIST=args.top_netlist, FLAT_BLOCK_NETLIST=args.block_netlist,
                        FLAT_TOP_SPEF=spefs[corner][0], FLAT_BLOCK_SPEF=spefs[corner][1],
-                       FLAT_SDC=args.sdc, FLAT_EXTRA_SDC=args.extra_sdc or "", FLAT_OUT=folder)
+                       FLAT_SDC=args.sdc, FLAT_EXTRA_SDC=args.extra_sdc or "", FLAT_OUT=folder,
+                       FLAT_ESTIMATE=str(int(args.estimate)))
     log_path = os.path.join(folder, "session.log")
     command = ["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(REPO, "scripts/flat_timing.tcl")]
     try:

@@ -7,6 +7,7 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog $::env(FLAT_BLOCK_NETLIST)
 link_design $::env(FLAT_TOP)
 
+puts "FLAT estimate $::env(FLAT_ESTIMATE)"
 set copies [get_cells -filter "ref_name == $::env(FLAT_BLOCK)" *]
 puts "FLAT copies [llength $copies]"
 
