@@ -81,9 +81,20 @@ if {$mode eq "capture"} {
 # the shift and capture modes time. Their paths get ten cycles of the capturing clock here, so the flow
 # keeps their hold repair but does not buffer the scan enable trees for the ring clock's setup. The hold
 # shift counts capture cycles too, because axi_clk flops capture at half the rate of the launching clk.
+# The scan outputs carry data only while test_mode is 1, so they get the same ten cycles.
+# With both corners in the flow's session, axi_clk takes the slow corner's latency at the fast corner
+# too (about 240 ps too late on the first tree), so hold between clk and axi_clk is left to the sign-off
+# modes, which time one corner at a time and have no such exception.
+# The same holds for the AXI ports, which are timed against axi_clk_out.
 if {$mode eq "flow"} {
-  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]
-  set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]    ;# flow only: mixed corner latency
+  set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]    ;# flow only: mixed corner latency
+  set_false_path -hold -from [get_clocks axi_clk_out]                     ;# flow only: mixed corner latency
+  set_false_path -hold -to [get_clocks axi_clk_out]                       ;# flow only: mixed corner latency
+  set_multicycle_path -setup 10 -from [get_ports {scan_en test_mode}]     ;# flow only: test clock rate
+  set_multicycle_path -hold -end 9 -from [get_ports {scan_en test_mode}]  ;# flow only: test clock rate
+  set_multicycle_path -setup 10 -to [get_ports scan_out]                  ;# flow only: test clock rate
+  set_multicycle_path -hold -end 9 -to [get_ports scan_out]               ;# flow only: test clock rate
 }
 
 # PORT GROUPS

@@ -88,11 +88,14 @@ tile-final: tile-route
 # VIEWS
 # Each corner is written in a session of its own, because with both loaded the fast view
 # takes the slow corner's clock-to-output.
-TILE_VIEW_SOURCE ?= 3_place
+# They come from the final database, or from an earlier one (TILE_VIEW_SOURCE = 4_cts) so that the
+# top can start before the tile is routed.
+TILE_VIEW_SOURCE ?= 6_final
+TILE_VIEW_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,final,$(TILE_VIEW_SOURCE))))
 TILE_VIEWS = $(TILE_BUILD)/views
-tile-views: tile-place
+tile-views: tile-$(TILE_VIEW_STAGE)
 	$(TILE_STAGE) $(TILE_STAMPS)/views $(TILE_VIEWS)/rib_tile_fast.lib "$(TILE_VIEW_SOURCE)" \
-	  -- $(TILE_STAMPS)/place $(TILE_SDC) $(TILE_CONFIG) flow/rib_tile/views.tcl \
+	  -- $(TILE_STAMPS)/$(TILE_VIEW_STAGE) $(TILE_SDC) $(TILE_CONFIG) flow/rib_tile/views.tcl \
 	  -- "mkdir -p $(TILE_VIEWS) && \
 	     $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	       CORNERS=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \

@@ -1,5 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK WIRES
+# The platform estimates clock wires at 51 ohm/um, nearly three times M5, as in the tile.
+set_wire_rc -clock -layer M5
+
 if {[[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)] eq "NULL"} {
   utl::error FLW 730 "Clock trunk: no master $::env(TOP_CLOCK_BUFFER)."
 }
@@ -77,7 +82,9 @@ while {$trunk_x < $root_x - $step / 2.0} {
 set net [clock_buffer clock_root $root_x $spine_y $net]
 set tap_nets {}
 set top_nets {}
+set gate_nets {}
 set stages $::env(TOP_CLOCK_DELAY_STAGES)
+set gate_stage [expr {$stages - $::env(TOP_CLOCK_GATE_ADVANCE)}]
 foreach {first second} {0 1 2 3} side {west east} {
   set branch_x [expr {([lindex $taps $first] + [lindex $taps $second]) / 2.0}]
   set branch_net [clock_buffer clock_branch_$side $branch_x $spine_y $net]
@@ -86,15 +93,23 @@ foreach {first second} {0 1 2 3} side {west east} {
     lappend tap_nets $tap_net
     set delayed $tap_net
     for {set stage 0} {$stage < $stages} {incr stage} {
+      if {$stage == $gate_stage} {
+        set gate_net $delayed
+      }
       set delayed [clock_buffer clock_delay_${column}_$stage [lindex $taps $column] $spine_y $delayed]
     }
+    if {$gate_stage >= $stages} {
+      set gate_net $delayed
+    }
     lappend top_nets $delayed
+    lappend gate_nets $gate_net
   }
 }
 
 # SINKS TO TAPS
 # A tile's clock pin goes to its own column's tap. Every other sink goes to the delayed net of the
-# tap nearest to it along the spine.
+# tap nearest to it along the spine, a clock gate TOP_CLOCK_GATE_ADVANCE stages earlier, because
+# the gate and its own tree make up for those stages.
 set counts {0 0 0 0}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
@@ -105,8 +120,12 @@ foreach iterm $sinks {
       set nearest $column
     }
   }
-  if {[[[$iterm getInst] getMaster] getName] eq "rib_tile"} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$master eq "rib_tile"} {
     $iterm connect [lindex $tap_nets $nearest]
+  } elseif {[string match ICG* $master]} {
+    $iterm connect [lindex $gate_nets $nearest]
+    lset counts $nearest [expr {[lindex $counts $nearest] + 1}]
   } else {
     $iterm connect [lindex $top_nets $nearest]
     lset counts $nearest [expr {[lindex $counts $nearest] + 1}]

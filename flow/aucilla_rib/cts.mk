@@ -6,9 +6,11 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_CLOCK_TRUNK_STEP = 50
 # The delay stages ahead of the top's own sinks stand for the tile's internal tree less the tree that
-# the builder adds below a tap. Six is an estimate: on the first tree, with a tile view of 300 ps
-# insertion, the top's mean arrival at SS came to 460 ps and the tile clock pins to 135 to 165 ps.
+# the builder adds below a tap. Six is a floor: post_cts.tcl adds stages until the top's registers
+# reach the tiles' mean arrival.
 export TOP_CLOCK_DELAY_STAGES = 6
+# Clock gates hang this many stages earlier, since a gate and the tree below it take about two stages.
+export TOP_CLOCK_GATE_ADVANCE = 2
 export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

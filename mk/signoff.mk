@@ -1,0 +1,15 @@
+# FULL SIGN-OFF
+# Rebuilds both levels to GDS and runs the sign-off command on each, the tile first, because the
+# top's levels check reads the tile's own run. Each run writes build/signoff/NAME/report.json.
+# The project's own checks follow in `make checks`. Use `make -k signoff` to get every verdict.
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: signoff signoff-tile signoff-top
+
+signoff: signoff-tile signoff-top checks
+
+signoff-tile: tile-final tile-views
+	signoff run signoff/rib_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: top-final
+	signoff run signoff/aucilla_rib.toml -j $(SIGNOFF_JOBS)
