@@ -11,6 +11,7 @@ CLOCK_MAX_INSERTION_PS := 595
 CLOCK_MAX_SKEW_PS := 100
 SLVT_MAX_PCT := 32
 IR_POWER_SCALE := 1.25
+IR_SUPPLY_VOLTS := 0.7
 
 .PHONY: checks flat-timing flat-timing-estimate clock-tree ir-instances vt-share
 .PHONY: checks-fail flat-timing-fails clock-tree-fails ir-instances-fails vt-share-fails
@@ -94,7 +95,8 @@ clock-tree-fails:
 	@echo "clock-tree-fails: both bad inputs were refused"
 
 # IR DROP OF EVERY INSTANCE
-IR_INSTANCES = $(PYTHON) scripts/ir_instances.py --scale $(IR_POWER_SCALE) \
+# Sign-off measures power and drop at the typical corner, whose supply is 0.7 V.
+IR_INSTANCES = $(PYTHON) scripts/ir_instances.py --scale $(IR_POWER_SCALE) --supply-volts $(IR_SUPPLY_VOLTS) \
 	--tile-limits signoff/rib_tile.limits.toml --top-limits signoff/aucilla_rib.limits.toml
 
 ir-instances:

@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--copies", type=int, default=8)
     parser.add_argument("--copy-pattern", default=r"^u_tile_\d+$")
     parser.add_argument("--scale", type=float, default=1.25)
+    parser.add_argument("--supply-volts", type=float, required=True, help="the power corner's supply")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -137,7 +138,10 @@ def main():
         for net, (percent, millivolts, _) in sorted(drops.items()):
             if not percent:
                 fail(f"{level} {net}: a drop of zero gives no supply voltage to scale from")
-            supply = millivolts / percent * 100 / 1e3
+            # The item's figures are rounded, so they only confirm the supply that the solver was given.
+            if abs(millivolts / percent * 100 / 1e3 - args.supply_volts) > 0.02 * args.supply_volts:
+                fail(f"{level} {net}: {millivolts:g} mV is {percent:g} % of {millivolts / percent / 10:.3g} V, not of {args.supply_volts:g} V")
+            supply = args.supply_volts
             stem = re.sub(r"[^\w.!-]", "_", net)
             target = os.path.join(args.out, f"{level}_{stem}.voltage.csv")
             text = scaled_map(os.path.join(folder, "ir", f"{stem}.voltage.csv"), target, net, supply, scale)
