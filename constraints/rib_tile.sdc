@@ -78,15 +78,29 @@ set_output_delay {*}$outside -min [expr {-$ring_hold}] $ring_outputs
 # ELEMENT PORTS
 # Elements are clocked at 595 ps from the block pin, the tile pin at about 200 ps (trunk budget), so
 # the difference to this tile's mean register arrival is added to the input maximum and the output minimum.
+# At the typical and fast corners both clocks are scaled by a planned ratio of buffer delay to SS (an
+# estimate, as in the top's constraints). With both corners loaded, as in the flow, the slow corner is taken.
 set element_outside 330
-set element_clock 595
-set trunk_budget 200
-# With both corners loaded the slow corner's mean is taken.
+if {[info exists ::SIGNOFF_CORNER]} {
+  set corner $::SIGNOFF_CORNER
+} elseif {[info exists ::env(SIGNOFF_CORNER)]} {
+  set corner $::env(SIGNOFF_CORNER)
+} else {
+  set corner slow
+}
 if {[catch {mean_clock_arrival clk} tile_arrival]} {
   set tile_arrival [mean_clock_arrival clk slow]
+  set corner slow
 }
+switch -glob -- [string tolower $corner] {
+  fast* - ff* - bc* { set clock_scale 0.6 }
+  typ* - tt* - tc* { set clock_scale 0.75 }
+  default { set clock_scale 1.0 }
+}
+set element_clock [expr {595 * $clock_scale}]
+set trunk_budget [expr {200 * $clock_scale}]
 if {$tile_arrival == 0.0} {
-  set tile_arrival 300
+  set tile_arrival [expr {300 * $clock_scale}]
 }
 set element_offset [expr {$element_clock - $trunk_budget - $tile_arrival}]
 set_input_delay {*}$outside -max [expr {$element_outside + $element_offset}] $element_inputs

@@ -85,23 +85,38 @@ tile-final: tile-route
 	  -- "$(IMAGE_PYTHON) flow/common/layout_image.py --odb $(TILE_RESULTS)/6_final.odb --png $(TILE_BUILD)/rib_tile_routed.png"
 	$(call tile_status,final)
 
+# TIMING ECO
+# The last setup and hold misses are repaired on the routed database, with the flow's own SPEF,
+# and only the nets of changed cells are routed again. The result is the flow variant eco.
+TILE_ECO_RESULTS := $(TILE_BUILD)/results/asap7/rib_tile/eco
+.PHONY: tile-eco
+tile-eco: tile-final
+	$(TILE_STAGE) $(TILE_STAMPS)/eco $(TILE_ECO_RESULTS)/6_final.gds "$(TILE_DONT_USE)" \
+	  -- $(TILE_STAMPS)/final $(TILE_SDC) flow/common/eco_timing.tcl \
+	  -- "mkdir -p $(TILE_ECO_RESULTS) && \
+	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
+	       RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=$(CURDIR)/$(TILE_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 && \
+	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' do-6_report do-gds"
+	$(call tile_status,timing ECO)
+
 # VIEWS
 # Each corner is written in a session of its own, because with both loaded the fast view
 # takes the slow corner's clock-to-output.
-# They come from the final database, or from an earlier one (TILE_VIEW_SOURCE = 4_cts) so that the
-# top can start before the tile is routed.
+# They come from the database after the timing ECO, or from an earlier one (TILE_VIEW_SOURCE = 4_cts)
+# so that the top can start before the tile is routed.
 TILE_VIEW_SOURCE ?= 6_final
-TILE_VIEW_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,final,$(TILE_VIEW_SOURCE))))
+TILE_VIEW_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,eco,$(TILE_VIEW_SOURCE))))
+TILE_VIEW_VARIANT = $(if $(filter eco,$(TILE_VIEW_STAGE)),eco,base)
 TILE_VIEWS = $(TILE_BUILD)/views
 tile-views: tile-$(TILE_VIEW_STAGE)
-	$(TILE_STAGE) $(TILE_STAMPS)/views $(TILE_VIEWS)/rib_tile_fast.lib "$(TILE_VIEW_SOURCE)" \
+	$(TILE_STAGE) $(TILE_STAMPS)/views $(TILE_VIEWS)/rib_tile_fast.lib "$(TILE_VIEW_SOURCE) $(TILE_VIEW_VARIANT)" \
 	  -- $(TILE_STAMPS)/$(TILE_VIEW_STAGE) $(TILE_SDC) $(TILE_CONFIG) flow/rib_tile/views.tcl \
 	  -- "mkdir -p $(TILE_VIEWS) && \
-	     $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_slow \
+	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	       CORNERS=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
-	     $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_typical \
+	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	       CORNERS=typical VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
-	     $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_fast \
+	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	       CORNERS=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC)"
 	$(call tile_status,views)
 

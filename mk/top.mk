@@ -15,7 +15,7 @@ TOP_TILE_LIB_SLOW ?= $(abspath $(BUILD))/rib_tile/views/rib_tile_slow.lib
 TOP_TILE_LIB_TYPICAL ?= $(abspath $(BUILD))/rib_tile/views/rib_tile_typical.lib
 TOP_TILE_LIB_FAST ?= $(abspath $(BUILD))/rib_tile/views/rib_tile_fast.lib
 TOP_TILE = $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST)
-TOP_TILE_GDS ?= $(abspath $(BUILD))/rib_tile/results/asap7/rib_tile/base/6_final.gds
+TOP_TILE_GDS ?= $(abspath $(BUILD))/rib_tile/results/asap7/rib_tile/eco/6_final.gds
 
 # DONT_USE_CELLS replaces the platform's list, so that list is repeated here. DFFHQx4 has no
 # scan twin. Synthesis leaves out scan flops, which only the scan swap brings in.
