@@ -22,8 +22,8 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Buffer removal is skipped, because its slew estimate crashed on this database (signal 11 in
-# estimateSlewsAfterBufferRemoval).
+# Slew and capacitance are repaired first, on the extracted loads. Buffer removal is skipped, because
+# its slew estimate crashed on this database (signal 11 in estimateSlewsAfterBufferRemoval).
 set block [ord::get_db_block]
 set placed_before [dict create]
 foreach inst [$block getInsts] {
@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement
