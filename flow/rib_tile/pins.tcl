@@ -162,7 +162,13 @@ set clock_slots [lsort -real -index 2 [lmap slot [pin_slots M5 $low_x $high_x 1 
   list {*}$slot [expr {abs([lindex $slot 0] - $centre)}]
 }]]
 lassign [lindex $clock_slots 0] clock_x
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size [pin_size M5 0] -force_to_die_boundary
+# The lower row turns the tile 180 degrees, and its width is not a multiple of the M5 pitch, so there
+# the pin lies off the top's tracks. Three pitches wide, it always spans one of them (a pin of minimum
+# width had no access point in two lower tiles, DRT-0073).
+set m5_pitch_um [expr {double([[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridPatternX 0] end]) / $dbu}]
+lassign [pin_size M5 0] clock_width clock_length
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] \
+  -pin_size [list [expr {$clock_width + 2 * $m5_pitch_um}] $clock_length] -force_to_die_boundary
 set inner_names {}
 foreach pattern {spine_* rst_n stop_id* scan_* test_mode} {
   lappend inner_names {*}[port_bits $pattern]
