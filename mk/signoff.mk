@@ -8,8 +8,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: signoff-tile signoff-top checks
 
-signoff-tile: tile-final tile-views
+signoff-tile: tile-eco tile-views
 	signoff run signoff/rib_tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/aucilla_rib.toml -j $(SIGNOFF_JOBS)

@@ -85,6 +85,19 @@ top-final: top-route
 	  -- "$(PYTHON) flow/common/layout_image.py --odb $(TOP_RESULTS)/6_final.odb --png $(TOP_BUILD)/aucilla_rib_routed.png --width 500"
 	$(call top_status,final)
 
+# TIMING ECO
+# As for the tile: the last misses are repaired on the routed database with its own SPEF.
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/aucilla_rib/eco
+.PHONY: top-eco
+top-eco: top-final
+	$(TOP_STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds "$(TOP_DONT_USE)" \
+	  -- $(TOP_STAMPS)/final $(TOP_SDC) flow/common/eco_timing.tcl \
+	  -- "mkdir -p $(TOP_ECO_RESULTS) && \
+	     $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
+	       RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(TOP_RESULTS) ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 && \
+	     $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) do-6_report do-gds"
+	$(call top_status,timing ECO)
+
 # BUMP FEED POINTS
 # The sign-off sources are written from the built grid and committed, so regenerate them whenever
 # the outline or the M9 straps change.
