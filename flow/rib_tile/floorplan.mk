@@ -8,9 +8,11 @@ export TILE_MARGIN_ROWS = 4
 
 # PINS AND POWER GRID
 # Strap pairs as width, spacing and pitch. M6 runs at twice the kit's pitch to leave ring tracks free.
+# M5 pairs every 4.32 um, eight rows of rail: at 5.4 um the first routed tile dropped 0.46% (VDD) and
+# 0.49% (VSS) at the workload's power, against the tile's 0.5% share.
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
 export PDN_TCL = $(TILE_FLOW)/pdn.tcl
-export TILE_M5_STRAP = 0.12 0.072 5.4
+export TILE_M5_STRAP = 0.12 0.072 4.32
 export TILE_M6_STRAP = 0.288 0.096 10.8
 
 # SCAN FLOP SWAP
