@@ -106,7 +106,7 @@ def main():
         lines.append("element-port flops: none found")
     lines.append("Arrivals from the clk port at SS, midway between early and late, in func mode.")
     if estimate:
-        lines.append("ESTIMATE: the session had no parasitics extracted from a routed layout.")
+        lines.append("ESTIMATE: some or all of the session's parasitics are not extracted from a routed layout.")
 
     faults = []
     if insertion > args.max_insertion:

@@ -202,7 +202,7 @@ def main():
         faults += [f"{mode} {corner}: {fault}" for fault in found]
     lines.append("Slack in ps, from sta with one corner a session; paths in MODE_CORNER/setup_paths.rpt and hold_paths.rpt.")
     if args.estimate:
-        lines.append("ESTIMATE: parasitics are not extracted from a routed layout, so no figure here signs anything off.")
+        lines.append("ESTIMATE: some or all parasitics are not extracted from a routed layout, so no figure here signs anything off.")
     lines += [f"ERROR {fault}" for fault in faults]
     verdict = "FAIL" if faults else "MET"
     lines.append(f"FLAT TIMING {'ESTIMATE ' if args.estimate else ''}{verdict if args.estimate else 'PASS' if not faults else 'FAIL'}")
