@@ -165,7 +165,8 @@ lassign [lindex $clock_slots 0] clock_x
 # The lower row turns the tile 180 degrees, and its width is not a multiple of the M5 pitch, so there
 # the pin lies off the top's tracks. Three pitches wide, it always spans one of them (a pin of minimum
 # width had no access point in two lower tiles, DRT-0073).
-set m5_pitch_um [expr {double([[$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]] getGridPatternX 0] end]) / $dbu}]
+set m5_grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer M5]]
+set m5_pitch_um [expr {double([lindex [$m5_grid getGridPatternX 0] end]) / $dbu}]
 lassign [pin_size M5 0] clock_width clock_length
 place_pin -pin_name clk -layer M5 -location [list $clock_x 0] \
   -pin_size [list [expr {$clock_width + 2 * $m5_pitch_um}] $clock_length] -force_to_die_boundary
