@@ -14,6 +14,8 @@ module aucilla_rib_tb;
   localparam int SNOOP_TABLE = 16;
   localparam int REFUSAL_LIMIT = 8;
   localparam int URGENT_BOUND = 120;       // 8 refusals of 8 stops, a 14-cycle release, the schedule and 8 beats
+  localparam int REQUEST_TO_GRANT = 5;     // last beat accepted to the earliest grant
+  localparam int ROUND_ROBIN_SLACK = 4;    // cycles lost to one other eligible stop
   localparam real SHARE_TOLERANCE = 0.03;  // bench against design counters, relative
   localparam int FULL_RATE_SLACK = 2;      // cycles
 
@@ -1303,6 +1305,38 @@ module aucilla_rib_tb;
     wait_cycles(10);
   endtask
 
+  // Three lines reach a held element, which then takes the first two only. Two more lines
+  // arrive while the third waits, into buffers freed by the first two, and all five must drain
+  // in arrival order.
+  task automatic partial_drain(input int dest, input int sources[5]);
+    int target;
+    ready_mode[dest] = READY_COUNTED;
+    rx_allowance[dest] = 0;
+    drain_sources[dest].delete();
+    target = lines_delivered;
+    for (int line = 0; line < 5; line++) begin
+      if (line == 3) begin
+        rx_allowance[dest] = 16;
+        wait_delivered(target + 2, 300);
+        wait_cycles(4);
+      end
+      send_lines(sources[line], dest, 1);
+      drain_sources[dest].push_back(sources[line]);
+      while (tx_list[sources[line]].size() > 0 || tx_busy[sources[line]]) begin
+        @(negedge clk);
+      end
+      wait_cycles(24 + hop_count(sources[line], dest));
+    end
+    ready_mode[dest] = READY_ALWAYS;
+    wait_delivered(target + 5, 300);
+    if (drain_sources[dest].size() != 0) begin
+      check_failed($sformatf("partial drain: stop %0d drained %0d of 5 lines in arrival order", dest,
+                             5 - drain_sources[dest].size()));
+      drain_sources[dest].delete();
+    end
+    wait_cycles(10);
+  endtask
+
   // The same lines after power-on and after a ring reset must drain with the same spacing.
   int held_spacing[STOPS] = '{default: -1};
 
@@ -1514,6 +1548,12 @@ module aucilla_rib_tb;
       held_lines(dest, '{(dest + 1) % STOPS, (dest + 6) % STOPS, (dest + 3) % STOPS}, "arrival order", spacing);
       held_lines(dest, '{(dest + 7) % STOPS, (dest + 2) % STOPS}, "arrival order", spacing);
       held_lines(dest, '{(dest + 5) % STOPS, (dest + 4) % STOPS, (dest + 1) % STOPS}, "arrival order", spacing);
+    end
+
+    // lines arriving while an older one waits at a partly drained element
+    for (int dest = 0; dest < STOPS; dest++) begin
+      partial_drain(dest, '{(dest + 1) % STOPS, (dest + 7) % STOPS, (dest + 2) % STOPS, (dest + 6) % STOPS,
+                            (dest + 3) % STOPS});
     end
   endtask
 
@@ -2175,6 +2215,37 @@ module aucilla_rib_tb;
     drain(1000);
   endtask
 
+  // Two lines hold segment v on both cw rings for at most 12 cycles, and a line from stop v to
+  // v+2 is refused in between. A request is refused at most every other cycle, so it cannot
+  // reach the eighth refusal that makes it urgent, and a one-hop line from stop v+4 to v+5 on a
+  // free segment must be granted as if alone. Each round starts one cycle later than the last,
+  // so the refusals fall on every phase of an eight-cycle count.
+  task automatic short_refusals(input int victim);
+    int bystander;
+    int waited;
+    bystander = (victim + 4) % STOPS;
+    for (int wait_before = 0; wait_before < 8; wait_before++) begin
+      wait_cycles(wait_before);
+      send_lines((victim + STOPS - 1) % STOPS, (victim + 1) % STOPS, 1);
+      send_lines((victim + STOPS - 2) % STOPS, (victim + 1) % STOPS, 1);
+      wait_cycles(2);
+      send_lines(victim, (victim + 2) % STOPS, 1);
+      wait_cycles(2);
+      send_lines(bystander, (bystander + 1) % STOPS, 1);
+      drain(300);
+      waited = last_grant[bystander] - last_sent_cycle[bystander];
+      if (trace) begin
+        $display("trace: refusals round %0d at stop %0d: victim last beat %0d granted %0d, bystander last beat %0d granted %0d",
+                 wait_before, victim, last_sent_cycle[victim], last_grant[victim], last_sent_cycle[bystander],
+                 last_grant[bystander]);
+      end
+      if (waited > REQUEST_TO_GRANT + ROUND_ROBIN_SLACK) begin
+        check_failed($sformatf("line from stop %0d to %0d on a free segment granted %0d cycles after its last beat while stop %0d was refused a few times",
+                               bystander, (bystander + 1) % STOPS, waited, victim));
+      end
+    end
+  endtask
+
   task automatic run_starvation();
     int start;
     cycle_limit = 9000;
@@ -2182,6 +2253,10 @@ module aucilla_rib_tb;
     starved_line(6, 8);
     starved_line(3, 6);
     starved_line(5, 10);
+    starved_line(2, 6);
+    for (int victim = 0; victim < STOPS; victim++) begin
+      short_refusals(victim);
+    end
     watched_latency = -1;
 
     // Stops 6 and 7 stream through segment 0 into stops 1 and 2, which only receive and so take
