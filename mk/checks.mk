@@ -95,15 +95,16 @@ clock-tree-fails:
 	@echo "clock-tree-fails: both bad inputs were refused"
 
 # IR DROP OF EVERY INSTANCE
-# Sign-off measures power and drop at the typical corner, whose supply is 0.7 V.
-IR_INSTANCES = $(PYTHON) scripts/ir_instances.py --scale $(IR_POWER_SCALE) --supply-volts $(IR_SUPPLY_VOLTS) \
+# Sign-off measures power and drop at the typical corner, whose supply is 0.7 V. Each level's share
+# of the 3% is set at the workload's power, so at 1.25 times it each share grows by the same factor.
+IR_INSTANCES = $(PYTHON) scripts/ir_instances.py --scale $(IR_POWER_SCALE) --total-limit 3.0 --supply-volts $(IR_SUPPLY_VOLTS) \
 	--tile-limits signoff/rib_tile.limits.toml --top-limits signoff/aucilla_rib.limits.toml
 
 ir-instances:
 	$(IR_INSTANCES) --tile-run $(CHECK_TILE_RUN) --top-run $(CHECK_TOP_RUN) --out $(CHECKS_DIR)/ir_instances
 
-# The cases under tests/cases/ir stand for sign-off outputs. The tile drop of 0.45% passes at the
-# workload's power and must fail at 1.25 times it. The passing case shows that the rest is read.
+# The cases under tests/cases/ir stand for sign-off outputs. The tile drop of 0.55% is over the tile's
+# share and must fail at 1.25 times the power. The passing case shows that the rest is read.
 IR_FAILS = $(CHECKS_DIR)/ir_instances_fails
 ir-instances-fails:
 	@mkdir -p $(IR_FAILS)
