@@ -5,7 +5,8 @@ read_db $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).odb
 
 # CONSTRAINTS
 # Driving cells are left out of the views, and clocks are propagated once the tree exists.
-set corner [lindex $::env(CORNERS) 0]
+# The SDC sets a variable named corner of its own, so this one has another name.
+set view_corner [lindex $::env(CORNERS) 0]
 set stage [string index $::env(VIEW_SOURCE) 0]
 set ::abstract_view 1
 set ::clock_tree_built [expr {$stage >= 4}]
@@ -19,7 +20,7 @@ if {$stage >= 6 && [file exists $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef]} {
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -scene $corner -library_name rib_tile_$corner $::env(VIEW_DIR)/rib_tile_$corner.lib
-if {$corner eq "slow"} {
+write_timing_model -scene $view_corner -library_name rib_tile_$view_corner $::env(VIEW_DIR)/rib_tile_$view_corner.lib
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/rib_tile.lef
 }
