@@ -92,8 +92,8 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 # SCAN
-# The flow swaps every flop for SDFH after floorplan and stitches four chains after global
-# placement, so the synthesized netlist has neither.
+# The flow swaps every flop for SDFH after floorplan, stitches four chains after global placement
+# and restitches them by leaf clock net after the tree, so the synthesized netlist has none of it.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
@@ -109,7 +109,7 @@ reason = "each chain ends in a DLLx1 lockup latch, which holds its last bit half
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
-reason = "the tile's clock gates take scan_en as their test enable; test_mode is kept so that every tile has the top's test ports"
+reason = "the tile's clock gates take scan_en as their test enable, and the port is kept so that the tile has all of the top's test ports"
 
 # POWER
 # Activity is taken over the workload's 3,000 counted cycles, after the 300-cycle ramp and before the drain.
