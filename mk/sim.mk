@@ -52,3 +52,22 @@ xcheck:
 	@vvp -n $(SIM_DIR)/xcheck/xcheck.vvp > $(SIM_DIR)/xcheck/run.log 2>&1; \
 	grep -i 'xcheck\|unknown' $(SIM_DIR)/xcheck/run.log | head -n 20; \
 	grep -q '^XCHECK PASS$$' $(SIM_DIR)/xcheck/run.log
+
+# The check must fail on a copy of the RTL whose urgency register has lost its reset, which leaves
+# the grant loop unknown. Elaboration takes about six minutes, so CI does not run this.
+XCHECK_FAULT_DIR := $(SIM_DIR)/xcheck_fault
+
+.PHONY: xcheck-fails
+xcheck-fails:
+	@mkdir -p $(XCHECK_FAULT_DIR)/rtl
+	cp $(SIM_RTL) $(XCHECK_FAULT_DIR)/rtl/
+	perl -0pi -e "s/if \(!rst_n\) begin\n(\s*)urgent <= '0;/if (1'b0) begin\n\$$1urgent <= '0;/ or die" \
+	  $(XCHECK_FAULT_DIR)/rtl/rib_grant_loop.sv
+	@if $(MAKE) --no-print-directory xcheck SIM_DIR=$(XCHECK_FAULT_DIR) \
+	  XCHECK_RTL="$(addprefix $(XCHECK_FAULT_DIR)/rtl/,$(notdir $(SIM_RTL)))" > $(XCHECK_FAULT_DIR)/make.log 2>&1; then \
+	  echo "xcheck-fails: the RTL without the urgency reset passed"; exit 1; \
+	fi
+	@grep -q '^XCHECK FAIL$$' $(XCHECK_FAULT_DIR)/xcheck/run.log || \
+	  { tail -n 5 $(XCHECK_FAULT_DIR)/make.log; echo "xcheck-fails: the check did not run to its verdict"; exit 1; }
+	@grep '^unknown\|^xcheck' $(XCHECK_FAULT_DIR)/xcheck/run.log | head -n 5
+	@echo "xcheck-fails: the RTL without the urgency reset was refused"
