@@ -1,7 +1,10 @@
 # SCAN SHIFT
+# The final databases are taken when they exist, else the placed ones.
 SCAN_DIR := $(BUILD)/scan_shift
-SCAN_TILE_ODB ?= $(BUILD)/rib_tile/results/asap7/rib_tile/base/3_place.odb
-SCAN_TOP_ODB ?= $(BUILD)/aucilla_rib/results/asap7/aucilla_rib/base/3_place.odb
+SCAN_TILE_RESULTS := $(BUILD)/rib_tile/results/asap7/rib_tile/base
+SCAN_TOP_RESULTS := $(BUILD)/aucilla_rib/results/asap7/aucilla_rib/base
+SCAN_TILE_ODB ?= $(firstword $(wildcard $(SCAN_TILE_RESULTS)/6_final.odb) $(SCAN_TILE_RESULTS)/3_place.odb)
+SCAN_TOP_ODB ?= $(firstword $(wildcard $(SCAN_TOP_RESULTS)/6_final.odb) $(SCAN_TOP_RESULTS)/3_place.odb)
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-fails
@@ -11,9 +14,11 @@ scan-shift: scan-shift-tile scan-shift-top
 scan-shift-tile:
 	$(SCAN_SHIFT) --odb $(SCAN_TILE_ODB) --chains 0-3 --lockup-latch --out $(SCAN_DIR)/rib_tile
 
-# The tiles are empty modules here, since their own chains are simulated from the tile database.
+# Every tile instance takes the cells of the tile database, so chains 0 to 31 run from the top's
+# scan_in through the tile chains and the test_mode AND gates to scan_out.
 scan-shift-top:
-	$(SCAN_SHIFT) --odb $(SCAN_TOP_ODB) --chains 32,33 --black-box rib_tile --out $(SCAN_DIR)/aucilla_rib
+	$(SCAN_SHIFT) --odb $(SCAN_TOP_ODB) --macro rib_tile=$(SCAN_TILE_ODB) --chains 0-33 --lockup-latch 0-31 \
+	  --out $(SCAN_DIR)/aucilla_rib
 
 # BAD INPUTS
 # The check must fail on three tile netlists: two scan inputs of one chain swapped, which cuts ten

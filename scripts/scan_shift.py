@@ -19,6 +19,7 @@ SCAN_FLOP = re.compile(r"SDF[HL]x\d+_ASAP7_75t_")
 LOCKUP = re.compile(r"D[HL]Lx\d+_ASAP7_75t_")
 BUFFER = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"INVx\w*_ASAP7_75t_")
+AND_GATE = re.compile(r"AND\d+x\d+_ASAP7_75t_")
 SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_R$")
 STATEMENT = re.compile(r"^\s*(\\\S+|\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(((?:\\\S+\s|[^()\\])*)\)")
@@ -46,6 +47,8 @@ class Netlist:
         self.name = header.group(1)
         body = text[header.end():text.index("endmodule", header.end())]
         self.ports = {}                # name -> (direction, width)
+        self.ranges = {}               # name -> (high, low), None for a scalar
+        self.flat = False
         self.instances = {}            # name -> (master, {pin: net or [nets]})
         self.aliases = []              # (target, source) from assign statements
         self.head = text[:header.end()]
@@ -60,6 +63,7 @@ class Netlist:
                 width = abs(int(high) - int(low)) + 1 if high else 1
                 for name in names.split(","):
                     self.ports[name.strip()] = (direction, width)
+                    self.ranges[name.strip()] = (int(high), int(low)) if high else None
                 continue
             if re.match(r"^\s*wire\b", statement):
                 continue
@@ -82,12 +86,88 @@ class Netlist:
             self.statements[-1] = (net_name(name), statement)
 
     def write(self, path, kept):
+        if self.flat:
+            self.write_flat(path, kept)
+            return
         with open(path, "w") as handle:
             handle.write(self.head)
             for name, statement in self.statements:
                 if name is None or name in kept:
                     handle.write(statement + ";")
             handle.write("\nendmodule\n")
+
+    def write_flat(self, path, kept):
+        # Nets of the inlined blocks are left to implicit declaration.
+        with open(path, "w") as handle:
+            handle.write(f"module {self.name} ({', '.join(self.ports)});\n")
+            for port, (direction, _) in self.ports.items():
+                bits = self.ranges.get(port)
+                handle.write(f"  {direction} {f'[{bits[0]}:{bits[1]}] ' if bits else ''}{port};\n")
+            for target, source in self.aliases:
+                handle.write(f"  assign {written(target)} = {written(source)};\n")
+            for name in kept:
+                master, pins = self.instances[name]
+                connections = []
+                for pin, net in pins.items():
+                    if isinstance(net, list):
+                        connections.append(f".{pin}({{{', '.join(written(item) for item in net)}}})")
+                    else:
+                        connections.append(f".{pin}({written(net)})")
+                handle.write(f"  {master} {written(name)} ({', '.join(connections)});\n")
+            handle.write("endmodule\n")
+
+    def inline(self, master, block):
+        # Replace every instance of master by the cells of block, named and netted under the
+        # instance's name. Block ports take the nets that the instance connects.
+        for name, (other, pins) in list(self.instances.items()):
+            if other != master:
+                continue
+            del self.instances[name]
+            outer = {}
+            for port, (_, width) in block.ports.items():
+                net = pins.get(port)
+                if net is None:
+                    continue
+                bits = net if isinstance(net, list) else bus_bits(net, width)
+                if block.ranges.get(port) is None:
+                    outer[port] = bits[0]
+                    continue
+                high, low = block.ranges[port]
+                for index, bit in enumerate(range(high, low - 1, -1) if high >= low else range(high, low + 1)):
+                    outer[f"{port}[{bit}]"] = bits[index]
+
+            prefix = "\\" + name.lstrip("\\") + "/"
+
+            def mapped(net):
+                if net in outer:
+                    return outer[net]
+                if re.fullmatch(r"\d+'[bhd]\w+", net):
+                    return net
+                return prefix + net.lstrip("\\")
+
+            for cell, (cell_master, cell_pins) in block.instances.items():
+                renamed = {pin: [mapped(item) for item in net] if isinstance(net, list) else mapped(net)
+                           for pin, net in cell_pins.items()}
+                self.instances[prefix + cell.lstrip("\\")] = (cell_master, renamed)
+            for target, source in block.aliases:
+                self.aliases.append((mapped(target), mapped(source)))
+        self.flat = True
+
+
+def written(net):
+    return net + " " if net.startswith("\\") else net
+
+
+def bus_bits(net, width):
+    # A bus slice such as name[7:4], most significant bit first.
+    slice_match = re.fullmatch(r"(\S+)\[(\d+):(\d+)\]", net)
+    if slice_match:
+        base, high, low = slice_match.group(1), int(slice_match.group(2)), int(slice_match.group(3))
+        step = -1 if high >= low else 1
+        return [f"{base}[{bit}]" for bit in range(high, low + step, step)]
+    if width == 1:
+        return [net]
+    return [f"{net}[{bit}]" for bit in range(width - 1, -1, -1)]
 
 
 # KIT MODELS
@@ -158,7 +238,30 @@ def shift_cone(netlist, drivers, outputs):
 
 
 # CHAIN TRACE
-def trace_chains(netlist, loads, chains, input_port, output_port):
+def held_high(netlist, loads, ports):
+    # Nets at 1 in shift mode: the given ports and their buffered and twice inverted copies.
+    level = {port: 1 for port in ports}
+    pending = list(ports)
+    while pending:
+        net = pending.pop()
+        for name, pin in loads.get(net, []):
+            if name.startswith("="):
+                target, value = name[1:], level[net]
+            else:
+                master, pins = netlist.instances[name]
+                if BUFFER.match(master) and pin == "A":
+                    target, value = pins.get("Y"), level[net]
+                elif INVERTER.match(master) and pin == "A":
+                    target, value = pins.get("Y"), 1 - level[net]
+                else:
+                    continue
+            if target and target not in level:
+                level[target] = value
+                pending.append(target)
+    return {net for net, value in level.items() if value == 1}
+
+
+def trace_chains(netlist, loads, chains, input_port, output_port, enables=frozenset()):
 
     def next_stage(net):
         # Follow buffers and inverters to the scan inputs, latches and ports that the net feeds.
@@ -183,6 +286,9 @@ def trace_chains(netlist, loads, chains, input_port, output_port):
                     stages.append((pins.get("Y"), inverted))
                 elif INVERTER.match(master) and pin == "A":
                     stages.append((pins.get("Y"), inverted ^ 1))
+                elif AND_GATE.match(master) and pin != "Y" and all(
+                        net in enables for other, net in pins.items() if other not in (pin, "Y")):
+                    stages.append((pins.get("Y"), inverted))
             for stage in stages:
                 if stage[0] not in seen:
                     seen.add(stage[0])
@@ -235,6 +341,18 @@ def trace_chains(netlist, loads, chains, input_port, output_port):
     if missed:
         errors.append(f"{len(missed)} of {len(every_flop)} scan flops are on no chain, such as {', '.join(missed[:3])}")
     return results, errors, len(every_flop)
+
+
+# NETLIST FROM A DATABASE
+def write_netlist(database, path):
+    env = dict(os.environ, SCAN_ODB=os.path.abspath(database), SCAN_NETLIST=path)
+    run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
+                          os.path.join(REPO, "scripts", "scan_netlist.tcl")],
+                         env=env, capture_output=True, text=True)
+    if run.returncode != 0 or not os.path.exists(path):
+        print(run.stdout[-2000:], run.stderr[-2000:])
+        fail(f"openroad could not write the netlist of {database}")
+    return path
 
 
 # SIMULATION FILES
@@ -337,7 +455,7 @@ def best_fit(sent, seen, cycles):
 
 def parse_chains(text):
     chains = []
-    for part in text.split(","):
+    for part in filter(None, text.split(",")):
         if "-" in part:
             low, high = part.split("-")
             chains += range(int(low), int(high) + 1)
@@ -353,8 +471,11 @@ def main():
     source.add_argument("--netlist", help="netlist written before")
     parser.add_argument("--chains", required=True, help="scan port indices, such as 0-3 or 32,33")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--lockup-latch", action="store_true", help="every chain must end in a lockup latch")
+    parser.add_argument("--lockup-latch", nargs="?", const="all",
+                        help="chains that must end in a lockup latch, every chain if no list is given")
     parser.add_argument("--black-box", action="append", default=[], help="master simulated as an empty module")
+    parser.add_argument("--macro", action="append", default=[],
+                        help="MASTER=DATABASE or MASTER=NETLIST, inlined at every instance of MASTER")
     parser.add_argument("--models", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                          "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--whole-netlist", action="store_true", help="simulate every cell, not only the shift cone")
@@ -368,15 +489,19 @@ def main():
     # Netlist
     netlist_path = args.netlist
     if args.odb:
-        netlist_path = os.path.join(out, "netlist.v")
-        env = dict(os.environ, SCAN_ODB=os.path.abspath(args.odb), SCAN_NETLIST=netlist_path)
-        run = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
-                              os.path.join(REPO, "scripts", "scan_netlist.tcl")],
-                             env=env, capture_output=True, text=True)
-        if run.returncode != 0 or not os.path.exists(netlist_path):
-            print(run.stdout[-2000:], run.stderr[-2000:])
-            fail(f"openroad could not write the netlist of {args.odb}")
+        netlist_path = write_netlist(args.odb, os.path.join(out, "netlist.v"))
     netlist = Netlist(netlist_path)
+    for macro in args.macro:
+        master, _, source = macro.partition("=")
+        if not source or not any(other == master for other, _ in netlist.instances.values()):
+            fail(f"--macro {macro} names no master instantiated in {netlist.name}")
+        if source.endswith(".odb"):
+            source = write_netlist(source, os.path.join(out, f"{master}.v"))
+        block = Netlist(source)
+        if block.name != master:
+            fail(f"{source} holds {block.name}, not {master}")
+        netlist.inline(master, block)
+        print(f"{master} inlined from {source}")
     models = kit_models(args.models)
     if not models:
         fail(f"no cell models in {args.models}")
@@ -387,14 +512,16 @@ def main():
     # Trace
     chains = parse_chains(args.chains)
     drivers, loads = connectivity(netlist, models)
-    traced, errors, flop_count = trace_chains(netlist, loads, chains, "scan_in", "scan_out")
+    enables = held_high(netlist, loads, ["scan_en", "test_mode"])
+    traced, errors, flop_count = trace_chains(netlist, loads, chains, "scan_in", "scan_out", enables)
+    latched = set(chains if args.lockup_latch == "all" else parse_chains(args.lockup_latch or ""))
     for chain in chains:
         flops, parity, latch = traced[chain]
         ending = f"lockup latch {latch}" if latch else "no lockup latch"
         print(f"chain {chain}: {len(flops)} flops, {'inverting' if parity else 'not inverting'}, {ending}")
-        if args.lockup_latch and not latch:
+        if chain in latched and not latch:
             errors.append(f"chain {chain} does not end in a lockup latch")
-        elif args.lockup_latch and not netlist.instances[latch][0].startswith("DLL"):
+        elif chain in latched and not netlist.instances[latch][0].startswith("DLL"):
             errors.append(f"chain {chain} ends in {latch}, which is open while the clock is high, "
                           "not while it is low")
     print(f"{sum(len(traced[chain][0]) for chain in chains)} of {flop_count} scan flops traced "
@@ -421,6 +548,9 @@ def main():
     response_path = os.path.join(out, "response.txt")
     program = os.path.join(out, "scan_shift.vvp")
     simulated_path = netlist_path
+    if args.whole_netlist and netlist.flat:
+        simulated_path = os.path.join(out, "flat.v")
+        netlist.write(simulated_path, list(netlist.instances))
     if not args.whole_netlist:
         kept = shift_cone(netlist, drivers, [f"scan_out[{chain}]" for chain in chains])
         simulated_path = os.path.join(out, "shift_cone.v")

@@ -35,15 +35,20 @@ def main():
         if scan_shift.SCAN_FLOP.match(master):
             by_input[pins.get("SI")] = name
 
-    # Walk the chain from its port buffer, which is the only cell on scan_in.
-    net = f"scan_in[{args.chain}]"
-    for name, (master, pins) in netlist.instances.items():
-        if pins.get("A") == net:
-            net = pins["Y"]
+    # Walk the chain from the port, through the buffers and inverters that hold repair puts in series.
+    stages = {pins.get("A"): pins.get("Y") for master, pins in netlist.instances.values()
+              if scan_shift.BUFFER.match(master) or scan_shift.INVERTER.match(master)}
+
+    def through_stages(net):
+        while net not in by_input and net in stages:
+            net = stages[net]
+        return net
+
+    net = through_stages(f"scan_in[{args.chain}]")
     chain = []
     while net in by_input and len(chain) < args.position + 12:
         chain.append(by_input[net])
-        net = netlist.instances[chain[-1]][1]["QN"]
+        net = through_stages(netlist.instances[chain[-1]][1]["QN"])
     if len(chain) < args.position + 12:
         sys.exit(f"chain {args.chain} has only {len(chain)} flops")
 
@@ -59,9 +64,21 @@ def main():
         print(f"{first} removed")
     else:
         # The bench holds rst_n low, so the gate of this flop's row stays closed in shift.
+        # The clock tree may put buffers between the gate and the flop.
+        drivers = {}
+        for name, (master, pins) in netlist.instances.items():
+            if master.startswith("ICG"):
+                drivers[pins.get("GCLK")] = (name, None)
+            elif scan_shift.BUFFER.match(master):
+                drivers[pins.get("Y")] = (name, pins.get("A"))
         clock = netlist.instances[first][1]["CLK"]
-        gates = [name for name, (master, pins) in netlist.instances.items()
-                 if master.startswith("ICG") and pins.get("GCLK") == clock]
+        gates = []
+        while clock in drivers:
+            name, source = drivers[clock]
+            if source is None:
+                gates.append(name)
+                break
+            clock = source
         if not gates:
             sys.exit(f"{first} is not clocked by a clock gate")
         changes[gates[0]] = ("SE", "rst_n")
