@@ -12,8 +12,8 @@ test:
 	@echo "make test: every step passed"
 
 test-function:
-	signoff run signoff/rib_tile.toml --only lock,design,bench -j 2 --out $(CI_OUT)/rib_tile_function
-	signoff run signoff/aucilla_rib.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/aucilla_rib_function
+	signoff run signoff/rib_tile.toml --only lock,design,bench,coverage -j 2 --out $(CI_OUT)/rib_tile_function
+	signoff run signoff/aucilla_rib.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/aucilla_rib_function
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory xcheck
 
