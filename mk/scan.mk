@@ -1,10 +1,12 @@
 # SCAN SHIFT
-# The final databases are taken when they exist, else the placed ones.
+# Each level takes the database that sign-off reads, the timing ECO's final one, when it exists,
+# then the base flow's final and placed ones.
 SCAN_DIR := $(BUILD)/scan_shift
-SCAN_TILE_RESULTS := $(BUILD)/rib_tile/results/asap7/rib_tile/base
-SCAN_TOP_RESULTS := $(BUILD)/aucilla_rib/results/asap7/aucilla_rib/base
-SCAN_TILE_ODB ?= $(firstword $(wildcard $(SCAN_TILE_RESULTS)/6_final.odb) $(SCAN_TILE_RESULTS)/3_place.odb)
-SCAN_TOP_ODB ?= $(firstword $(wildcard $(SCAN_TOP_RESULTS)/6_final.odb) $(SCAN_TOP_RESULTS)/3_place.odb)
+SCAN_TILE_RESULTS := $(BUILD)/rib_tile/results/asap7/rib_tile
+SCAN_TOP_RESULTS := $(BUILD)/aucilla_rib/results/asap7/aucilla_rib
+SCAN_DATABASES = $(firstword $(wildcard $(1)/eco/6_final.odb $(1)/base/6_final.odb) $(1)/base/3_place.odb)
+SCAN_TILE_ODB ?= $(call SCAN_DATABASES,$(SCAN_TILE_RESULTS))
+SCAN_TOP_ODB ?= $(call SCAN_DATABASES,$(SCAN_TOP_RESULTS))
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-fails
