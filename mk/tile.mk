@@ -95,7 +95,8 @@ tile-eco: tile-final
 	  -- $(TILE_STAMPS)/final $(TILE_SDC) flow/common/eco_timing.tcl \
 	  -- "mkdir -p $(TILE_ECO_RESULTS) && \
 	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
-	       RUN_LOG_NAME_STEM=eco ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=$(CURDIR)/$(TILE_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 && \
+	       RUN_LOG_NAME_STEM=eco ECO_LOG=$(TILE_BUILD)/logs/asap7/rib_tile/eco/eco.log \
+	       ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=$(CURDIR)/$(TILE_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 && \
 	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' do-6_report do-gds"
 	$(call tile_status,timing ECO)
 

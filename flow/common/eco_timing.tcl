@@ -35,7 +35,22 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# LEGALIZATION
+# Cells that the repair left alone are held in place, so that only new and resized cells move.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $placed_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # NETS TO ROUTE AGAIN
@@ -64,7 +79,42 @@ dict for {name net} $changed_nets {
 }
 utl::info FLW 750 "Timing ECO: [dict size $changed_nets] nets on $changed_cells new, resized or moved cells are routed again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# DETAILED ROUTE
+# A pin of an untouched net can lose its access point beside a new cell (DRT-1231). The router's
+# log names the pin, whose net then loses its wires too, and the router runs again.
+set routed 0
+for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1}]} {
+    set routed 1
+    break
+  }
+  set stream [open $::env(ECO_LOG)]
+  set text [read $stream]
+  close $stream
+  set lost 0
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr lost
+    }
+  }
+  if {$lost == 0} {
+    utl::error FLW 751 "Timing ECO: detailed routing failed, and no pin without access point was named."
+  }
+  utl::info FLW 752 "Timing ECO: $lost nets without an access point lose their wires, attempt $attempt."
+  global_route -start_incremental
+  global_route -end_incremental
+}
+if {!$routed} {
+  utl::error FLW 753 "Timing ECO: detailed routing failed four times."
+}
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
