@@ -8,7 +8,7 @@ HANDOFF_TILE_RESULTS ?= $(TILE_ECO_RESULTS)
 HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
 HANDOFF_TILE_SPEF ?= $(HANDOFF_TILE_RESULTS)/6_final.spef
 HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP_RESULTS)/6_final.spef
-HANDOFF_TOP_VIEWS ?= $(TOP_BUILD)/views
+HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)
 HANDOFF_POWER ?= $(CHECKS_DIR)/ir_instances/ir_instances.txt
 
 # Pairs of name in the hand-off and source: built views, then files of the repository.

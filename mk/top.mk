@@ -25,7 +25,8 @@ TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
 # Stages run one after the other in one sub-make each, whatever -j the caller gave.
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_BUILD) NUM_CORES=$(THREADS) TOP_TILE_LEF=$(TOP_TILE_LEF) \
-	TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST)
+	TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
+	TOP_TILE_LIB_TYPICAL=$(TOP_TILE_LIB_TYPICAL)
 
 define top_status
 	@{ echo "stage: $(1)"; date -u +"updated: %Y-%m-%d %H:%M UTC"; \
@@ -98,6 +99,18 @@ top-eco: top-final
 	       ECO_SOURCE=$(TOP_RESULTS) ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 && \
 	     $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) do-6_report do-gds"
 	$(call top_status,timing ECO)
+
+# HAND-OFF VIEWS
+# The top's own abstract and timing views, from the ECO result, one corner a session.
+TOP_VIEWS = $(TOP_BUILD)/views
+.PHONY: top-views
+top-views: top-eco
+	$(TOP_STAGE) $(TOP_STAMPS)/views $(TOP_VIEWS)/aucilla_rib_fast.lib "" \
+	  -- $(TOP_STAMPS)/eco $(TOP_SDC) flow/aucilla_rib/views.tcl \
+	  -- "mkdir -p $(TOP_VIEWS) && \
+	     $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_DIR=$(TOP_VIEWS) && \
+	     $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DIR=$(TOP_VIEWS) && \
+	     $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_DIR=$(TOP_VIEWS)"
 
 # BUMP FEED POINTS
 # The sign-off sources are written from the built grid and committed, so regenerate them whenever

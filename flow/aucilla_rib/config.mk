@@ -10,6 +10,7 @@ TOP_FLOW := $(REPO_ROOT)/flow/aucilla_rib
 export TOP_TILE_LEF ?= $(REPO_ROOT)/build/rib_tile/views/rib_tile.lef
 export TOP_TILE_LIB_SLOW ?= $(REPO_ROOT)/build/rib_tile/views/rib_tile_slow.lib
 export TOP_TILE_LIB_FAST ?= $(REPO_ROOT)/build/rib_tile/views/rib_tile_fast.lib
+export TOP_TILE_LIB_TYPICAL ?= $(REPO_ROOT)/build/rib_tile/views/rib_tile_typical.lib
 export ADDITIONAL_LEFS = $(TOP_TILE_LEF)
 export ADDITIONAL_LIBS = $(TOP_TILE_LIB_SLOW)
 
@@ -17,6 +18,7 @@ export ADDITIONAL_LIBS = $(TOP_TILE_LIB_SLOW)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_LIB_FAST)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TOP_TILE_LIB_TYPICAL)
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
