@@ -163,6 +163,72 @@ stage must do. Overflow and DRC need global and detailed routing, which no run h
      - not run
      - not recorded
      - `tile clock tree <tile_clock_tree.rst>`_
+   * - tile-c4
+     - rib_tile
+     - 4
+     - clock tree, scan chains restitched by leaf net
+     - -4.2
+     - -49.8
+     - -5.6
+     - not run
+     - not run
+     - not recorded
+     - `tile route <tile_route.rst>`_
+   * - tile-c5
+     - rib_tile
+     - 4
+     - clock tree, ring ports held 35 ps
+     - -0.5
+     - -0.5
+     - +6.0
+     - not run
+     - not run
+     - not recorded
+     - `tile route <tile_route.rst>`_
+   * - tile-r1
+     - rib_tile
+     - 4
+     - GDS (sign-off run tile-s1)
+     - -25.5 (sign-off)
+     - -291 (sign-off)
+     - -100.0 (sign-off, FF)
+     - 0
+     - 0 (router), DRC pass
+     - not recorded
+     - `tile route <tile_route.rst>`_
+   * - tile-r2
+     - rib_tile
+     - 4
+     - GDS, M5 straps every 4.32 um, wide clock pin
+     - -42.5 (flow SPEF)
+     - not recorded
+     - +2.6 (flow SPEF)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `tile route <tile_route.rst>`_
+   * - top-g1
+     - aucilla_rib
+     - 4
+     - global route stopped (DRT-0073)
+     - +11.7 (tree)
+     - 0
+     - +7.4 (tree)
+     - not run
+     - not run
+     - not recorded
+     - `top pin access <top_pin_access.rst>`_
+   * - top-t2
+     - aucilla_rib
+     - 4
+     - global route, trial on tile tree views
+     - +8.4
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - not recorded
+     - `top pin access <top_pin_access.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

@@ -37,15 +37,23 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # LEGALIZATION
-# Cells that the repair left alone are held in place, so that only new and resized cells move.
+# Cells that the repair left alone are held in place, so that only new and resized cells move. These
+# keep a site clear on each side, because a new cell that abuts an old one can take the last access
+# point of the old one's pin (DRT-1231 in the router).
 set held {}
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
       [dict get $placed_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus FIRM
     lappend held $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend moved [$inst getName]
   }
+}
+if {[llength $moved] > 0} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
 }
 detailed_placement
 foreach inst $held {
@@ -100,6 +108,11 @@ for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
       continue
     }
     set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    # A large net, such as the scan enable, would be routed afresh in the middle of the old wiring,
+    # which left 903 violations once, so the ECO stops instead.
+    if {$net ne "NULL" && [llength [$net getITerms]] > 64} {
+      utl::error FLW 754 "Timing ECO: $pin has no access point, and its net [$net getName] is too large to route again."
+    }
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr lost

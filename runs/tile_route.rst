@@ -1,0 +1,101 @@
+Tile clock tree, routing and timing ECO
+=======================================
+
+These runs took the tile from placement to GDS with eight threads, in build/rib_tile. Slack
+figures from the flow are on its own parasitics (placement or global-route estimates, or the
+OpenRCX extraction after routing); those from the sign-off command say so.
+
+Clock tree
+----------
+
+The trial tree of run tile-c3 put 5,650 hold buffers into the tile, mostly on scan links that were
+stitched by location before the tree existed. flow/common/scan_reorder.tcl now stitches each chain
+again after the tree, with the flops of one leaf net next to each other, and leaves every chain its
+flops, its input and its lockup latch (run tile-c4):
+
+.. code-block:: text
+
+   [INFO FLW-0734] Scan reorder: 5296 scan inputs moved, 0 link buffers removed, neighbours on one leaf net 1065 before and 5486 after.
+
+Hold buffers fell to 2,567. Of those, about 1,800 sat on the ring ports, where the remaining misses
+were too (setup -4.2 ps on ring inputs, which carried two hold buffers each for a 10 ps minimum input
+delay). The ring ports now hold 35 ps after the sender's clock, with the hold buffers on the
+sender's side where the output path has room, and the receiver takes 35 ps as its minimum input
+delay (run tile-c5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-c3
+     - tile-c4
+     - tile-c5
+   * - hold buffers after the tree
+     - 5,650
+     - 2,567
+     - 2,023
+   * - setup WNS / TNS at SS (ps)
+     - -4.2 / -49.2
+     - -4.2 / -49.8
+     - -0.5 / -0.5
+   * - hold WNS at FF (ps)
+     - -5.6
+     - -5.6
+     - +6.0
+   * - utilization
+     - 59.6%
+     - 56.9%
+     - 56.4%
+
+First route and sign-off
+------------------------
+
+Run tile-r1 routed with no global-route overflow (M3 the fullest at 67.6%) and no violation left
+after the fourth pass of the detailed router (13,915, 2,867, 11, 11, 0). Its sign-off run (tile-s1,
+57 minutes) passed lock, placement, size, structure, design, lvs, equiv, crossings, routing, grid,
+parasitics, corners, coverage, power (14.38 mW at TT), rtl, ir, bench, gatesim and drc, and failed
+four checks:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/SS: 19 pins over; worst u_buffer_pool.g_buffer[3].u_line_buffer.g_row[0].stored[133]$_DFF_P_/SI 0.3772 ns (at most 0.32)
+   FAIL  slack        37 of 45 items passed
+           fail setup/func/SS: -0.025471 ns (at least 0), stop[1]$_DFF_P_/QN to u_buffer_pool.g_buffer[2].u_line_buffer.g_row[1].u_row_gate.u_icg/ENA; 26 of 12810 endpoints miss
+           fail output_setup/func/SS: -0.021038 ns (at least 0), g_ring[3].u_ring_stop.inject_stored_q[85]$_DFF_P_/QN to ccw_out1[85]; 27 of 897 endpoints miss
+           fail output_hold/func/FF: -0.099985 ns (at least 0), u_rx_port.elem_rx_data[124]$_DFFE_PP_/QN to elem_rx_data[124]; 213 of 897 endpoints miss
+
+mutants failed with 24 of 30 caught (all six survivors in rib_buffer_pool.sv), and record failed
+because runs/signoff.csv did not exist yet.
+
+Causes and fixes:
+
+* Element-output hold at FF and TT: the tile's constraints took the element clock (595 ps) and the
+  trunk budget (200 ps) as SS figures at every corner, so at FF the outputs were asked to hold 205 ps
+  instead of about 47. In sign-off's one-corner sessions both are now scaled by the planned ratios
+  (0.6 at FF, 0.75 at TT), as the top's constraints already did. The flow's two-corner session is
+  unchanged.
+* Setup on the clock-gate enables and the ring outputs, and slew: these are left to a timing ECO on
+  the routed database (flow/common/eco_timing.tcl): repair_design, then setup repair with a 10 ps
+  margin and hold repair with 6 ps, on the flow's extracted SPEF, with unchanged cells held in place
+  and only the nets of changed cells routed again.
+* Static drop: 0.463% on VDD and 0.486% on VSS against the tile's 0.5% share. The M5 strap pairs now
+  run every 4.32 um instead of 5.4 um.
+
+Second route and ECO
+--------------------
+
+Run tile-r2 rebuilt the tile with the denser M5 straps and the wider clock pin (see
+`top pin access <top_pin_access.rst>`_). Global route again had no overflow (52.4% used), and the
+detailed router ended with no violation. On the flow's extraction the routed tile started its
+ECO at -42.5 ps setup and +2.6 ps hold (two corners loaded). The ECO resized 88 cells, 65 of
+them to SLVT, added 10 slew buffers and 78 hold buffers, and routed 378 nets again.
+
+The ECO's detailed route stopped once on a pin that lost its access point beside a new cell:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_buffer_pool.g_buffer\[0\].u_line_buffer.g_row\[5\].stored\[0\]$_DFF_P_/SE does not have access point
+
+The script now takes such a pin's net off and routes again. Here that net was the scan enable,
+with 6,387 loads, so the second attempt rerouted it whole.
