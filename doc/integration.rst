@@ -81,7 +81,10 @@ figure, an estimate from the ports) against the 12 that the arbiter allows.
 Hand-off views
 --------------
 
-``make views`` builds every view from a clean checkout into ``build/``.
+``make handoff`` collects the views of both levels into ``build/handoff/rib_tile`` and
+``build/handoff/aucilla_rib``, each with a SHA256SUMS file. It builds nothing: the views come from
+``make signoff`` (both levels through the timing ECO, the tile's views, then ``make top-views``), and
+the hand-off refuses a level with a missing view or a view older than its final database.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +99,8 @@ Hand-off views
      - tile abstract, top abstract
      - placement and routing of the chip
    * - Liberty
-     - top
-     - chip timing at SS and FF
+     - tile, top
+     - chip timing at SS, TT and FF, one session each
    * - netlist (Verilog)
      - tile, top
      - simulation, equivalence and STA
@@ -105,8 +108,9 @@ Hand-off views
      - tile, top
      - parasitics for STA
    * - SDC
-     - tile, top, one per mode (func, shift, capture)
-     - constraints as signed off
+     - tile, top
+     - constraints as signed off, one file for every mode (set ``SIGNOFF_MODE`` to func, shift
+       or capture); it sources the port-budget helper of the sign-off installation
    * - grid description
      - top
      - strap layers, pitches, widths and the bump positions

@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 .PHONY: signoff signoff-tile signoff-top
 
-signoff: signoff-tile signoff-top checks
+signoff: signoff-tile signoff-top top-views checks
 
 signoff-tile: tile-eco tile-views
 	signoff run signoff/rib_tile.toml -j $(SIGNOFF_JOBS)

@@ -64,10 +64,13 @@ tile-cts: tile-place
 
 # ROUTING AND GDS
 .PHONY: tile-grt tile-route tile-final
+# Repair on global-route parasitics keeps margins for the extraction after routing, which read
+# 42.5 ps worse setup (clock-gate enables and ring outputs) and 10 slew misses on run tile-r2.
+TILE_GRT_MARGINS := SETUP_SLACK_MARGIN=45 SLEW_MARGIN=15 CAP_MARGIN=10
 tile-grt: tile-cts
-	$(TILE_STAGE) $(TILE_STAMPS)/grt $(TILE_RESULTS)/5_1_grt.odb "$(TILE_DONT_USE)" \
+	$(TILE_STAGE) $(TILE_STAMPS)/grt $(TILE_RESULTS)/5_1_grt.odb "$(TILE_DONT_USE) $(TILE_GRT_MARGINS)" \
 	  -- $(TILE_STAMPS)/cts flow/rib_tile/route.mk \
-	  -- "$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_1_grt"
+	  -- "$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' $(TILE_GRT_MARGINS) do-5_1_grt"
 	$(call tile_status,global route)
 
 tile-route: tile-grt
