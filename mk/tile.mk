@@ -89,8 +89,9 @@ tile-final: tile-route
 	$(call tile_status,final)
 
 # TIMING ECO
-# The last setup and hold misses are repaired on the routed database, with the flow's own SPEF,
-# and only the nets of changed cells are routed again. The result is the flow variant eco.
+# The last setup, hold and slew misses are repaired on the routed database with the flow's own SPEF.
+# The nets of changed cells lose their wires, and the flow's detailed route, fill and final report
+# then run on that database as the flow variant eco.
 TILE_ECO_RESULTS := $(TILE_BUILD)/results/asap7/rib_tile/eco
 .PHONY: tile-eco
 tile-eco: tile-final
@@ -98,9 +99,9 @@ tile-eco: tile-final
 	  -- $(TILE_STAMPS)/final $(TILE_SDC) flow/common/eco_timing.tcl \
 	  -- "mkdir -p $(TILE_ECO_RESULTS) && \
 	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
-	       RUN_LOG_NAME_STEM=eco ECO_LOG=$(TILE_BUILD)/logs/asap7/rib_tile/eco/eco.log \
+	       RUN_LOG_NAME_STEM=eco \
 	       ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=$(CURDIR)/$(TILE_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 && \
-	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' do-6_report do-gds"
+	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
 	$(call tile_status,timing ECO)
 
 # VIEWS

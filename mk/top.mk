@@ -95,9 +95,9 @@ top-eco: top-final
 	  -- $(TOP_STAMPS)/final $(TOP_SDC) flow/common/eco_timing.tcl \
 	  -- "mkdir -p $(TOP_ECO_RESULTS) && \
 	     $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
-	       RUN_LOG_NAME_STEM=eco ECO_LOG=$(TOP_BUILD)/logs/asap7/aucilla_rib/eco/eco.log \
+	       RUN_LOG_NAME_STEM=eco \
 	       ECO_SOURCE=$(TOP_RESULTS) ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 && \
-	     $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) do-6_report do-gds"
+	     $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
 	$(call top_status,timing ECO)
 
 # HAND-OFF VIEWS

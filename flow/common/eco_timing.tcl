@@ -88,50 +88,9 @@ dict for {name net} $changed_nets {
 utl::info FLW 750 "Timing ECO: [dict size $changed_nets] nets on $changed_cells new, resized or moved cells are routed again."
 global_route -end_incremental
 
-# DETAILED ROUTE
-# A pin of an untouched net can lose its access point beside a new cell (DRT-1231). The router's
-# log names the pin, whose net then loses its wires too, and the router runs again.
-set routed 0
-for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1}]} {
-    set routed 1
-    break
-  }
-  set stream [open $::env(ECO_LOG)]
-  set text [read $stream]
-  close $stream
-  set lost 0
-  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    # A large net, such as the scan enable, would be routed afresh in the middle of the old wiring,
-    # which left 903 violations once, so the ECO stops instead.
-    if {$net ne "NULL" && [llength [$net getITerms]] > 64} {
-      utl::error FLW 754 "Timing ECO: $pin has no access point, and its net [$net getName] is too large to route again."
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr lost
-    }
-  }
-  if {$lost == 0} {
-    utl::error FLW 751 "Timing ECO: detailed routing failed, and no pin without access point was named."
-  }
-  utl::info FLW 752 "Timing ECO: $lost nets without an access point lose their wires, attempt $attempt."
-  global_route -start_incremental
-  global_route -end_incremental
-}
-if {!$routed} {
-  utl::error FLW 753 "Timing ECO: detailed routing failed four times."
-}
-
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# HAND-OVER TO THE ROUTER
+# The flow's own detailed route runs in a fresh session on this database. Within this session, the
+# router stopped on pins whose access points a new neighbour had taken (DRT-1231), and a second
+# detailed_route here left 903 violations.
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
