@@ -735,6 +735,22 @@ allows, and the port delays in the SDC take the remaining difference into
 account (see the interface document). Insertion and skew are measured flat by
 a project script.
 
+The tile's tree is built by the tree builder from BUFx12 cells, with clock
+wires estimated on M5. Before it runs, each line-buffer clock gate is moved to
+the centre of its flops. After it, BUFx4 stages are added at the clock pin
+until the mean register arrival at SS reaches 300 ps, and each scan chain is
+stitched again so that neighbours in a chain share a leaf net. The chains were
+stitched by location before the tree existed, and otherwise about 3,100 scan
+links needed a hold buffer.
+
+The top's trunk, H-tree and taps are placed by script from BUFx12f cells. The
+tile clock pins hang on the taps directly. The top's own registers hang on a
+chain of delay stages at each tap, and their clock gates two stages earlier,
+since a gate and its own tree take about two stages. After the tree builder
+has built the nets below the chains, stages are added at the head of every
+chain until the top's mean arrival at SS reaches the tiles' mean, which is the
+tile clock pin's arrival plus the insertion in the tile's Liberty view.
+
 
 Timing budget
 -------------
@@ -802,6 +818,41 @@ the logic and wire budget is derived as follows.
 The port budgets shrink by the difference between 595 ps and the clock
 arrival at our side, which the SDC adds to the input delays (see the interface
 document).
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is signed off alone against these budgets, measured from the mean
+register arrival of the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay min / max (ps)
+     - Output delay min / max (ps)
+   * - ring (``cw_*``, ``ccw_*``)
+     - 35 / 780
+     - -35 / 613
+   * - element (``elem_*``)
+     - 0 / 330 + offset
+     - -offset / 330
+   * - spine and stop number
+     - 20 / 693
+     - 0 / 693
+   * - reset
+     - 20 / 450
+     - (input only)
+
+A ring output must hold 35 ps after the sender's clock, so the receiving tile
+may take 35 ps as its minimum input delay. The hold buffers therefore sit on
+the sender's side, where the output path has about 250 ps to spare, and the
+receiver's input path, which has the full 780 ps outside, needs none. The
+element offset is 595 ps less the 200 ps trunk and the tile's own mean
+arrival, about 80 ps at SS after the tree. At TT and FF the 595 ps and the
+200 ps are scaled by the planned buffer delay ratios of 0.75 and 0.6, as in the
+top's constraints. Only sign-off's one-corner sessions scale. The flow times
+both corners in one session and keeps the SS offset.
 
 
 Power grid

@@ -43,23 +43,27 @@ on this commit. Slack at placement is with ideal clocks, so it says nothing yet 
 ## Using the repository
 
 `make test` is the test command, and CI runs it through `.ci/run`. It runs the sign-off command's
-lock, design and bench checks at both levels with mutants at the top, the reference model's
-self-test, the four-state Icarus check, the tile's flow through placement, the floorplan check and
-the scan shift simulation on the placed tile with the failing cases of both, and the sign-off
-command's early checks on the placed tile and on the synthesized top. It takes about 30 minutes.
+lock, design, bench and coverage checks at both levels with mutants at the top, the reference
+model's self-test, the four-state Icarus check, the refusal cases of the IR, SLVT and hand-off
+checks, the tile's flow through placement with the floorplan check and the scan shift simulation
+and their failing cases, and the sign-off command's early checks on the placed tile and on the
+synthesized top. It takes about 30 minutes.
 
 | target | what it builds |
 |---|---|
 | `make bench` | the 12 testbench runs under Verilator, outside the sign-off command |
-| `make xcheck` | the four-state Icarus run |
+| `make xcheck` | the four-state Icarus run (about 6 minutes); `make xcheck-fails` its bad input |
 | `make model` | the reference model's table and review cases, and the Murphi models (about 15 minutes, not in CI) |
-| `make tile-place`, `make tile-views` | the tile through detailed placement, and its LEF and Liberty views |
-| `make top-place` | the top through detailed placement, with the tile as a macro |
+| `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-eco` | the tile's flow stages, each rerun only when the content of its inputs changes |
+| `make tile-views` | the tile's LEF and Liberty (SS, TT, FF, one session each) from its ECO result |
+| `make top-place` ... `make top-eco`, `make top-views` | the same stages for the top, with the tile as a macro |
+| `make signoff` | both levels to GDS, the sign-off command on the tile and then on the top, the top's views and `make checks` (hours; use `make -k`) |
+| `make checks` | the project's own checks on the sign-off runs: flat timing, insertion and skew, IR per instance at 1.25 times the workload power, SLVT share; `make checks-fail` their bad inputs |
+| `make scan-shift` | the shift simulation through every chain of the final tile and of the top through its tiles |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and grid files of both levels in `build/handoff/` |
 | `make tile-check`, `make top-check` | the floorplan and scan checks on the placed databases |
-| `make scan-shift` | the shift simulation through every chain of the placed tile and top |
-| `make tile-cts` | a trial clock tree of the tile |
 
-Results go to `build/`. Each flow stage is rerun only when the content of its inputs changes.
+Results go to `build/`.
 
 Tools the project needs: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with its ASAP7 platform, Yosys with its built-in slang front end,
