@@ -63,18 +63,54 @@ check_placement -verbose
 
 # NETS TO ROUTE AGAIN
 # Every net on a cell that is new, resized or moved loses its wires and is routed afresh.
-set changed_nets [dict create]
-set changed_cells 0
+# Their neighbours' nets go too: with the old wires in place, pins beside a new cell had no access
+# point left (DRT-1231 on scan enable pins, in a fresh session as well).
+set changed {}
+set rows [dict create]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   set name [$inst getName]
+  dict lappend rows [expr {[lindex [$inst getLocation] 1] / $row_height}] $inst
   if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} {
     continue
   }
-  incr changed_cells
+  lappend changed $inst
+}
+set reach [expr {$dbu}]
+set affected [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set row [expr {[lindex [$inst getLocation] 1] / $row_height}]
+  dict set affected [$inst getName] $inst
+  for {set other_row [expr {$row - 1}]} {$other_row <= $row + 1} {incr other_row} {
+    if {![dict exists $rows $other_row]} {
+      continue
+    }
+    foreach other [dict get $rows $other_row] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+        dict set affected [$other getName] $other
+      }
+    }
+  }
+}
+set changed_cells [llength $changed]
+set changed_nets [dict create]
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+# A neighbour keeps its clock wires, so that the trees stay as they were timed.
+dict for {name inst} $affected {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
       dict set changed_nets [$net getName] $net
     }
   }
@@ -85,7 +121,7 @@ dict for {name net} $changed_nets {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 750 "Timing ECO: [dict size $changed_nets] nets on $changed_cells new, resized or moved cells are routed again."
+utl::info FLW 750 "Timing ECO: [dict size $changed_nets] nets on $changed_cells new, resized or moved cells and [expr {[dict size $affected] - $changed_cells}] neighbours are routed again."
 global_route -end_incremental
 
 # HAND-OVER TO THE ROUTER
