@@ -3,9 +3,9 @@
 # file is checked before anything is copied, so a missing one leaves no hand-off of that level behind.
 HANDOFF_DIR = $(BUILD)/handoff
 
-# Both levels are handed off as they leave the timing ECO.
-HANDOFF_TILE_RESULTS ?= $(TILE_ECO_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
+# Both levels are handed off from their final results (mk/tile.mk and mk/top.mk).
+HANDOFF_TILE_RESULTS ?= $(TILE_FINAL_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_FINAL_RESULTS)
 HANDOFF_TILE_SPEF ?= $(HANDOFF_TILE_RESULTS)/6_final.spef
 HANDOFF_TOP_SPEF ?= $(HANDOFF_TOP_RESULTS)/6_final.spef
 HANDOFF_TOP_VIEWS ?= $(TOP_VIEWS)

@@ -8,8 +8,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: signoff-tile signoff-top top-views checks
 
-signoff-tile: tile-eco tile-views
+signoff-tile: tile-views
 	signoff run signoff/rib_tile.toml -j $(SIGNOFF_JOBS)
 
-signoff-top: top-eco
+signoff-top: top-$(TOP_FINAL_STAGE)
 	signoff run signoff/aucilla_rib.toml -j $(SIGNOFF_JOBS)

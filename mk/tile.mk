@@ -88,6 +88,13 @@ tile-final: tile-route
 	  -- "$(IMAGE_PYTHON) flow/common/layout_image.py --odb $(TILE_RESULTS)/6_final.odb --png $(TILE_BUILD)/rib_tile_routed.png"
 	$(call tile_status,final)
 
+# FINAL RESULT
+# The routed tile (base), or its timing ECO (eco) once that routes clean. The ECO has not yet given a
+# clean route (runs/tile_route.rst), so the hand-off, the top and sign-off take the routed tile.
+TILE_FINAL_VARIANT ?= base
+TILE_FINAL_STAGE = $(if $(filter eco,$(TILE_FINAL_VARIANT)),eco,final)
+TILE_FINAL_RESULTS = $(TILE_BUILD)/results/asap7/rib_tile/$(TILE_FINAL_VARIANT)
+
 # TIMING ECO
 # The last setup, hold and slew misses are repaired on the routed database with the flow's own SPEF.
 # The nets of changed cells lose their wires, and the flow's detailed route, fill and final report
@@ -107,10 +114,10 @@ tile-eco: tile-final
 # VIEWS
 # Each corner is written in a session of its own, because with both loaded the fast view
 # takes the slow corner's clock-to-output.
-# They come from the database after the timing ECO, or from an earlier one (TILE_VIEW_SOURCE = 4_cts)
-# so that the top can start before the tile is routed.
+# They come from the final database, or from an earlier one (TILE_VIEW_SOURCE = 4_cts) so that the
+# top can start before the tile is routed.
 TILE_VIEW_SOURCE ?= 6_final
-TILE_VIEW_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,eco,$(TILE_VIEW_SOURCE))))
+TILE_VIEW_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,$(TILE_FINAL_STAGE),$(TILE_VIEW_SOURCE))))
 TILE_VIEW_VARIANT = $(if $(filter eco,$(TILE_VIEW_STAGE)),eco,base)
 TILE_VIEWS = $(TILE_BUILD)/views
 tile-views: tile-$(TILE_VIEW_STAGE)

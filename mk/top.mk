@@ -15,7 +15,7 @@ TOP_TILE_LIB_SLOW ?= $(abspath $(BUILD))/rib_tile/views/rib_tile_slow.lib
 TOP_TILE_LIB_TYPICAL ?= $(abspath $(BUILD))/rib_tile/views/rib_tile_typical.lib
 TOP_TILE_LIB_FAST ?= $(abspath $(BUILD))/rib_tile/views/rib_tile_fast.lib
 TOP_TILE = $(TOP_TILE_LEF) $(TOP_TILE_LIB_SLOW) $(TOP_TILE_LIB_TYPICAL) $(TOP_TILE_LIB_FAST)
-TOP_TILE_GDS ?= $(abspath $(BUILD))/rib_tile/results/asap7/rib_tile/eco/6_final.gds
+TOP_TILE_GDS ?= $(TILE_FINAL_RESULTS)/6_final.gds
 
 # DONT_USE_CELLS replaces the platform's list, so that list is repeated here. DFFHQx4 has no
 # scan twin. Synthesis leaves out scan flops, which only the scan swap brings in.
@@ -100,17 +100,23 @@ top-eco: top-final
 	     $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
 	$(call top_status,timing ECO)
 
+# FINAL RESULT
+# As for the tile: the routed top (base), or its timing ECO (eco).
+TOP_FINAL_VARIANT ?= base
+TOP_FINAL_STAGE = $(if $(filter eco,$(TOP_FINAL_VARIANT)),eco,final)
+TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/aucilla_rib/$(TOP_FINAL_VARIANT)
+
 # HAND-OFF VIEWS
-# The top's own abstract and timing views, from the ECO result, one corner a session.
+# The top's own abstract and timing views, from its final result, one corner a session.
 TOP_VIEWS = $(TOP_BUILD)/views
 .PHONY: top-views
-top-views: top-eco
-	$(TOP_STAGE) $(TOP_STAMPS)/views $(TOP_VIEWS)/aucilla_rib_fast.lib "" \
-	  -- $(TOP_STAMPS)/eco $(TOP_SDC) flow/aucilla_rib/views.tcl \
+top-views: top-$(TOP_FINAL_STAGE)
+	$(TOP_STAGE) $(TOP_STAMPS)/views $(TOP_VIEWS)/aucilla_rib_fast.lib "$(TOP_FINAL_VARIANT)" \
+	  -- $(TOP_STAMPS)/$(TOP_FINAL_STAGE) $(TOP_SDC) flow/aucilla_rib/views.tcl \
 	  -- "mkdir -p $(TOP_VIEWS) && \
-	     $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_DIR=$(TOP_VIEWS) && \
-	     $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DIR=$(TOP_VIEWS) && \
-	     $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_DIR=$(TOP_VIEWS)"
+	     $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow VIEW_DIR=$(TOP_VIEWS) && \
+	     $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/views.tcl RUN_LOG_NAME_STEM=views_typical CORNERS=typical VIEW_DIR=$(TOP_VIEWS) && \
+	     $(TOP_ORFS) FLOW_VARIANT=$(TOP_FINAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast VIEW_DIR=$(TOP_VIEWS)"
 
 # BUMP FEED POINTS
 # The sign-off sources are written from the built grid and committed, so regenerate them whenever

@@ -3,8 +3,8 @@ design = "designs/rib_tile.json"
 
 [files]
 synth = "build/rib_tile/results/asap7/rib_tile/base/1_2_yosys.v"
-odb = "build/rib_tile/results/asap7/rib_tile/eco/6_final.odb"
-gds = "build/rib_tile/results/asap7/rib_tile/eco/6_final.gds"
+odb = "build/rib_tile/results/asap7/rib_tile/base/6_final.odb"
+gds = "build/rib_tile/results/asap7/rib_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,6 @@
 # GDS
 # The tile's own GDS is merged into the top's at its eight instances.
-export TOP_TILE_GDS ?= $(REPO_ROOT)/build/rib_tile/results/asap7/rib_tile/eco/6_final.gds
+export TOP_TILE_GDS ?= $(REPO_ROOT)/build/rib_tile/results/asap7/rib_tile/base/6_final.gds
 export ADDITIONAL_GDS = $(TOP_TILE_GDS)
 
 # FINAL REPORT
