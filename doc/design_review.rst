@@ -132,9 +132,10 @@ run is ``make xcheck``.
        500 ps. An element input leaves 465 ps inside where sign-off grants
        560 ps, and a registered output changes about 57 ps before the
        element's edge and misses hold.
-     - The tree places element-port registers as near 595 ps as the cap
-       allows, and the SDC corrects the port delays by the remaining
-       difference (see R-1).
+     - The SDC corrects the port delays by the difference between 595 ps
+       and the registers' mean arrival (see R-1). The registers sit at the
+       tiles' mean, about 500 ps at SS, since all flops must stay within
+       100 ps of each other.
      - Sign-off timing at both levels with the offsets of
        ``constraints/aucilla_rib.sdc`` and ``constraints/rib_tile.sdc``. Not
        run yet, and the flat timing script is not written yet.

@@ -730,9 +730,11 @@ own tree from that pin, and the top's flops are balanced to the tiles' flops.
      - estimate
 
 The processor and memory elements are balanced to 595 ps from the same root.
-The tree therefore places our element-port registers as near 595 ps as the cap
-allows, and the port delays in the SDC take the remaining difference into
-account (see the interface document). Insertion and skew are measured flat by
+Our element-port registers sit at the tiles' mean arrival, about 500 ps at SS
+after the trees (an estimate from the flow), and the port delays in the SDC take
+the difference to 595 ps into account (see the interface document). A separate
+delay for the element-port registers was not built, because every flop of the
+array must stay within 100 ps of the others. Insertion and skew are measured flat by
 a project script.
 
 The tile's tree is built by the tree builder from BUFx12 cells, with clock

@@ -82,20 +82,47 @@ Causes and fixes:
 * Static drop: 0.463% on VDD and 0.486% on VSS against the tile's 0.5% share. The M5 strap pairs now
   run every 4.32 um instead of 5.4 um.
 
-Second route and ECO
---------------------
+Second and third route, and the ECO
+-----------------------------------
 
 Run tile-r2 rebuilt the tile with the denser M5 straps and the wider clock pin (see
 `top pin access <top_pin_access.rst>`_). Global route again had no overflow (52.4% used), and the
-detailed router ended with no violation. On the flow's extraction the routed tile started its
-ECO at -42.5 ps setup and +2.6 ps hold (two corners loaded). The ECO resized 88 cells, 65 of
-them to SLVT, added 10 slew buffers and 78 hold buffers, and routed 378 nets again.
+detailed router ended with no violation. On the flow's extraction the routed tile read -42.5 ps of
+setup, 42.6 ps worse than at global route, on the clock-gate enables and ring outputs.
 
-The ECO's detailed route stopped once on a pin that lost its access point beside a new cell:
+The timing ECO on tile-r2 repaired it on paper (88 cells resized, 65 of them to SLVT, 10 slew buffers
+and 78 hold buffers, 378 nets to route again), but its routing did not finish clean:
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin u_buffer_pool.g_buffer\[0\].u_line_buffer.g_row\[5\].stored\[0\]$_DFF_P_/SE does not have access point
 
-The script now takes such a pin's net off and routes again. Here that net was the scan enable,
-with 6,387 loads, so the second attempt rerouted it whole.
+A second detailed_route in the same session, after that pin's net lost its wires, ended at 903
+violations (480 shorts, 283 end-of-line keep-outs) after 64 passes. Handing the repaired database to
+the flow's own detailed route in a fresh session stopped with the same error on two other scan
+enable pins. The script now also routes again the signal nets of every cell beside a changed one;
+that version has not been run to the end.
+
+Run tile-r3 therefore moved the margin to the repair at global route: 45 ps of setup, 15% of slew
+and 10% of capacitance. After routing, the flow's extraction read -7.0 ps of setup and -6.8 ps of
+hold (both corners in one session), against -42.5 ps on tile-r2. Its routed database (variant base)
+is the tile that the top, the sign-off run and the hand-off take in this state of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-r2
+     - tile-r3
+   * - setup WNS at global route, after repair (ps)
+     - +0.1
+     - +4.3 (45 ps margin not reached on 821 endpoints)
+   * - setup WNS after routing, flow extraction (ps)
+     - -42.5
+     - -7.0
+   * - hold WNS after routing, flow extraction (ps)
+     - +2.6
+     - -6.8
+   * - detailed route violations
+     - 0
+     - 0
