@@ -1802,6 +1802,42 @@ module aucilla_rib_tb;
     end
     axi_write(ADDR_ECC_COUNT + 12'(4 * 6), 32'hFFFF_FFFF);
     expect_read(ADDR_ECC_COUNT + 12'(4 * 6), 32'h0, "ECC_COUNT_6 after clearing");
+
+    // every bit of the stored word, two neighbours per arm, in a stream from stop 0
+    fixed_dest[0] = 1;
+    error_allowed_from[0] = 1'b1;
+    tx_auto[0] = 1'b1;
+    tx_lines_left[0] = -1;
+    wait_cycles(40);
+    flagged_before = beats_flagged;
+    arms = 0;
+    for (int low = 0; low <= 136; low += 2) begin
+      axi_write(ADDR_INJECT, inject_word(0, low, low == 136 ? 0 : low + 1, 1'b1));
+      wait_inject_idle();
+      arms++;
+    end
+
+    // The setting stays in the tile after its beat, and must flip nothing more on any ring.
+    error_allowed_from[0] = 1'b0;
+    tx_auto[0] = 1'b0;
+    while (tx_busy[0]) begin
+      @(negedge clk);
+    end
+    all_traffic(PATTERN_RANDOM, READY_ALWAYS, 1'b0);
+    wait_cycles(400);
+    drain(1000);
+    axi_read(ADDR_ECC_COUNT + 12'(4 * 1), data);
+    $display("ecc sweep: %0d double-error arms over bits 0 to 136, %0d beats flagged", arms,
+             beats_flagged - flagged_before);
+    if (beats_flagged - flagged_before != arms) begin
+      check_failed($sformatf("%0d flagged beats for %0d double-error arms covering bits 0 to 136",
+                             beats_flagged - flagged_before, arms));
+    end
+    if (data != {16'(arms), 16'h0}) begin
+      check_failed($sformatf("ECC_COUNT_1 reads %0d corrected, %0d uncorrected after %0d double-error arms",
+                             data[15:0], data[31:16], arms));
+    end
+    axi_write(ADDR_ECC_COUNT + 12'(4 * 1), 32'h0);
   endtask
 
   task automatic ring_reset(input int length);
