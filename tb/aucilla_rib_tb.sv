@@ -1269,8 +1269,9 @@ module aucilla_rib_tb;
   endtask
 
   // Lines from the given sources reach a held element one after the other, so each has arrived
-  // before the next is sent. They must drain in that order, and the first two back to back, as
-  // an idle stop holds at least two credits. The spacing of their drains is returned.
+  // before the next is sent. They must drain in that order. After the first arrival the stop sets
+  // aside free buffers until LINE_BUFFERS - 1 are receiving, so that many drain back to back. The
+  // spacing of their drains is returned.
   task automatic held_lines(input int dest, input int sources[$], input string what, output int spacing);
     int target;
     int fitting;
@@ -1293,7 +1294,7 @@ module aucilla_rib_tb;
                              sources.size() - drain_sources[dest].size()));
       drain_sources[dest].delete();
     end
-    fitting = rib_pkg::LINE_BUFFERS > 2 ? 2 : 1;
+    fitting = rib_pkg::LINE_BUFFERS - 1;
     spacing = 0;
     for (int line = 1; line < drain_starts[dest].size(); line++) begin
       spacing = spacing * 64 + drain_starts[dest][line] - drain_starts[dest][line - 1];
