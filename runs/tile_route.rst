@@ -100,8 +100,16 @@ and 78 hold buffers, 378 nets to route again), but its routing did not finish cl
 A second detailed_route in the same session, after that pin's net lost its wires, ended at 903
 violations (480 shorts, 283 end-of-line keep-outs) after 64 passes. Handing the repaired database to
 the flow's own detailed route in a fresh session stopped with the same error on two other scan
-enable pins. The script now also routes again the signal nets of every cell beside a changed one;
-that version has not been run to the end.
+enable pins. The script now also routes again the signal nets of every cell beside a changed one (2,007 nets
+on 146 changed cells and 965 neighbours, run on tile-r3 with four threads), and the fresh router
+still stopped on the same two pins:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_rx_port.elem_rx_data\[30\]$_DFFE_PP_/SE does not have access point
+   [ERROR DRT-1231] Pin u_buffer_pool.g_buffer\[3\].u_line_buffer.g_row\[6\].stored\[55\]$_DFF_P_/SE does not have access point
+
+Neither flop was moved or resized by the ECO, and the cause is not found yet.
 
 Run tile-r3 therefore moved the margin to the repair at global route: 45 ps of setup, 15% of slew
 and 10% of capacitance. After routing, the flow's extraction read -7.0 ps of setup and -6.8 ps of
