@@ -1425,7 +1425,7 @@ module aucilla_rib_tb;
   endtask
 
   task automatic run_stalls();
-    cycle_limit = 10000;
+    cycle_limit = 16000;
     header_noise = 1'b1;
     all_traffic(PATTERN_RANDOM, READY_BURSTS, 1'b1);
     cmd_gap_max = 6;
@@ -1437,6 +1437,14 @@ module aucilla_rib_tb;
     end
     wait_cycles(2000);
     drain(3000);
+
+    // Short rounds into stalling elements, each drained before the next, so the pools often
+    // turn from idle to sending and receiving at once.
+    for (int round = 0; round < 20; round++) begin
+      all_traffic(PATTERN_RANDOM, READY_BURSTS, 1'b1);
+      wait_cycles(300);
+      drain(3000);
+    end
 
     // Stops that only receive set aside more buffers, so lines queue behind a stalled element.
     for (int phase = 0; phase < 2; phase++) begin
