@@ -164,14 +164,17 @@ def main():
         fail("placed databases give estimated parasitics only: add --estimate")
 
     # INPUTS
-    if args.top_odb:
+    # Either level may come from a database with wire estimates, the other from its sign-off run.
+    if args.top_odb or args.block_odb:
         for path in (args.top_odb, args.block_odb):
-            if not path or not os.path.isfile(path):
+            if path and not os.path.isfile(path):
                 fail(f"missing placed database {path}")
         # Wire estimates do not depend on the corner, so one set of views serves all.
         libs = libraries(corners[0], ["RVT", "LVT", "SLVT"], os.path.join(args.out, "liberty"))
-        args.top_netlist, args.top_parasitics = estimate_views(args, args.top, args.top_odb, libs, corners)
-        args.block_netlist, args.block_parasitics = estimate_views(args, args.block, args.block_odb, libs, corners)
+        if args.top_odb:
+            args.top_netlist, args.top_parasitics = estimate_views(args, args.top, args.top_odb, libs, corners)
+        if args.block_odb:
+            args.block_netlist, args.block_parasitics = estimate_views(args, args.block, args.block_odb, libs, corners)
     for path in (args.top_netlist, args.block_netlist):
         if not path or not os.path.isfile(path):
             fail(f"missing netlist {path}")

@@ -1,5 +1,7 @@
 include = ["signoff/aucilla_rib.limits.toml", "signoff/aucilla_rib_bumps.toml"]
 design = "designs/aucilla_rib.json"
+# The top holds eight tiles flat in its layout checks, so every tool gets twice the time.
+patience = 2
 
 [files]
 synth = "build/aucilla_rib/results/asap7/aucilla_rib/base/1_2_yosys.v"
