@@ -2,9 +2,10 @@ Runs
 ====
 
 Every flow run that decided something, newest last. Slack is at the slow corner (SS, 0.63 V,
-100 C) with 5% derates and 28 ps setup uncertainty, ideal clocks before the tree. Hold at placement
-is read at the fast corner with ideal clocks, so it is only a pointer to the repair that the tree
-stage must do. Overflow and DRC need global and detailed routing, which no run has reached yet.
+100 C) with 5% derates and 28 ps setup uncertainty, and hold at the fast corner, unless a cell
+names another source. Up to the clock tree, slack is the flow's with ideal clocks; after it, the
+flow's on its own parasitics, or the sign-off command's where the cell says sign-off. The sign-off
+runs' main figures are recorded in runs/signoff.csv, which ``signoff run --record`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +230,50 @@ stage must do. Overflow and DRC need global and detailed routing, which no run h
      - not run
      - not recorded
      - `top pin access <top_pin_access.rst>`_
+   * - tile-r3
+     - rib_tile
+     - 4
+     - GDS, repair margins at global route (sign-off run tile-s2)
+     - -7.3 (sign-off)
+     - -13.1 (sign-off)
+     - -5.6 (sign-off, SS)
+     - 0
+     - 0 (router), DRC pass
+     - 4,652
+     - `tile route <tile_route.rst>`_
+   * - tile-e3
+     - rib_tile
+     - 4
+     - timing ECO on tile-r3, stopped in detailed route (DRT-1231)
+     - +4.9 (before routing)
+     - not recorded
+     - +6.0 (before routing)
+     - not run
+     - not run
+     - not recorded
+     - `tile route <tile_route.rst>`_
+   * - top-c4
+     - aucilla_rib
+     - 4
+     - clock tree, balanced to the tiles
+     - +18.3
+     - 0
+     - +7.7
+     - not run
+     - not run
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - top-r1
+     - aucilla_rib
+     - 4
+     - global and detailed route
+     - +7.7 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - see top-s1
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.
