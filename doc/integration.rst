@@ -13,8 +13,10 @@ Placement
 
 The block is 304.884 x 320.760 um, with the tile at 60.210 x 144.720 um,
 8.046 um channels between tiles and a 20.520 um spine. These figures are from
-the placement runs tile-p6 and top-p5 (``runs/runs.rst``) at ``LINE_BUFFERS`` = 4.
-The outline can still change when the tile is routed. The pins are grouped by edge.
+the placement runs tile-p6 and top-p5 (``runs/runs.rst``) at ``LINE_BUFFERS`` = 4,
+and both levels were routed on this outline (runs tile-r3 and top-r1). The tile's
+width is not a multiple of the M4 to M6 pitches, so the ring and spine pins of the
+lower row, turned 180 degrees, lie off the top's tracks. The pins are grouped by edge.
 
 .. list-table::
    :header-rows: 1
