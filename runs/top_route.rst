@@ -54,8 +54,45 @@ Route
 -----
 
 Global route (run top-r1) had no overflow, with 10.1% of the resources used; setup was repaired to
-+7.7 ps and 714 more hold buffers went in. The detailed router started from 8,663 violations and
-was at 1,872 after its second pass.
++7.7 ps and 714 more hold buffers went in. The detailed router converged slowly, and we stopped it
+after its seventh pass, about 70 minutes in, so no routed top database was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Violations
+     - 8,663
+     - 1,872
+     - 1,480
+     - 483
+     - 349
+     - 298
+     - 253
+   * - Minutes
+     - 25
+     - 10
+     - 8
+     - 4
+     - 3.5
+     - 3.5
+     - 4
+
+The seventh pass ended at 232. The report after the fifth pass (134 end-of-line keep-outs, 77
+spacing, 58 shorts and 37 others) places them in columns at x = 88.30 um and 224.81 um, 0.17 um
+inside the west edges of u_tile_6 and u_tile_4, at y = 101 to 144 um, where the ring pins of the
+lower row sit. Those tiles are turned 180 degrees, and the tile's height is not a multiple of the M4
+and M6 pitches, so their ring pins lie off the top's tracks, as the floorplan report already said
+(off-track pin error 3.904 um summed over the y pins). An outline with width and height on common
+multiples of the site, row and pin-layer pitches would put every turned pin on a track; it needs
+the tile to be placed and routed again.
 
 Flat timing before the top's extraction
 ---------------------------------------
