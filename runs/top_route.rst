@@ -55,7 +55,7 @@ Route
 
 Global route (run top-r1) had no overflow, with 10.1% of the resources used; setup was repaired to
 +7.7 ps and 714 more hold buffers went in. The detailed router converged slowly, and we stopped it
-after its seventh pass, about 70 minutes in, so no routed top database was written:
+after its eighth pass, about 75 minutes in, so no routed top database was written:
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +68,7 @@ after its seventh pass, about 70 minutes in, so no routed top database was writt
      - 4
      - 5
      - 6
+     - 7
    * - Violations
      - 8,663
      - 1,872
@@ -76,16 +77,18 @@ after its seventh pass, about 70 minutes in, so no routed top database was writt
      - 349
      - 298
      - 253
+     - 232
    * - Minutes
+     - 17
      - 25
      - 10
      - 8
      - 4
      - 3.5
+     - 3
      - 3.5
-     - 4
 
-The seventh pass ended at 232. The report after the fifth pass (134 end-of-line keep-outs, 77
+The report after the fifth pass (134 end-of-line keep-outs, 77
 spacing, 58 shorts and 37 others) places them in columns at x = 88.30 um and 224.81 um, 0.17 um
 inside the west edges of u_tile_6 and u_tile_4, at y = 101 to 144 um, where the ring pins of the
 lower row sit. Those tiles are turned 180 degrees, and the tile's height is not a multiple of the M4

@@ -14,7 +14,7 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 
 The block is **not signed off**. The tile is routed to GDS and the sign-off command has run in
 full on it (SIGNOFF FAIL: mutants, slack, electrical; the bench has since caught the mutants). The
-top is globally routed; its detailed route had not converged (232 violations after seven passes, at the
+top is globally routed; its detailed route had not converged (232 violations after eight passes, at the
 lower tiles' ring pins) and was stopped, so the top's sign-off run has not been made. The misses are
 listed in [signoff/pending](signoff/pending).
 
