@@ -167,14 +167,21 @@ dict for {check offset_corner} $offset_corners {
 set outside [at_mean_arrival clk]
 
 if {$test_mode_on} {
-  # Test modes: every port gets the scan budget against the ring clock.
+  # Test modes: every port gets the scan budget. The AXI master is clocked from axi_clk_out in every
+  # mode, so the AXI ports count from the forwarded clock at its port, as in func; the others count
+  # from the ring clock. Against the ring clock's mean, the AXI inputs missed hold by 119.4 ps at SS
+  # (run flat-e1), because the AXI registers sit behind the divider's gate, later than the mean.
   set test_outside 3000
-  set all_inputs_but_clock [list {*}$element_inputs {*}$axi_inputs {*}$other_inputs]
-  set all_outputs_but_clock [list {*}$element_outputs {*}$axi_outputs {*}$other_outputs]
-  set_input_delay {*}$outside -max $test_outside $all_inputs_but_clock
-  set_input_delay {*}$outside -min 0 $all_inputs_but_clock
-  set_output_delay {*}$outside -max $test_outside $all_outputs_but_clock
-  set_output_delay {*}$outside -min 0 $all_outputs_but_clock
+  set ring_inputs_test [list {*}$element_inputs {*}$other_inputs]
+  set ring_outputs_test [list {*}$element_outputs {*}$other_outputs]
+  set_input_delay {*}$outside -max $test_outside $ring_inputs_test
+  set_input_delay {*}$outside -min 0 $ring_inputs_test
+  set_output_delay {*}$outside -max $test_outside $ring_outputs_test
+  set_output_delay {*}$outside -min 0 $ring_outputs_test
+  set_input_delay -clock axi_clk_out -max $test_outside $axi_inputs
+  set_input_delay -clock axi_clk_out -min 0 $axi_inputs
+  set_output_delay -clock axi_clk_out -max $test_outside $axi_outputs
+  set_output_delay -clock axi_clk_out -min 0 $axi_outputs
 } else {
   # Element ports: the element launches and captures at its own clock, our registers sit at the mean.
   # An input therefore arrives the element offset later than the mean-based delay says, so the offset

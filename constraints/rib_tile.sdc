@@ -71,7 +71,15 @@ set ring_hold 35
 set ring_wire 450
 set ring_receiver [expr {943 - $ring_sender - $ring_wire}]
 set_input_delay {*}$outside -max [expr {$ring_sender + $ring_wire}] $ring_inputs
-set_input_delay {*}$outside -min $ring_hold $ring_inputs
+# The flow alone repairs ring-input hold against 12 ps more: after detailed routing and extraction,
+# sign-off read those inputs 11.6 ps worse than the flow's 6 ps margin at global route (runs tile-r3,
+# tile-s2: -5.6 ps at SS on 49 ring inputs). Sign-off modes and the timing views keep the budget.
+set ring_hold_flow_margin 12
+if {$mode eq "flow" && !([info exists ::abstract_view] && $::abstract_view)} {
+  set_input_delay {*}$outside -min [expr {$ring_hold - $ring_hold_flow_margin}] $ring_inputs
+} else {
+  set_input_delay {*}$outside -min $ring_hold $ring_inputs
+}
 set_output_delay {*}$outside -max [expr {$ring_wire + $ring_receiver}] $ring_outputs
 set_output_delay {*}$outside -min [expr {-$ring_hold}] $ring_outputs
 
@@ -112,7 +120,14 @@ set_output_delay {*}$outside -min [expr {-$element_offset}] $element_outputs
 # Registered on both sides: 250 ps inside the tile, the rest for the top's wire to the spine centre.
 set spine_tile 250
 set spine_top [expr {943 - $spine_tile}]
-set_input_delay {*}$outside -max $spine_top $inner_inputs
+# The flow alone times spine inputs 15 ps tighter: sign-off read -12.3 ps at SS on spine_cmd_credit
+# into a port register clocked 64 ps before the tile's mean, after the flow's repair (run tile-r4).
+set spine_flow_margin 15
+if {$mode eq "flow" && !([info exists ::abstract_view] && $::abstract_view)} {
+  set_input_delay {*}$outside -max [expr {$spine_top + $spine_flow_margin}] $inner_inputs
+} else {
+  set_input_delay {*}$outside -max $spine_top $inner_inputs
+}
 set_input_delay {*}$outside -min 20 $inner_inputs
 set_output_delay {*}$outside -max $spine_top $inner_outputs
 set_output_delay {*}$outside -min 0 $inner_outputs

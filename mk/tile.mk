@@ -14,7 +14,9 @@ TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) SDF* *_ASAP7_75t_SL
 
 # Stages run one after the other in one sub-make each, whatever -j the caller gave.
-TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) NUM_CORES=$(THREADS)
+# MAKE_TRACKS goes on the command line, because the platform's settings overwrite the design's.
+TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) NUM_CORES=$(THREADS) \
+	MAKE_TRACKS=$(CURDIR)/flow/common/tracks.tcl
 
 define tile_status
 	@{ echo "stage: $(1)"; date -u +"updated: %Y-%m-%d %H:%M UTC"; \
@@ -38,7 +40,7 @@ tile-floorplan: tile-synth
 	  -- "$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/outline.tcl RUN_LOG_NAME_STEM=outline"
 	$(TILE_STAGE) $(TILE_STAMPS)/floorplan $(TILE_RESULTS)/2_floorplan.odb "$(TILE_DONT_USE)" \
 	  -- $(TILE_STAMPS)/outline $(TILE_BUILD)/outline.mk flow/rib_tile/floorplan.mk \
-	     flow/rib_tile/pins.tcl flow/rib_tile/pdn.tcl flow/common/scan_swap.tcl \
+	     flow/rib_tile/pins.tcl flow/rib_tile/pdn.tcl flow/common/scan_swap.tcl flow/common/tracks.tcl \
 	  -- "$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' do-floorplan"
 	$(call tile_status,floorplan)
 
@@ -66,7 +68,7 @@ tile-cts: tile-place
 .PHONY: tile-grt tile-route tile-final
 # Repair on global-route parasitics keeps margins for the extraction after routing, which read
 # 42.5 ps worse setup (clock-gate enables and ring outputs) and 10 slew misses on run tile-r2.
-TILE_GRT_MARGINS := SETUP_SLACK_MARGIN=45 SLEW_MARGIN=15 CAP_MARGIN=10
+TILE_GRT_MARGINS := SETUP_SLACK_MARGIN=45 SLEW_MARGIN=25 CAP_MARGIN=10
 tile-grt: tile-cts
 	$(TILE_STAGE) $(TILE_STAMPS)/grt $(TILE_RESULTS)/5_1_grt.odb "$(TILE_DONT_USE) $(TILE_GRT_MARGINS)" \
 	  -- $(TILE_STAMPS)/cts flow/rib_tile/route.mk \
@@ -107,7 +109,7 @@ tile-eco: tile-final
 	  -- "mkdir -p $(TILE_ECO_RESULTS) && \
 	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
 	       RUN_LOG_NAME_STEM=eco \
-	       ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=$(CURDIR)/$(TILE_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 && \
+	       ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=$(CURDIR)/$(TILE_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_REROUTE=all && \
 	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
 	$(call tile_status,timing ECO)
 

@@ -26,7 +26,7 @@ TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) SDF*
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
 	WORK_HOME=$(TOP_BUILD) NUM_CORES=$(THREADS) TOP_TILE_LEF=$(TOP_TILE_LEF) \
 	TOP_TILE_LIB_SLOW=$(TOP_TILE_LIB_SLOW) TOP_TILE_LIB_FAST=$(TOP_TILE_LIB_FAST) \
-	TOP_TILE_LIB_TYPICAL=$(TOP_TILE_LIB_TYPICAL)
+	TOP_TILE_LIB_TYPICAL=$(TOP_TILE_LIB_TYPICAL) MAKE_TRACKS=$(CURDIR)/flow/common/tracks.tcl
 
 define top_status
 	@{ echo "stage: $(1)"; date -u +"updated: %Y-%m-%d %H:%M UTC"; \
@@ -44,7 +44,7 @@ top-synth: $(TOP_TILE_VIEWS)
 
 top-floorplan: top-synth
 	$(TOP_STAGE) $(TOP_STAMPS)/floorplan $(TOP_RESULTS)/2_floorplan.odb "$(TOP_DONT_USE)" \
-	  -- $(TOP_STAMPS)/synth flow/aucilla_rib/floorplan.mk $(TOP_FLOORPLAN_HOOKS) flow/common/scan_swap.tcl \
+	  -- $(TOP_STAMPS)/synth flow/aucilla_rib/floorplan.mk $(TOP_FLOORPLAN_HOOKS) flow/common/scan_swap.tcl flow/common/tracks.tcl \
 	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' clean_floorplan do-floorplan"
 	$(call top_status,floorplan)
 

@@ -83,8 +83,10 @@ set net [clock_buffer clock_root $root_x $spine_y $net]
 set tap_nets {}
 set top_nets {}
 set gate_nets {}
+set divider_nets {}
 set stages $::env(TOP_CLOCK_DELAY_STAGES)
 set gate_stage [expr {$stages - $::env(TOP_CLOCK_GATE_ADVANCE)}]
+set divider_stage [expr {max(0, $gate_stage - $::env(TOP_CLOCK_DIVIDER_ADVANCE))}]
 foreach {first second} {0 1 2 3} side {west east} {
   set branch_x [expr {([lindex $taps $first] + [lindex $taps $second]) / 2.0}]
   set branch_net [clock_buffer clock_branch_$side $branch_x $spine_y $net]
@@ -96,13 +98,20 @@ foreach {first second} {0 1 2 3} side {west east} {
       if {$stage == $gate_stage} {
         set gate_net $delayed
       }
+      if {$stage == $divider_stage} {
+        set divider_net $delayed
+      }
       set delayed [clock_buffer clock_delay_${column}_$stage [lindex $taps $column] $spine_y $delayed]
     }
     if {$gate_stage >= $stages} {
       set gate_net $delayed
     }
+    if {$divider_stage >= $stages} {
+      set divider_net $delayed
+    }
     lappend top_nets $delayed
     lappend gate_nets $gate_net
+    lappend divider_nets $divider_net
   }
 }
 
@@ -110,6 +119,20 @@ foreach {first second} {0 1 2 3} side {west east} {
 # A tile's clock pin goes to its own column's tap. Every other sink goes to the delayed net of the
 # tap nearest to it along the spine, a clock gate TOP_CLOCK_GATE_ADVANCE stages earlier, because
 # the gate and its own tree make up for those stages.
+# A gate forwards its clock when its output also drives something other than a flop, such as the
+# divider's gate, whose output leaves on axi_clk_out.
+proc forwards_clock {inst} {
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
 set counts {0 0 0 0}
 foreach iterm $sinks {
   lassign [$iterm getAvgXY] found x y
@@ -123,6 +146,10 @@ foreach iterm $sinks {
   set master [[[$iterm getInst] getMaster] getName]
   if {$master eq "rib_tile"} {
     $iterm connect [lindex $tap_nets $nearest]
+  } elseif {[string match ICG* $master] && [forwards_clock [$iterm getInst]]} {
+    $iterm connect [lindex $divider_nets $nearest]
+    lset counts $nearest [expr {[lindex $counts $nearest] + 1}]
+    utl::info FLW 733 "Clock trunk: gate [[$iterm getInst] getName] forwards its clock and hangs at stage $divider_stage."
   } elseif {[string match ICG* $master]} {
     $iterm connect [lindex $gate_nets $nearest]
     lset counts $nearest [expr {[lindex $counts $nearest] + 1}]

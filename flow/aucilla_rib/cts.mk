@@ -11,6 +11,11 @@ export TOP_CLOCK_TRUNK_STEP = 50
 export TOP_CLOCK_DELAY_STAGES = 6
 # Clock gates hang this many stages earlier, since a gate and the tree below it take about two stages.
 export TOP_CLOCK_GATE_ADVANCE = 2
+# The divider's gate, whose clock also leaves on axi_clk_out, hangs this many stages earlier still:
+# its flops sit behind one more buffer, and the estimate on the first routed top (run flat-e1) put
+# them at 602.2 ps against the 595 ps cap, 77 ps after the top's mean, so that hold from clk and
+# from the AXI inputs in test modes failed there. Three stages are an estimate of about 50 ps.
+export TOP_CLOCK_DIVIDER_ADVANCE = 3
 export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -7,6 +7,7 @@ export TOP_SPINE = 20.0
 export TOP_EDGE_ROWS = 12
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
+# Tracks: flow/common/tracks.tcl, as in the tile, passed as MAKE_TRACKS by mk/top.mk.
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 

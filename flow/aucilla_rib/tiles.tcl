@@ -119,9 +119,23 @@ proc best_origin {residues track_origin track_pitch axis nominal grid window spa
 # TILE PLACEMENT
 # Stops 0 to 3 run west to east in the upper row (R0), stops 4 to 7 east to west in the lower row (R180),
 # so stop 4 sits below stop 3 and stop 7 below stop 0, and every ring crosses the end channels once.
-# A tile may move a third of the edge strip up or down, so the port buffers keep their rows.
+# Each origin is searched on the manufacturing grid within one period of the pin layers' tracks around
+# its nominal place. The upper row's nominal origins are on that period already. With the tracks of
+# flow/common/tracks.tcl a turned tile has an origin there with every pin on a track, a fraction of a
+# micron from its nominal one, so the port buffers keep their rows.
 set columns [dict get $geometry columns]
-set row_window [expr {$::env(TOP_EDGE_ROWS) / 3}]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+if {$grid <= 0} {
+  set grid 1
+}
+set pin_period [dict create x 1 y 1]
+dict for {name pitch} $track_pitch {
+  set axis [lindex [dict get $track_origin $name] 0]
+  dict set pin_period $axis [least_common_multiple [dict get $pin_period $axis] $pitch]
+}
+set window_x [expr {[dict get $pin_period x] / $grid}]
+set window_y [expr {[dict get $pin_period y] / $grid}]
+utl::info FLW 712 "Tile origins searched within [dict get $pin_period x] and [dict get $pin_period y] database units of nominal."
 set placed {}
 foreach stop [lsort -integer [dict keys $tiles]] {
   set inst [dict get $tiles $stop]
@@ -135,8 +149,11 @@ foreach stop [lsort -integer [dict keys $tiles]] {
     set nominal_y [expr {round([dict get $geometry lower_y] * $dbu)}]
   }
   set nominal_x [expr {round([lindex $columns $column] * $dbu)}]
-  lassign [best_origin $residues $track_origin $track_pitch x $nominal_x $site_w 8 $tile_w $orient] x_error x_steps x
-  lassign [best_origin $residues $track_origin $track_pitch y $nominal_y $row_h $row_window $tile_h $orient] y_error y_steps y
+  lassign [best_origin $residues $track_origin $track_pitch x $nominal_x $grid $window_x $tile_w $orient] x_error x_steps x
+  lassign [best_origin $residues $track_origin $track_pitch y $nominal_y $grid $window_y $tile_h $orient] y_error y_steps y
+  if {$x_error != 0 || $y_error != 0} {
+    utl::warn FLW 711 "Tile [$inst getName] has pins off the top's tracks: [expr {$x_error / double($dbu)}] um in x, [expr {$y_error / double($dbu)}] um in y summed."
+  }
 
   $inst setOrient $orient
   $inst setLocation $x $y

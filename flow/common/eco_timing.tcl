@@ -115,13 +115,26 @@ dict for {name inst} $affected {
     }
   }
 }
+# With ECO_REROUTE = all, every signal net but the clock nets loses its wires and keeps its guides.
+# With only the nets above, the router stopped twice on scan enable pins of unchanged flops without
+# access point (DRT-1231, runs tile-e2 and tile-e3); a full detailed route on the incremental guides
+# avoids that at the cost of the router's full time.
+if {[env_var_equals ECO_REROUTE all]} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 750 "Timing ECO: [dict size $changed_nets] nets on $changed_cells new, resized or moved cells and [expr {[dict size $affected] - $changed_cells}] neighbours are routed again."
+utl::info FLW 750 "Timing ECO: $changed_cells new, resized or moved cells and [expr {[dict size $affected] - $changed_cells}] neighbours; [dict size $changed_nets] nets to route, $destroyed of them lose their wires."
 global_route -end_incremental
 
 # HAND-OVER TO THE ROUTER

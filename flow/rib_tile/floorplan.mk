@@ -6,6 +6,10 @@ export TILE_ASPECT = 2.4
 export TILE_MARGIN_SITES = 20
 export TILE_MARGIN_ROWS = 4
 
+# TRACKS
+# flow/common/tracks.tcl: the platform's tracks with M5 and M6 moved, so that the tile turned by 180
+# degrees has its pins on the top's tracks. mk/tile.mk passes it as MAKE_TRACKS on make's command line.
+
 # PINS AND POWER GRID
 # Strap pairs as width, spacing and pitch. M6 runs at twice the kit's pitch to leave ring tracks free.
 # M5 pairs every 4.32 um, eight rows of rail: at 5.4 um the first routed tile dropped 0.46% (VDD) and
