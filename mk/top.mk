@@ -86,6 +86,22 @@ top-final: top-route
 	  -- "$(PYTHON) flow/common/layout_image.py --odb $(TOP_RESULTS)/6_final.odb --png $(TOP_BUILD)/aucilla_rib_routed.png --width 500"
 	$(call top_status,final)
 
+# CAPPED DETAILED ROUTE
+# The same global route, routed again in the flow variant capped with the router stopped after
+# TOP_CAPPED_PASSES passes, so that a top whose detailed route has not converged still reaches GDS
+# and a sign-off run that counts its router violations. It is no substitute for a clean route.
+TOP_CAPPED_PASSES ?= 5
+TOP_CAPPED_RESULTS := $(TOP_BUILD)/results/asap7/aucilla_rib/capped
+.PHONY: top-capped
+top-capped: top-grt
+	$(TOP_STAGE) $(TOP_STAMPS)/capped $(TOP_CAPPED_RESULTS)/6_final.gds "$(TOP_DONT_USE) $(TOP_CAPPED_PASSES)" \
+	  -- $(TOP_STAMPS)/grt flow/aucilla_rib/route.mk flow/aucilla_rib/final_layer_rc.tcl $(TOP_TILE_GDS) \
+	  -- "mkdir -p $(TOP_CAPPED_RESULTS) && \
+	     cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/clock_period.txt $(TOP_CAPPED_RESULTS)/ && \
+	     $(TOP_ORFS) FLOW_VARIANT=capped DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) \
+	       DETAILED_ROUTE_END_ITERATION=$(TOP_CAPPED_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
+	$(call top_status,capped detailed route)
+
 # TIMING ECO
 # As for the tile: the last misses are repaired on the routed database with its own SPEF.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/aucilla_rib/eco

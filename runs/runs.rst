@@ -271,7 +271,51 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0
      - +10.0 (global route)
      - 0
-     - see top-s1
+     - detailed route stopped at 232 violations
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - tile-r4
+     - rib_tile
+     - 4
+     - GDS; flow-only ring-input hold margin of 12 ps, slew margin 20% (timing-only sign-off run)
+     - -12.3 (sign-off, spine input)
+     - -12.3 (sign-off)
+     - pass (sign-off, every corner)
+     - 0
+     - 0 (router)
+     - not recorded
+     - `tile route <tile_route.rst>`_
+   * - tile-r5
+     - rib_tile
+     - 4
+     - GDS on the tracks of flow/common/tracks.tcl; spine-input setup margin 15 ps, slew margin 25% (sign-off run tile-s3)
+     - -9.1 (sign-off, one ring output)
+     - -15.9 (sign-off)
+     - +2.6 (sign-off, FF)
+     - 0
+     - 0 (router), DRC pass
+     - 4,686.5
+     - `tile route <tile_route.rst>`_
+   * - tile-e4
+     - rib_tile
+     - 4
+     - timing ECO on tile-r5, every signal net routed again (six threads); not the final tile
+     - see the record
+     - see the record
+     - see the record
+     - not run
+     - 0 (router)
+     - not recorded
+     - `tile route <tile_route.rst>`_
+   * - top-r2
+     - aucilla_rib
+     - 4
+     - trial on an abstract of the tile's floorplan: all eight tiles' pins on tracks; detailed route stopped in its second pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 7,258 after the first pass
      - not recorded
      - `top route <top_route.rst>`_
 

@@ -5,15 +5,15 @@ rib_tile,bench_nearest_neighbor_transfers,10.23
 rib_tile,bench_peak_transfers,11
 rib_tile,bench_workload_window_end_ns,3177
 rib_tile,bench_workload_window_start_ns,341.4
-rib_tile,cell_area_um2,4652.13
+rib_tile,cell_area_um2,4686.46
 rib_tile,core_area_um2,8275.61
 rib_tile,die_area_um2,8713.59
 rib_tile,excepted_endpoints,0
 rib_tile,exceptions,2
-rib_tile,hold_slack_ns,-0.005606
+rib_tile,hold_slack_ns,0.002615
 rib_tile,period_ns,0.943
-rib_tile,power_mw,14.3151
-rib_tile,setup_slack_ns,-0.007346
+rib_tile,power_mw,14.4984
+rib_tile,setup_slack_ns,-0.009123
 rib_tile,synth_cells,21547
 rib_tile,timed_endpoints,41121
-rib_tile,wire_length_um,333635
+rib_tile,wire_length_um,329645

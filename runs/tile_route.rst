@@ -134,3 +134,67 @@ is the tile that the top, the sign-off run and the hand-off take in this state o
    * - detailed route violations
      - 0
      - 0
+
+Fourth and fifth route: margins in the flow's constraints, and tracks for the turned tile
+-----------------------------------------------------------------------------------------
+
+Sign-off run tile-s2 on tile-r3 read hold misses of up to -5.6 ps on 49 ring inputs in every mode, so
+the flow's own view of constraints/rib_tile.sdc now repairs ring-input hold against 12 ps more than
+the 35 ps budget (the sign-off modes and the timing views keep the budget). The slew margin at
+global route went from 15% to 20%. Run tile-r4 (eight threads) then passed hold at every corner in
+a timing-only sign-off run, and missed setup on one spine input and slew on one scan input:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.012346 ns (at least 0), spine_cmd_credit to u_cmd_port.credit$_SDFF_PN0_/D; 1 of 12810 endpoints miss
+   fail slew/func/SS: 1 pins over; worst u_buffer_pool.g_buffer[3].u_line_buffer.g_row[6].stored[7]$_DFF_P_/SI 0.3291 ns (at most 0.32)
+
+The register behind spine_cmd_credit is clocked 64 ps before the tile's mean, against which the
+port budget counts. The flow's view now times the spine inputs 15 ps tighter, and the slew margin
+at global route is 25%.
+
+Run tile-r4 also showed that the tile's new tracks (flow/common/tracks.tcl, passed as MAKE_TRACKS in
+the design configuration) had not been used: the platform's configuration sets MAKE_TRACKS after
+the design's, so the floorplan log still read the platform's script. mk/tile.mk and mk/top.mk now
+pass it on make's command line, and the floorplan log of run tile-r5 reads:
+
+.. code-block:: text
+
+   [INFO FLW-0720] Tracks: platform offsets with M5 x at 0.009 and M6 y at 0.012.
+   [INFO FLW-0701] Ring pins: 604 pairs from y = 2.028 to 53.868 um.
+
+Run tile-r5 (eight threads, about 36 minutes from floorplan to views) then read, in a timing-only
+sign-off run:
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.009123 ns (at least 0), g_ring[3].u_ring_stop.inject_stored_q[118]$_DFF_P_/QN to ccw_out1[118]; 1 of 897 endpoints miss
+   fail setup/func/SS: -0.004612 ns (at least 0), g_ring[0].u_ring_stop.ring_word[148]$_DFF_P_/QN to u_buffer_pool.g_buffer[3].u_line_buffer.g_row[6].u_row_gate.u_icg/ENA; 3 of 12810 endpoints miss
+
+Hold and slew pass. The timing ECO would route the tile again and change the abstract that the
+top is built on, so it was not run on tile-r5; the two setup misses stay open in signoff/pending.
+
+The ECO with every signal net routed again (tile-e4)
+----------------------------------------------------
+
+With the wires of only the changed cells' nets and their neighbours' destroyed, the router had
+twice stopped on scan enable pins without access point. The ECO now destroys the wires of every
+signal net but the clock nets and keeps the incremental guides (ECO_REROUTE = all). On tile-r5,
+with six threads, it resized 69 cells, inserted 98 hold buffers (148 changed cells in all) and
+routed 26,715 nets again. Detailed route took 24 minutes and ended clean, with no DRT-1231:
+
+.. code-block:: text
+
+   [INFO FLW-0750] Timing ECO: 148 new, resized or moved cells and 1055 neighbours; 26715 nets to route, 26413 of them lose their wires.
+   Number of violations after each pass: 16102, 2168, 1594, 110, 2, 0
+
+The timing-only sign-off run on the ECO result (variant eco, ``-D variant=eco``) passed hold, slew
+and the ring output, but read more setup misses inside than before it, on the rerouted wires:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.009516 ns (at least 0), stop[2]$_DFF_P_/QN to u_buffer_pool.g_buffer[3].u_line_buffer.g_row[6].u_row_gate.u_icg/ENA; 18 of 12810 endpoints miss, by 0.04073 ns in all
+
+So tile-e4 is no better than tile-r5 (worst -9.5 ps against -9.1 ps, 18 endpoints against four),
+and the tile stays at variant base. The clock-gate enables of the buffer pool's last rows, fed from
+the ring registers, are the paths that every route of this tile leaves a few picoseconds short.

@@ -3,10 +3,15 @@ design = "designs/aucilla_rib.json"
 # The top holds eight tiles flat in its layout checks, so every tool gets twice the time.
 patience = 2
 
+# The flow variant judged: base (the routed top), eco (its timing ECO) or capped (the detailed route
+# stopped after a fixed number of passes, mk/top.mk); -D variant=NAME selects it.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/aucilla_rib/results/asap7/aucilla_rib/base/1_2_yosys.v"
-odb = "build/aucilla_rib/results/asap7/aucilla_rib/base/6_final.odb"
-gds = "build/aucilla_rib/results/asap7/aucilla_rib/base/6_final.gds"
+odb = "build/aucilla_rib/results/asap7/aucilla_rib/$variant/6_final.odb"
+gds = "build/aucilla_rib/results/asap7/aucilla_rib/$variant/6_final.gds"
 
 [[macro]]
 name = "rib_tile"

@@ -1,10 +1,14 @@
 include = "signoff/rib_tile.limits.toml"
 design = "designs/rib_tile.json"
 
+# The flow variant judged: base (the routed tile) or eco (its timing ECO); -D variant=eco selects the latter.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/rib_tile/results/asap7/rib_tile/base/1_2_yosys.v"
-odb = "build/rib_tile/results/asap7/rib_tile/base/6_final.odb"
-gds = "build/rib_tile/results/asap7/rib_tile/base/6_final.gds"
+odb = "build/rib_tile/results/asap7/rib_tile/$variant/6_final.odb"
+gds = "build/rib_tile/results/asap7/rib_tile/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
