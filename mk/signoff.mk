@@ -9,7 +9,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 signoff: signoff-tile signoff-top top-views checks
 
 signoff-tile: tile-views
-	signoff run signoff/rib_tile.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/rib_tile.toml -D variant=$(TILE_FINAL_VARIANT) -j $(SIGNOFF_JOBS)
 
 signoff-top: top-$(TOP_FINAL_STAGE)
-	signoff run signoff/aucilla_rib.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/aucilla_rib.toml -D variant=$(TOP_FINAL_VARIANT) -j $(SIGNOFF_JOBS)

@@ -124,14 +124,15 @@ TILE_VIEW_VARIANT = $(if $(filter eco,$(TILE_VIEW_STAGE)),eco,base)
 TILE_VIEWS = $(TILE_BUILD)/views
 tile-views: tile-$(TILE_VIEW_STAGE)
 	$(TILE_STAGE) $(TILE_STAMPS)/views $(TILE_VIEWS)/rib_tile_fast.lib "$(TILE_VIEW_SOURCE) $(TILE_VIEW_VARIANT)" \
-	  -- $(TILE_STAMPS)/$(TILE_VIEW_STAGE) $(TILE_SDC) $(TILE_CONFIG) flow/rib_tile/views.tcl \
+	  -- $(TILE_STAMPS)/$(TILE_VIEW_STAGE) $(TILE_SDC) $(TILE_CONFIG) flow/rib_tile/views.tcl flow/rib_tile/abstract_pins.py \
 	  -- "mkdir -p $(TILE_VIEWS) && \
 	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	       CORNERS=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
 	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	       CORNERS=typical VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
 	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_fast \
-	       CORNERS=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC)"
+	       CORNERS=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
+	     $(PYTHON) flow/rib_tile/abstract_pins.py --lef $(TILE_VIEWS)/rib_tile_abstract.lef --out $(TILE_VIEWS)/rib_tile.lef"
 	$(call tile_status,views)
 
 # FLOORPLAN AND SCAN CHECK
@@ -148,3 +149,4 @@ tile-check-fails:
 	! $(TILE_CHECK) --odb $(TILE_BUILD)/check_cases/moved_pin.odb --settings $(TILE_CONFIG)
 	! $(TILE_CHECK) --odb $(TILE_RESULTS)/3_place.odb --settings tests/cases/floorplan_m7_settings.mk
 	@echo "tile-check-fails: both bad inputs were refused"
+

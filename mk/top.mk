@@ -100,6 +100,9 @@ top-capped: top-grt
 	     cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/clock_period.txt $(TOP_CAPPED_RESULTS)/ && \
 	     $(TOP_ORFS) FLOW_VARIANT=capped DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) \
 	       DETAILED_ROUTE_END_ITERATION=$(TOP_CAPPED_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
+	$(TOP_STAGE) $(TOP_STAMPS)/capped_picture $(TOP_BUILD)/aucilla_rib_capped.png "" \
+	  -- $(TOP_STAMPS)/capped flow/common/layout_image.py \
+	  -- "$(PYTHON) flow/common/layout_image.py --odb $(TOP_CAPPED_RESULTS)/6_final.odb --png $(TOP_BUILD)/aucilla_rib_capped.png --width 500"
 	$(call top_status,capped detailed route)
 
 # TIMING ECO
@@ -119,7 +122,7 @@ top-eco: top-final
 # FINAL RESULT
 # As for the tile: the routed top (base), or its timing ECO (eco).
 TOP_FINAL_VARIANT ?= base
-TOP_FINAL_STAGE = $(if $(filter eco,$(TOP_FINAL_VARIANT)),eco,final)
+TOP_FINAL_STAGE = $(if $(filter eco capped,$(TOP_FINAL_VARIANT)),$(TOP_FINAL_VARIANT),final)
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/aucilla_rib/$(TOP_FINAL_VARIANT)
 
 # HAND-OFF VIEWS

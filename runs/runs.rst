@@ -318,6 +318,28 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 7,258 after the first pass
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-r3
+     - aucilla_rib
+     - 4
+     - every tile pin on track; clock tree, global route, detailed route stopped after eight passes
+     - +0.1 (clock tree)
+     - 0
+     - +7.0 (clock tree)
+     - 0
+     - 530 router violations after eight passes
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - flat-e2
+     - both
+     - 4
+     - flat timing estimate: top-r3 at global route, tiles from tile-s3
+     - -4.6 (SS)
+     - -54.2
+     - -42.1 (SS), -41.1 (FF)
+     - not run
+     - not run
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

@@ -143,3 +143,163 @@ within the 100 ps, but 602.2 ps of insertion at the AXI registers, over the 595 
 flops arrive at 538 to 586 ps, the top's clk flops at 528 to 585 ps, and the element-port flops at a
 mean of 548.6 ps. The AXI registers sit behind the divider's gate and its own tree. A shorter trunk
 or one more stage of advance for that gate would bring them under the cap; neither is built yet.
+
+Tracks for the turned tiles (runs top-r2 and top-r3)
+----------------------------------------------------
+
+The tile's ring pins lie on its M4 and M6 tracks and its edge pins on its M3 and M5 tracks. Turning
+the tile by 180 degrees maps a track at offset o to -o, so the turned pins meet the top's tracks
+only where, for each pair of pin layers on one axis, 2 x o1 and 2 x o2 agree modulo the greatest
+common divisor of the two pitches. The kit's offsets break that on both axes (M4 at 0.012 and M6 at
+0.016 give 24 against 32 nm modulo 16 nm; M3 at 0.009 and M5 at 0.012 give 18 against 24 nm modulo
+12 nm), whatever the tile's width and height, so no origin put all the turned pins on tracks.
+flow/common/tracks.tcl reads the platform's track script and moves M5 to 0.009 and M6 to 0.012 at
+both levels, and flow/aucilla_rib/tiles.tcl now searches each tile's origin on the manufacturing
+grid within one period of the pin layers. The floorplan of run top-r3 reads:
+
+.. code-block:: text
+
+   Tile u_tile_0 stop 0 R0 at (19.872, 172.800), off-track pin error 0.000 um in x, 0.000 um in y
+   Tile u_tile_4 stop 4 R180 at (224.640, 8.136), off-track pin error 0.000 um in x, 0.000 um in y
+
+and likewise for the other six (before: 1.368 um in x and 3.904 um in y summed off track on each
+lower tile).
+
+Run top-r3 (eight threads, on the views of tile-r5) balanced the tree as before (top registers
+511.5 / 538.9 / 570.1 ps at SS against the tiles' 540.9 ps, 3,156 hold buffers after the tree,
+setup +0.1 ps and hold +7.0 ps on the flow's estimate), hung the divider's gate at the first delay
+stage, and routed globally without overflow (10.1% of the resources; 807 more hold buffers). The
+detailed router did no better than on top-r1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Violations, top-r3
+     - 8,203
+     - 1,684
+     - 1,378
+     - 582
+     - 555
+     - 544
+     - 536
+     - 530
+   * - Violations, top-r1
+     - 8,663
+     - 1,872
+     - 1,480
+     - 483
+     - 349
+     - 298
+     - 253
+     - 232
+
+It was stopped after the eighth pass, about 85 minutes in. The report after the fifth pass no longer
+shows the ring pins; of its 544 violations, 488 are end-of-line keep-outs on M5, all in the spine
+between the rows (y = 150 to 175 um), against the tiles' inner edges, 402 of them at the lower row:
+
+.. code-block:: text
+
+   violation type: Lef58EolKeepOut
+           srcs: inst:u_tile_7 net:spine_cmd_data\[455\]
+           bbox = (73.0050, 152.5560) - (73.0050, 152.5880) on Layer M5
+
+The top's wire runs to the far end of the tile's 0.3 um M5 pin (spine_cmd_data[7] at x = 7.053 to
+7.077 um in the tile), and the abstract has an obstruction of the same width just beyond it, which
+is the pin's own wire inside the tile (RECT 7.053 0.268 7.077 0.371 on M5). The router takes it for
+another net's metal inside the end-of-line keep-out.
+
+Run top-r4 routed the same global route with the router stopped after six passes (``make
+top-capped``, six threads); it gave the same counts as top-r3, pass for pass (8,203, 1,684, 1,378,
+582, 555), and was stopped in its last pass once run top-r5 had shown the cause.
+
+The abstract's pin wires (run top-r5)
+-------------------------------------
+
+flow/rib_tile/abstract_pins.py rewrites the abstract so that each obstruction of a pin's width that
+overlaps or abuts the pin on its layer is part of the pin: that metal can only be the pin's own, or
+the tile would short. On the views of tile-r5 it moved 223 rectangles into 222 pins (two of them
+slivers of a VSS strap). Run top-r5 (eight threads, a build folder of its own, the same tile views
+otherwise) took the top from synthesis again on that abstract. The tree and global route came out
+as on top-r3 (top registers 512.3 / 543.2 / 576.1 ps against the tiles' 540.6 ps, setup +7.6 ps and
+hold +5.9 ps after the tree, no overflow, 10.1% used, 1,080 hold buffers at global route), and the
+detailed router converged:
+
+.. code-block:: text
+
+   Violations after each pass: 7375 847 524 66 61 60 60 42 42 42 42 42 42 35 52 48 48 9 9 1 1 1 ...
+
+The last violation, from the twentieth pass on, is a short at the top's own west edge, between the
+AXI input pin s_axi_awaddr[7] on M6 and a VSS strap of the top's grid:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:VSS net:s_axi_awaddr[7]
+           bbox = (0.1560, 162.4280) - (0.1760, 162.4600) on Layer M6
+
+The top's pin placement (flow/aucilla_rib/pins.tcl) does not keep its M6 pins clear of the M6
+straps, as the tile's does; that needs the top's floorplan again. The tile's views step now writes
+rib_tile.lef through abstract_pins.py, so the flow builds the top of run top-r5.
+
+Flat timing on top-r3's global route (run flat-e2, an estimate)
+----------------------------------------------------------------
+
+scripts/flat_timing.py on the top's global-route database (placement wire estimates) with the eight
+tiles from sign-off run tile-s3 (extracted), one corner a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - func
+     - SS
+     - -4.6 (inside each tile, as tile-s3)
+     - -42.1
+     - -778
+   * - func
+     - FF
+     - +257.5
+     - -41.1
+     - -1,514
+   * - shift, capture
+     - SS
+     - +1,557
+     - -42.1
+     - -778
+   * - shift, capture
+     - FF
+     - +1,712
+     - -41.1
+     - -1,514
+
+The AXI inputs in test modes, now timed against the forwarded clock as in func, and the clk to
+axi_clk paths no longer miss. The divider's gate, three stages earlier, moved the AXI registers to
+509 ps (early arrival at SS) against 551 ps for u_counters, and every hold miss is now a scan link
+from an axi_clk register into a clk register (u_axi_regs to u_counters), which the flow's view does
+not time (its hold exception between the two clocks). One stage of advance, or hold repair of those
+links in a one-corner session, is the next step. The clock report of the same session
+(``make clock-tree``) gives:
+
+.. code-block:: text
+
+   insertion 603.6 ps at u_counters.ready_count_q[1]$_SDFFE_PN0N_/CLK (at most 595)
+   skew of clk 61.0 ps over 54899 flops in the top and 8 copies (at most 100)
+   element-port flops: 3872, mean 571.7 ps, from 562.5 to 582.3
+
+The tile's registers arrive at 594 to 597 ps at most and the top's at 603.6 ps: the tile's tree of
+tile-r5 is 13 ps longer than tile-r3's (clock latency 356.4 ps in tile-s3 against 344 ps), and the
+top's registers are balanced to it. A trunk with one buffer less (a 75 um step) would take about
+20 ps off every flop (estimate).

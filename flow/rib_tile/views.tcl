@@ -21,8 +21,9 @@ set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 write_timing_model -scene $view_corner -library_name rib_tile_$view_corner $::env(VIEW_DIR)/rib_tile_$view_corner.lib
-# The obstructions are the tile's own shapes bloated by two spacings. With whole layers obstructed,
+# The obstructions are the tile's own shapes bloated by two spacings; flow/rib_tile/abstract_pins.py
+# then makes the pins' own wires part of the pins in rib_tile.lef. With whole layers obstructed,
 # the top's router found no access point on the pins of four of the eight instances (DRT-0073).
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_factor 2 $::env(VIEW_DIR)/rib_tile.lef
+  write_abstract_lef -bloat_factor 2 $::env(VIEW_DIR)/rib_tile_abstract.lef
 }

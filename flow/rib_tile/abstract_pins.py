@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Move each obstruction that is part of a pin's own wire into that pin, in the tile's abstract.
+
+write_abstract_lef puts every shape that is not a pin into OBS, so the wire that continues a pin
+inside the tile reads as another net's metal just beyond the pin's end. The top's router then ran
+its wires to the far end of the tile's inner-edge M5 pins and met the end-of-line keep-out of that
+obstruction (488 of 544 violations after the fifth pass of run top-r3, runs/top_route.rst).
+
+An obstruction on a pin's layer with exactly the pin's width that overlaps or abuts the pin along
+its length is the pin's own metal: any other net there would short the pin. Such rectangles become
+further shapes of the pin's port and leave OBS. Nothing else changes.
+
+The tile's views step (mk/tile.mk) writes rib_tile.lef with it from the abstract that OpenROAD writes.
+"""
+import argparse
+import collections
+import re
+import sys
+
+RECT = re.compile(r"^\s*RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;\s*$")
+LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;\s*$")
+EPS = 1e-6
+
+
+def fail(message):
+    print(f"abstract_pins: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--lef", required=True, help="the abstract written by the flow")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.lef) as handle:
+        text = handle.read()
+    obs_start = text.find("\n  OBS\n")
+    if obs_start < 0:
+        fail(f"no OBS section in {args.lef}")
+    obs_end = text.find("\n  END\n", obs_start)
+    if obs_end < 0:
+        fail(f"the OBS section of {args.lef} does not end")
+
+    # Obstructions, in their order, with their layer.
+    obstructions = []
+    layer = None
+    for line in text[obs_start:obs_end].split("\n")[2:]:
+        if not line.strip():
+            continue
+        match = LAYER.match(line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = RECT.match(line)
+        if not match or layer is None:
+            fail(f"unread line in OBS: {line.strip()}")
+        obstructions.append([layer, tuple(float(value) for value in match.groups()), True])
+    by_layer = collections.defaultdict(list)
+    for index, (layer, _, _) in enumerate(obstructions):
+        by_layer[layer].append(index)
+
+    # Pin shapes.
+    pin_pattern = re.compile(r"  PIN (\S+)\n(.*?)\n  END \1\n", re.S)
+    # The shape matched is the first rectangle of each LAYER statement of a port: every shape of a
+    # signal pin, and the first strap of each statement of a supply pin.
+    pins = {}
+    for match in pin_pattern.finditer(text, 0, obs_start):
+        shapes = []
+        layer = None
+        for line in match.group(2).split("\n"):
+            found = LAYER.match(line)
+            if found:
+                layer = found.group(1)
+                first = True
+                continue
+            found = RECT.match(line)
+            if found and layer is not None and first:
+                shapes.append((layer, tuple(float(value) for value in found.groups())))
+                first = False
+        pins[match.group(1)] = shapes
+    if not pins:
+        fail(f"no pin in {args.lef}")
+
+    moved = collections.defaultdict(list)
+    for name, shapes in pins.items():
+        for layer, (x1, y1, x2, y2) in shapes:
+            for index in by_layer[layer]:
+                obstruction = obstructions[index]
+                if not obstruction[2]:
+                    continue
+                a1, b1, a2, b2 = obstruction[1]
+                along_y = abs(a1 - x1) < EPS and abs(a2 - x2) < EPS and b1 <= y2 + EPS and b2 >= y1 - EPS
+                along_x = abs(b1 - y1) < EPS and abs(b2 - y2) < EPS and a1 <= x2 + EPS and a2 >= x1 - EPS
+                if along_y or along_x:
+                    obstruction[2] = False
+                    moved[name].append((layer, obstruction[1]))
+    # An abstract written before routing has no pin wires, so nothing may move; the count says so.
+
+    def with_moved(match):
+        name, body = match.group(1), match.group(2)
+        if name not in moved:
+            return match.group(0)
+        extra = "".join(f"      LAYER {layer} ;\n        RECT  {r[0]:g} {r[1]:g} {r[2]:g} {r[3]:g} ;\n"
+                        for layer, r in moved[name])
+        if "\n    END" not in body:
+            fail(f"pin {name} has no port end")
+        body = body.replace("\n    END", "\n" + extra.rstrip("\n") + "\n    END", 1)
+        return f"  PIN {name}\n{body}\n  END {name}\n"
+
+    head = pin_pattern.sub(with_moved, text[:obs_start])
+    lines = ["", "  OBS"]
+    last = None
+    for layer, rect, keep in obstructions:
+        if not keep:
+            continue
+        if layer != last:
+            lines.append(f"      LAYER {layer} ;")
+            last = layer
+        lines.append(f"        RECT  {rect[0]:g} {rect[1]:g} {rect[2]:g} {rect[3]:g} ;")
+    with open(args.out, "w") as handle:
+        handle.write(head + "\n".join(lines) + text[obs_end:])
+    count = sum(len(shapes) for shapes in moved.values())
+    print(f"abstract_pins: {count} obstruction rectangles moved into {len(moved)} pins")
+
+
+if __name__ == "__main__":
+    main()
