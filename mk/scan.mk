@@ -1,12 +1,12 @@
 # SCAN SHIFT
-# Each level takes the database that sign-off reads, the timing ECO's final one, when it exists,
-# then the base flow's final and placed ones.
+# Each level takes the database that sign-off reads, the final variant's (TILE_FINAL_VARIANT,
+# TOP_FINAL_VARIANT), when it exists, else the base flow's placed one.
 SCAN_DIR := $(BUILD)/scan_shift
 SCAN_TILE_RESULTS := $(BUILD)/rib_tile/results/asap7/rib_tile
 SCAN_TOP_RESULTS := $(BUILD)/aucilla_rib/results/asap7/aucilla_rib
-SCAN_DATABASES = $(firstword $(wildcard $(1)/eco/6_final.odb $(1)/base/6_final.odb) $(1)/base/3_place.odb)
-SCAN_TILE_ODB ?= $(call SCAN_DATABASES,$(SCAN_TILE_RESULTS))
-SCAN_TOP_ODB ?= $(call SCAN_DATABASES,$(SCAN_TOP_RESULTS))
+SCAN_DATABASES = $(firstword $(wildcard $(1)/$(2)/6_final.odb) $(1)/base/3_place.odb)
+SCAN_TILE_ODB ?= $(call SCAN_DATABASES,$(SCAN_TILE_RESULTS),$(TILE_FINAL_VARIANT))
+SCAN_TOP_ODB ?= $(call SCAN_DATABASES,$(SCAN_TOP_RESULTS),$(TOP_FINAL_VARIANT))
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py
 
 .PHONY: scan-shift scan-shift-tile scan-shift-top scan-shift-fails

@@ -340,6 +340,39 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - not run
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-r4
+     - aucilla_rib
+     - 4
+     - top-r3's global route with the router capped at six passes (make top-capped, six threads); stopped in its last pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 555 after five passes, as top-r3
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - top-r5
+     - aucilla_rib
+     - 4
+     - GDS on the pin-wire abstract (sign-off run top-s1)
+     - +7.6 (clock tree); setup passes (sign-off)
+     - 0 (sign-off)
+     - -21.4 (sign-off, SS), -25.4 (FF)
+     - 0
+     - 1 router violation; LVS 8 shorts, 1 open
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - flat-t1
+     - both
+     - 4
+     - flat timing on sign-off runs tile-s3 and top-s1 (extracted)
+     - -4.6 (SS, inside each tile)
+     - -54.2
+     - -21.4 (SS), -25.4 (FF)
+     - not run
+     - not run
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

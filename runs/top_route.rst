@@ -303,3 +303,86 @@ The tile's registers arrive at 594 to 597 ps at most and the top's at 603.6 ps: 
 tile-r5 is 13 ps longer than tile-r3's (clock latency 356.4 ps in tile-s3 against 344 ps), and the
 top's registers are balanced to it. A trunk with one buffer less (a 75 um step) would take about
 20 ps off every flop (estimate).
+
+Sign-off of the routed top (run top-s1) and flat timing (run flat-t1)
+----------------------------------------------------------------------
+
+The routed top of run top-r5 took its GDS with the tile's merged in (``make top-final``; the flow's
+own drop analysis of VSS stopped the final report with PSM-0069, for the reason below, and now
+analyses VDD only). ``signoff run signoff/aucilla_rib.toml -D variant=base --record`` (ten cores)
+then ran. When this state was landed, about 85 minutes in, its routing check was still reading
+the layout window by window and drc, mutants and levels had not reported, so the run has no verdict
+and wrote no record. Its failing checks so far, in the command's words:
+
+.. code-block:: text
+
+   FAIL  grid   fail connected/VSS: 285 pins and shapes are cut off: PHY_EDGE_ROW_0_Left_1188/VSS, FILLER_0_2/VSS, ...
+   FAIL  slack  fail hold/func/SS: -0.021386 ns (at least 0), u_axi_regs.inject_double$_SDFFE_PN0P_/QN to u_counters.u_strobe_sync.seen_q[2]$_SDFF_PN0_/SI; 20 of 15152 endpoints miss, by 0.2567 ns in all
+                fail hold/func/FF: -0.025448 ns (at least 0), ...; 33 of 15152 endpoints miss, by 0.5077 ns in all
+   ERROR ir     error drop/VSS: VSS is not in one piece; see the check grid
+   FAIL  lvs    fail shorts: 8 shorts: net2364 to net598, net2392 to net626, net2534 to net768, net2676 to net910, net1053 to net2818 and 3 more
+                fail opens: 1 of 32010 nets open: net768 (u_tile_1/elem_tx_data[117] on M3 at 141.993 317.370 um does not reach input769/Y)
+
+- Grid: the VSS rail of the bottom row lies on the die's edge, where the grid puts no via; that row
+  holds only fillers, taps and the two edge cells. The top's core needs a row of clearance.
+- Hold: the scan links from the AXI registers into the counters, as flat-e2 foretold (-42 ps there
+  on wire estimates). The flow's view leaves hold between clk and axi_clk to sign-off, so these
+  links got no hold buffer; a hold repair in one-corner sessions of the sign-off modes, or one
+  stage less of advance for the divider's gate, is the fix.
+- LVS: the shorts join element pins of one tile (elem_rx_data[106] to elem_tx_data[117] of the same
+  tile, for example). abstract_pins.py takes an obstruction of a pin's width that overlaps the pin
+  as the pin's own wire, but the abstract's shapes are bloated along their length too, so an
+  obstruction on the same track can hold a neighbouring net's wire end; the top then routed into
+  it. The pin wires must come from the tile's own database (the pin net's unbloated shapes).
+
+Every other check that reported passed: lock, size, structure, design, equiv, placement, crossings, parasitics,
+electrical, corners, bench, macros, coverage, rtl, gatesim, power, exceptions, clocks, constrained
+and sdc.
+
+``make checks`` on the two sign-off runs (run flat-t1, three sessions at a time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - func
+     - SS
+     - -4.6 (inside each tile)
+     - -54.2
+     - -21.4
+     - -256.7
+   * - func
+     - FF
+     - +234.9
+     - 0
+     - -25.4
+     - -508.3
+   * - shift, capture
+     - SS
+     - +1,538
+     - 0
+     - -21.4
+     - -256.7
+   * - shift, capture
+     - FF
+     - +1,699
+     - 0
+     - -25.4
+     - -508.3
+
+.. code-block:: text
+
+   insertion 580.1 ps at u_concentrator.command_data_q[60]$_DFF_P_/CLK (at most 595)
+   skew of clk 65.1 ps over 54899 flops in the top and 8 copies (at most 100), earliest u_concentrator.g_queue[5].u_queue.g_entry[3].data_q[11]$_DFF_P_/CLK
+   element-port flops: 3872, mean 543.7 ps, from 533.5 to 555.6
+   CLOCK TREE PASS
+   VT SHARE PASS: SLVT 3.34 % (at most 32 %)
+
+The tile copies' flops arrive at 527.2 to 570.5 ps and the top's at 515.0 to 580.1 ps (midway
+between early and late at SS). ``make scan-shift`` passed on the routed tile (four chains) and on
+the routed top through the eight tiles (34 chains, 2,086 shift cycles, 942 s).

@@ -10,43 +10,46 @@ concentrator that reflects one command per cycle to every stop, and an AXI4-Lite
 registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed tile, rib_tile](runs/rib_tile_routed.png)
+![Routed tile, rib_tile](runs/rib_tile_routed.png) ![Routed top, aucilla_rib, with the eight tiles as blocks](runs/aucilla_rib_routed.png)
 
 The block is **not signed off**. The tile is routed to GDS and the sign-off command has run in
-full on it (SIGNOFF FAIL: mutants, slack, electrical; the bench has since caught the mutants). The
-top is globally routed; its detailed route had not converged (232 violations after eight passes, at the
-lower tiles' ring pins) and was stopped, so the top's sign-off run has not been made. The misses are
-listed in [signoff/pending](signoff/pending).
+full on it (run tile-s3, SIGNOFF OPEN: every check passes but slack, by 9.1 ps of setup at SS,
+which signoff/pending lists). The top is routed to GDS with every pin of the eight tiles on its
+tracks (run top-r5, one router violation left) and the sign-off command has run in full on it
+(run top-s1): grid, slack (hold), IR and LVS fail, and
+its routing, DRC, mutants and levels checks had not ended when this state was landed, about 85
+minutes into the run, so that run has no verdict and wrote no record. The misses and their
+causes are under Status and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
-Measured figures are from the runs named in [runs/runs.rst](runs/runs.rst) (tile-s2 is the tile's
-sign-off run; flat-e1 the flat timing of the globally routed top with the routed tiles, an estimate)
-and from `make bench`. The tile's slack is the sign-off command's, on its own extraction, at SS
-(0.63 V, 100 C) with 5% OCV for setup and at every corner for hold.
+Measured figures are from the runs named in [runs/runs.rst](runs/runs.rst) (tile-s3 is the tile's
+sign-off run on the routed tile of run tile-r5; top-s1 is the top's sign-off run on the routed top of run top-r5; flat-t1 the flat timing of both sign-off runs' netlists and SPEF) and from `make bench`. The
+tile's slack is the sign-off command's, on its own extraction, at SS (0.63 V, 100 C) with 5% OCV for
+setup and at every corner for hold.
 
 | target | required | measured | from |
 |---|---|---|---|
-| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile -7.3 ps (one ring output; one spine input -5.8 ps); flat estimate +5.2 ps with the top at global route | tile-s2, flat-e1 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile -5.6 / -4.1 / -3.2 ps on 46 to 49 ring inputs; flat estimate in func -5.5 ps at SS and -17.7 ps at FF (clk to axi_clk), in shift and capture -119.4 ps (AXI inputs) | tile-s2, flat-e1 |
-| tile cells | about 24,000 | 21,547 synthesized, 26,667 placed without taps and fill | tile-s2 |
-| top cells | about 16,000 | 22,763 at global route, without taps and fill | top-r1 |
-| placed total | about 208,000 | 236,099 (8 x 26,667 + 22,763) | tile-s2, top-r1 |
+| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile -9.1 ps (one ring output; -4.6 ps on three clock-gate enables inside); top passes with the tile's views; flat -4.6 ps (the same enables in each copy) | tile-s3, top-s1, flat-t1 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top -21.4 / -25.0 / -25.4 ps in every mode, on 20 to 33 scan links from axi_clk registers into clk registers; flat -21.4 ps (SS) and -25.4 ps (FF) | tile-s3, top-s1, flat-t1 |
+| tile cells | about 24,000 | 21,547 synthesized, 27,132 routed, without taps, fill and decap | tile-s3 |
+| top cells | about 16,000 | 23,351 in the sign-off netlist, without taps, fill and decap | top-s1 |
+| placed total | about 208,000 | 240,407 flat (8 x 27,132 + 23,351), without taps, fill and decap | `make vt-share` on tile-s3 and top-s1 |
 | line buffers per stop | 2 to 4, nearest 24,000 cells | 4 (20,531 cells against 17,051 at 3, first synthesis) | [runs/line_buffers.rst](runs/line_buffers.rst) |
-| nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest |
-| delivered bytes per cycle | 160 | 119.0 (no more than 128 can be delivered by eight 128-bit ports with one grant per cycle) | bench run nearest |
-| command reflection | at most 8 cycles | 6 | bench run cmd_latency |
-| testbench | every run passes | 12 of 12, and on both netlists from four starts (gatesim) | tile-s2 |
-| coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.05% | tile-s2, CI |
-| mutants | 85% of 30, and 70% of 20 in control logic | top 28 of 30 and 19 of 20; tile 28 of 30 and 20 of 20 (24 of 30 in tile-s2, before four new bench checks) | `signoff run --only mutants` on this bench |
-| tile shape and utilization | 1:2.4, 52% at first placement | 60.210 x 144.720 um (1:2.404), 51.6% placed, 56.8% routed | tile-p6, tile-s2 |
-| channels between tiles | at most 10 um | 8.046 um | top-p5 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | skew 58.4 ps; insertion 602.2 ps at the AXI registers, 586 ps at most elsewhere (estimate) | flat-e1, `make clock-tree` |
-| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | tile 0.476% (0.381% at 1x); top not measured | tile-s2 |
-| SLVT share of cells | at most 32% | 3.03% (top from its global-route netlist) | tile-s2, top-r1, `make vt-share` |
-| power at the workload (TT) | reported | tile 14.32 mW; top not measured | tile-s2 |
-| routing, DRC, LVS | clean | tile 0 router violations, DRC and LVS pass; top: global route without overflow, detailed route stopped at 232 violations | tile-s2, top-r1 |
-| sign-off | SIGNOFF PASS at both levels | tile FAIL (mutants, slack, electrical); top not run | tile-s2 |
+| nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest, tile-s3 |
+| delivered bytes per cycle | 160 | 119.0 (no more than 128 can be delivered by eight 128-bit ports with one grant per cycle) | bench run nearest, tile-s3 |
+| command reflection | at most 8 cycles | 6 | bench run cmd_latency, tile-s3 |
+| testbench | every run passes | 15 of 15 items, and on both netlists from four starts (gatesim, 24 of 24) | tile-s3 |
+| coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.05% | tile-s3, CI |
+| mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; top 28 of 30 and 19 of 20 | tile-s3; `signoff run --only mutants` at the top |
+| tile shape and utilization | 1:2.4, 52% at first placement | 60.210 x 144.720 um (1:2.404), 51.6% placed, 57.2% routed | tile-r5, tile-s3 |
+| channels between tiles | at most 10 um | 8.046 um | top-r5 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 580.1 ps, skew 65.1 ps; element-port flops at a mean of 543.7 ps | flat-t1, `make clock-tree` |
+| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | tile 0.498% (0.398% at 1x, worst rail); top VDD 1.26% at 1x (limit 1.9%), VSS not computed because VSS is in two pieces (grid) | tile-s3, top-s1 |
+| SLVT share of cells | at most 32% | 3.34% flat (tile 3.22%, top 4.48%), without taps, fill and decap | top-s1, tile-s3, `make vt-share` |
+| power at the workload (TT) | reported | tile 14.50 mW (clock 2.91, sequential 4.98, combinational 6.61, leakage 0.05); the top's own cells 9.48 mW (sum of the sign-off run's instance table); the IR run's total with the eight tiles is 125 mW | tile-s3, top-s1 |
+| routing, DRC, LVS | clean | tile 0 router violations, DRC 0 and LVS 7 of 7; top 1 router violation (a short between the AXI pin s_axi_awaddr[7] and a VSS strap); LVS 8 shorts and 1 open at tile element pins; the routing and DRC checks of top-s1 had not ended when this state was landed | tile-s3, top-r5, top-s1 |
+| sign-off | SIGNOFF PASS at both levels | tile OPEN (slack); top no verdict, run not ended (grid, slack, ir and lvs fail; routing, drc, mutants and levels not judged) | tile-s3, top-s1 |
 
 ## Using the repository
 
@@ -63,8 +66,9 @@ synthesized top. It takes about 30 minutes.
 | `make xcheck` | the four-state Icarus run (about 6 minutes); `make xcheck-fails` its bad input |
 | `make model` | the reference model's table and review cases, and the Murphi models (about 15 minutes, not in CI) |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-eco` | the tile's flow stages, each rerun only when the content of its inputs changes |
-| `make tile-views` | the tile's LEF and Liberty (SS, TT, FF, one session each) from its ECO result |
+| `make tile-views` | the tile's LEF and Liberty (SS, TT, FF, one session each) from its final result (TILE_FINAL_VARIANT, base by default) |
 | `make top-place` ... `make top-eco`, `make top-views` | the same stages for the top, with the tile as a macro |
+| `make top-capped` | the top's global route routed in detail with the router stopped after `TOP_CAPPED_PASSES` passes (flow variant capped), so that a top whose route has not converged still reaches GDS and a sign-off run; `signoff run signoff/aucilla_rib.toml -D variant=capped` judges it |
 | `make signoff` | both levels to GDS, the sign-off command on the tile and then on the top, the top's views and `make checks` (hours; use `make -k`) |
 | `make checks` | the project's own checks on the sign-off runs: flat timing, insertion and skew, IR per instance at 1.25 times the workload power, SLVT share; `make checks-fail` their bad inputs |
 | `make scan-shift` | the shift simulation through every chain of the final tile and of the top through its tiles |
@@ -85,28 +89,43 @@ sign-off runs of this state called for no further RTL change. Coverage runs in C
 
 Done in this state of the repository:
 
-- The tile from RTL to GDS, and the top through global route, with scan chains (four per tile with
-  lockup latches, two at the top), the tile's own clock tree, the top's trunk, H-tree and balanced
-  delay chains, the planned grids and bump feed points, and the tile abstract and timing views
-  written one corner a session.
-- The sign-off command in full on the tile (run tile-s2).
+- The tile from RTL to GDS on tracks that survive its 180-degree turn (flow/common/tracks.tcl),
+  with four scan chains and lockup latches, its own clock tree, the planned grid, and its abstract
+  and timing views written one corner a session. Its sign-off run in full (tile-s3) is OPEN with
+  slack alone open.
+- The top from RTL to GDS (run top-r5): all eight tiles' pins on its tracks, its trunk, H-tree and
+  delay chains balanced to the tiles, two scan chains, the planned grid and bump feed points, global
+  route without overflow, and a detailed route that ends with one violation on an abstract whose
+  pins include their own wires (flow/rib_tile/abstract_pins.py). The sign-off command has run on it
+  in full (top-s1).
 - The project's own checks, each seen to refuse its bad inputs: scan shift simulation (passes on
-  the routed tile), four-state simulation (passes), flat timing and insertion and skew (run on the
-  globally routed top as estimates), IR drop per instance at 1.25 times the workload power (not
-  run: it needs the top's sign-off run), SLVT share (3.03%), floorplan and channel check.
-- Hand-off targets for GDS, LEF, Liberty, netlist, SPEF, SDC and grid files of both levels.
+  the routed tile and through all 34 chains of the routed top), four-state simulation (passes),
+  flat timing (fails on hold, below), insertion and skew (passes), IR drop per instance at 1.25
+  times the workload power (needs the top's VSS in one piece), SLVT share (passes), floorplan and
+  channel check.
+- Hand-off targets for GDS, LEF, Liberty, netlist, SPEF, SDC and grid files of both levels (not run
+  on this state).
 
 Open, with their figures in [signoff/pending](signoff/pending):
 
-- Tile timing: a few picoseconds of setup on two endpoints and of hold on about 49 ring inputs,
-  and one pin 7 ps over the slew limit. The timing ECO that repairs them on the routed database
-  has not yet routed clean (runs/tile_route.rst), so the final results are the routed databases.
-- Two tile mutants and three top mutants survive; the two in the tile's buffer pool change only
+- Tile setup: 9.1 ps at one ring output and 4.6 ps on three clock-gate enables of the buffer pool
+  at SS. The timing ECO now routes clean (every signal net routed again, run tile-e4) but leaves
+  18 such enables up to 9.5 ps short, so the routed database stays final.
+- Top LVS: 8 shorts and 1 open at the tiles' element pins. abstract_pins.py takes an obstruction of
+  a pin's width that overlaps the pin for the pin's own wire, but the abstract's shapes are bloated
+  along their length too, so a neighbouring net's wire end can lie in it. The pin wires must come
+  from the tile's database instead.
+- Top grid and IR: the bottom row's VSS rail lies on the die's edge without vias, so its fillers,
+  taps and edge cells are cut off and VSS is in two pieces; no VSS drop is computed. The top's
+  core needs a row of clearance.
+- Top routing: one short between the AXI pin s_axi_awaddr[7] and a VSS strap on M6; the top's pin
+  placement must keep its M6 pins off the straps.
+- Hold at the top, -21.4 ps at SS and -25.4 ps at FF in every mode, on scan links from the AXI
+  registers into the counters, which the flow's view leaves untimed (its hold exception between
+  clk and axi_clk): hold repair in one-corner sessions of the sign-off modes, or one stage less of
+  advance for the divider's gate.
+- Two tile mutants and two top mutants survive; the two in the tile's buffer pool change only
   when a credit goes out, which the specification leaves free at the ports.
-- The top: detailed route to convergence (its violations sit at the ring pins of the turned lower
-  tiles, which lie off the top's tracks), then GDS and the sign-off run; hold between clk and
-  axi_clk and at the AXI inputs in test modes, and 7 ps of insertion over the cap at the AXI
-  registers (flat estimates).
 - The 160 bytes per cycle of the requirement, which these ports cannot deliver, and the twelve
   transfers that the requirement expects at four buffers, which one grant per cycle caps at 11.
 - Errors on consecutive beats of one line cannot be produced from the ports, so that review case
