@@ -122,9 +122,19 @@ TILE_VIEW_SOURCE ?= 6_final
 TILE_VIEW_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,$(TILE_FINAL_STAGE),$(TILE_VIEW_SOURCE))))
 TILE_VIEW_VARIANT = $(if $(filter eco,$(TILE_VIEW_STAGE)),eco,base)
 TILE_VIEWS = $(TILE_BUILD)/views
+# A routed source gives the pins their own wire (flow/rib_tile/abstract_pins.py); an unrouted one has none.
+TILE_VIEW_ODB = $(TILE_BUILD)/results/asap7/rib_tile/$(TILE_VIEW_VARIANT)/$(TILE_VIEW_SOURCE).odb
+ifeq ($(TILE_VIEW_SOURCE),6_final)
+TILE_PIN_WIRES = openroad -python -exit flow/rib_tile/pin_wires.py $(TILE_VIEW_ODB) $(TILE_VIEWS)/pin_wires.txt && \
+	     $(PYTHON) flow/rib_tile/abstract_pins.py --lef $(TILE_VIEWS)/rib_tile_abstract.lef --wires $(TILE_VIEWS)/pin_wires.txt \
+	       --out $(TILE_VIEWS)/rib_tile.lef
+else
+TILE_PIN_WIRES = cp $(TILE_VIEWS)/rib_tile_abstract.lef $(TILE_VIEWS)/rib_tile.lef
+endif
 tile-views: tile-$(TILE_VIEW_STAGE)
 	$(TILE_STAGE) $(TILE_STAMPS)/views $(TILE_VIEWS)/rib_tile_fast.lib "$(TILE_VIEW_SOURCE) $(TILE_VIEW_VARIANT)" \
 	  -- $(TILE_STAMPS)/$(TILE_VIEW_STAGE) $(TILE_SDC) $(TILE_CONFIG) flow/rib_tile/views.tcl flow/rib_tile/abstract_pins.py \
+	     flow/rib_tile/pin_wires.py \
 	  -- "mkdir -p $(TILE_VIEWS) && \
 	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	       CORNERS=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
@@ -132,7 +142,7 @@ tile-views: tile-$(TILE_VIEW_STAGE)
 	       CORNERS=typical VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
 	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	       CORNERS=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
-	     $(PYTHON) flow/rib_tile/abstract_pins.py --lef $(TILE_VIEWS)/rib_tile_abstract.lef --out $(TILE_VIEWS)/rib_tile.lef"
+	     $(TILE_PIN_WIRES)"
 	$(call tile_status,views)
 
 # FLOORPLAN AND SCAN CHECK

@@ -14,8 +14,11 @@ export TOP_CLOCK_GATE_ADVANCE = 2
 # The divider's gate, whose clock also leaves on axi_clk_out, hangs this many stages earlier still:
 # its flops sit behind one more buffer, and the estimate on the first routed top (run flat-e1) put
 # them at 602.2 ps against the 595 ps cap, 77 ps after the top's mean, so that hold from clk and
-# from the AXI inputs in test modes failed there. Three stages are an estimate of about 50 ps.
-export TOP_CLOCK_DIVIDER_ADVANCE = 3
+# from the AXI inputs in test modes failed there. Three stages (run top-r5) overshot: the AXI
+# registers came about 42 ps early (flat-e2) and sign-off run top-s1 found hold misses of -21.4 ps
+# (SS) to -25.4 ps (FF) on the scan links from them into clk registers. About 40 ps a stage between
+# the two runs, so two stages should put them near the mean (estimate).
+export TOP_CLOCK_DIVIDER_ADVANCE = 2
 export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

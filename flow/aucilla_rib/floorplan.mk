@@ -27,4 +27,7 @@ export TOP_M9_STRAP = 1.6 10.0
 export TOP_M8_STRAP = 1.6 10.0
 export TOP_M7_STRAP = 0.288 5.4
 export TOP_M6_STRAP = 0.288 10.8
+# Centre of the first M6 strap above the core's bottom; the west-edge pins on M6 keep clear of the
+# straps (flow/aucilla_rib/pins.tcl).
+export TOP_M6_OFFSET = 0.513
 export TOP_M5_STRAP = 0.12 5.4

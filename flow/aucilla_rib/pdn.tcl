@@ -43,7 +43,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing [expr {$m5_pitch / 2.0 - $m5_width}] \
   -pitch $m5_pitch -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing [expr {$m6_pitch / 2.0 - $m6_width}] \
-  -pitch $m6_pitch -offset 0.513
+  -pitch $m6_pitch -offset $::env(TOP_M6_OFFSET)
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] \
   -pitch $m7_pitch -offset 0.300
 

@@ -62,7 +62,23 @@ foreach bterm [$block getBTerms] {
 set margin 1.0
 set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" [expr {$spine_low + $margin}] \
   [expr {$spine_high - $margin}]]
-place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+# The pins are placed before the power grid, so the stretches of the west edge under the top's M6
+# straps are left out (both layers): in run top-r5 the M6 pin s_axi_awaddr[7] lay on a VSS strap,
+# the detailed route's last violation. The straps' centres follow flow/aucilla_rib/pdn.tcl.
+lassign $::env(TOP_M6_STRAP) m6_width m6_pitch
+set core_low [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set strap_clearance [expr {$m6_width / 2.0 + 0.25}]
+set excluded {}
+for {set centre [expr {$core_low + $::env(TOP_M6_OFFSET)}]} {$centre < $spine_high + $m6_pitch} \
+    {set centre [expr {$centre + $m6_pitch / 2.0}]} {
+  set low [expr {max($spine_low, $centre - $strap_clearance)}]
+  set high [expr {min($spine_high, $centre + $strap_clearance)}]
+  if {$high > $low} {
+    lappend excluded -exclude [format "left:%.3f-%.3f" $low $high]
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks {*}$excluded
+puts "Left [expr {[llength $excluded] / 2}] stretches under M6 straps out of the west edge"
 puts "Placed [llength $west] pins on the west edge between y = $spine_low and $spine_high um"
 
 # Every pin is fixed and the region constraint is dropped, so the flow's own pin placement finds

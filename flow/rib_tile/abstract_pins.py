@@ -1,17 +1,22 @@
 #!/usr/bin/env python3
-"""Move each obstruction that is part of a pin's own wire into that pin, in the tile's abstract.
+"""Move the parts of obstructions that are a pin's own wire into that pin, in the tile's abstract.
 
 write_abstract_lef puts every shape that is not a pin into OBS, so the wire that continues a pin
 inside the tile reads as another net's metal just beyond the pin's end. The top's router then ran
 its wires to the far end of the tile's inner-edge M5 pins and met the end-of-line keep-out of that
 obstruction (488 of 544 violations after the fifth pass of run top-r3, runs/top_route.rst).
 
-An obstruction on a pin's layer with exactly the pin's width that overlaps or abuts the pin along
-its length is the pin's own metal: any other net there would short the pin. Such rectangles become
-further shapes of the pin's port and leave OBS. Nothing else changes.
+The pin's own wire comes from the routed tile database (flow/rib_tile/pin_wires.py: the pin net's
+shapes on the pin's layer that touch the pin, as drawn). An obstruction on a pin's layer with exactly
+the pin's width that overlaps or abuts the pin along its length is split: the stretches that lie on
+that own wire become further shapes of the pin's port, the rest stays in OBS. The obstructions are
+bloated along their length, so such a rectangle can also hold the end of a neighbouring net's wire on
+the same track; taking the whole rectangle into the pin (as run top-r5 did) let the top route into it,
+and sign-off run top-s1 found 8 shorts and 1 open in LVS. Nothing else changes.
 
 The tile's views step (mk/tile.mk) writes rib_tile.lef with it from the abstract that OpenROAD writes.
 """
+
 import argparse
 import collections
 import re
@@ -30,6 +35,7 @@ def fail(message):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", required=True, help="the abstract written by the flow")
+    parser.add_argument("--wires", required=True, help="the pins' own wires, from pin_wires.py")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -82,7 +88,56 @@ def main():
     if not pins:
         fail(f"no pin in {args.lef}")
 
+    wires = collections.defaultdict(list)
+    with open(args.wires) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 6:
+                fail(f"{args.wires}:{number}: unread line: {line.strip()}")
+            if fields[0] not in pins:
+                fail(f"{args.wires}:{number}: {fields[0]} is no pin of {args.lef}")
+            wires[fields[0]].append((fields[1], tuple(float(value) for value in fields[2:])))
+    if not wires:
+        fail(f"no pin wire in {args.wires}")
+
+    def own_stretches(name, layer, rect, along_y):
+        """The intervals of rect along its length that lie on the pin's own wire."""
+        lo, hi = (rect[1], rect[3]) if along_y else (rect[0], rect[2])
+        intervals = []
+        for wire_layer, wire in wires[name]:
+            if wire_layer != layer:
+                continue
+            if along_y:
+                if wire[0] > rect[0] + EPS or wire[2] < rect[2] - EPS:
+                    continue
+                a, b = max(lo, wire[1]), min(hi, wire[3])
+            else:
+                if wire[1] > rect[1] + EPS or wire[3] < rect[3] - EPS:
+                    continue
+                a, b = max(lo, wire[0]), min(hi, wire[2])
+            if b > a + EPS:
+                intervals.append((a, b))
+        merged = []
+        for a, b in sorted(intervals):
+            if merged and a <= merged[-1][1] + EPS:
+                merged[-1] = (merged[-1][0], max(merged[-1][1], b))
+            else:
+                merged.append((a, b))
+        inside, outside, at = [], [], lo
+        for a, b in merged:
+            if a > at + EPS:
+                outside.append((at, a))
+            inside.append((a, b))
+            at = b
+        if hi > at + EPS:
+            outside.append((at, hi))
+
+        def box(a, b):
+            return (rect[0], a, rect[2], b) if along_y else (a, rect[1], b, rect[3])
+        return [box(a, b) for a, b in inside], [box(a, b) for a, b in outside]
+
     moved = collections.defaultdict(list)
+    kept = []
     for name, shapes in pins.items():
         for layer, (x1, y1, x2, y2) in shapes:
             for index in by_layer[layer]:
@@ -93,9 +148,16 @@ def main():
                 along_y = abs(a1 - x1) < EPS and abs(a2 - x2) < EPS and b1 <= y2 + EPS and b2 >= y1 - EPS
                 along_x = abs(b1 - y1) < EPS and abs(b2 - y2) < EPS and a1 <= x2 + EPS and a2 >= x1 - EPS
                 if along_y or along_x:
+                    inside, outside = own_stretches(name, layer, obstruction[1], along_y)
+                    if not inside:
+                        continue
                     obstruction[2] = False
-                    moved[name].append((layer, obstruction[1]))
-    # An abstract written before routing has no pin wires, so nothing may move; the count says so.
+                    moved[name].extend((layer, rect) for rect in inside)
+                    kept.extend([layer, rect, True] for rect in outside)
+    if not moved:
+        fail("no obstruction lies on a pin's own wire")
+    obstructions.extend(kept)
+    obstructions.sort(key=lambda item: item[0])
 
     def with_moved(match):
         name, body = match.group(1), match.group(2)
@@ -121,7 +183,8 @@ def main():
     with open(args.out, "w") as handle:
         handle.write(head + "\n".join(lines) + text[obs_end:])
     count = sum(len(shapes) for shapes in moved.values())
-    print(f"abstract_pins: {count} obstruction rectangles moved into {len(moved)} pins")
+    print(f"abstract_pins: {count} stretches of own wire moved into {len(moved)} pins, "
+          f"{len(kept)} stretches of the same obstructions kept")
 
 
 if __name__ == "__main__":
