@@ -60,7 +60,10 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_STAGE) $(TOP_STAMPS)/cts $(TOP_RESULTS)/4_cts.odb "$(TOP_DONT_USE)" \
 	  -- $(TOP_STAMPS)/place flow/aucilla_rib/cts.mk $(TOP_SDC) flow/aucilla_rib/clock_tree.tcl flow/aucilla_rib/post_cts.tcl \
-	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' clean_cts do-cts"
+	     flow/aucilla_rib/hold_fix.tcl \
+	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' clean_cts do-cts && \
+	     $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/hold_fix.tcl \
+	       RUN_LOG_NAME_STEM=4_2_hold_fix CORNERS=fast HOLD_MODE=func HOLD_FIX_MARGIN=2"
 	$(call top_status,clock tree)
 
 # ROUTING AND GDS
