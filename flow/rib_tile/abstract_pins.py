@@ -9,10 +9,12 @@ obstruction (488 of 544 violations after the fifth pass of run top-r3, runs/top_
 The pin's own wire comes from the routed tile database (flow/rib_tile/pin_wires.py: the pin net's
 shapes on the pin's layer that touch the pin, as drawn). An obstruction on a pin's layer with exactly
 the pin's width that overlaps or abuts the pin along its length is split: the stretches that lie on
-that own wire become further shapes of the pin's port, the rest stays in OBS. The obstructions are
-bloated along their length, so such a rectangle can also hold the end of a neighbouring net's wire on
-the same track; taking the whole rectangle into the pin (as run top-r5 did) let the top route into it,
-and sign-off run top-s1 found 8 shorts and 1 open in LVS. Nothing else changes.
+that own wire become further shapes of the pin's port. Of the rest, only the metal that the database
+has there (another net's wire end on the same track) stays in OBS, as drawn; the bloat alone goes.
+Taking the whole rectangle into the pin (run top-r5) let the top route into a neighbour's wire end,
+and sign-off run top-s1 found 8 shorts and 1 open in LVS; keeping the whole rest as obstruction
+(run top-r6) put the end-of-line keep-out back on the pins' ends (2,050 violations on M5 after the
+router's second pass). Nothing else changes.
 
 The tile's views step (mk/tile.mk) writes rib_tile.lef with it from the abstract that OpenROAD writes.
 """
@@ -89,16 +91,42 @@ def main():
         fail(f"no pin in {args.lef}")
 
     wires = collections.defaultdict(list)
+    metal = collections.defaultdict(list)
+    band = None
     with open(args.wires) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if len(fields) != 6:
+            if len(fields) == 2 and fields[0] == "BAND":
+                band = float(fields[1])
+                continue
+            if len(fields) != 7 or fields[0] not in ("PIN", "METAL"):
                 fail(f"{args.wires}:{number}: unread line: {line.strip()}")
-            if fields[0] not in pins:
-                fail(f"{args.wires}:{number}: {fields[0]} is no pin of {args.lef}")
-            wires[fields[0]].append((fields[1], tuple(float(value) for value in fields[2:])))
+            rect = tuple(float(value) for value in fields[3:])
+            if fields[0] == "PIN":
+                if fields[1] not in pins:
+                    fail(f"{args.wires}:{number}: {fields[1]} is no pin of {args.lef}")
+                wires[fields[1]].append((fields[2], rect))
+            else:
+                metal[fields[2]].append(rect)
     if not wires:
         fail(f"no pin wire in {args.wires}")
+    if band is None:
+        fail(f"{args.wires} gives no BAND")
+    size = re.search(r"\n  SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text)
+    if not size:
+        fail(f"{args.lef} gives no SIZE")
+    width, height = float(size.group(1)), float(size.group(2))
+
+    def metal_in(layer, rect):
+        """The database's metal on layer inside rect, clipped to it."""
+        if rect[0] > band and rect[2] < width - band and rect[1] > band and rect[3] < height - band:
+            fail(f"an obstruction on {layer} at {rect} lies beyond the {band:g} um band of {args.wires}")
+        found = []
+        for other in metal[layer]:
+            clipped = (max(rect[0], other[0]), max(rect[1], other[1]), min(rect[2], other[2]), min(rect[3], other[3]))
+            if clipped[2] > clipped[0] + EPS and clipped[3] > clipped[1] + EPS:
+                found.append(clipped)
+        return found
 
     def own_stretches(name, layer, rect, along_y):
         """The intervals of rect along its length that lie on the pin's own wire."""
@@ -138,6 +166,7 @@ def main():
 
     moved = collections.defaultdict(list)
     kept = []
+    dropped_area = [0.0]
     for name, shapes in pins.items():
         for layer, (x1, y1, x2, y2) in shapes:
             for index in by_layer[layer]:
@@ -153,7 +182,9 @@ def main():
                         continue
                     obstruction[2] = False
                     moved[name].extend((layer, rect) for rect in inside)
-                    kept.extend([layer, rect, True] for rect in outside)
+                    for rect in outside:
+                        dropped_area[0] += (rect[2] - rect[0]) * (rect[3] - rect[1])
+                        kept.extend([layer, found, True] for found in metal_in(layer, rect))
     if not moved:
         fail("no obstruction lies on a pin's own wire")
     obstructions.extend(kept)
@@ -184,7 +215,7 @@ def main():
         handle.write(head + "\n".join(lines) + text[obs_end:])
     count = sum(len(shapes) for shapes in moved.values())
     print(f"abstract_pins: {count} stretches of own wire moved into {len(moved)} pins, "
-          f"{len(kept)} stretches of the same obstructions kept")
+          f"{len(kept)} rectangles of other metal kept from the rest of those obstructions")
 
 
 if __name__ == "__main__":
