@@ -373,6 +373,39 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - not run
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-r6
+     - aucilla_rib
+     - 4
+     - abstract with the whole rest of each pin obstruction kept; core a row off the die's edges; west pins off the M6 straps; hold repair of clk to axi_clk after the tree; stopped in the router's third pass
+     - not read
+     - not read
+     - +2.0 (FF, func, one-corner estimate after the repair)
+     - 0
+     - 8,947 and 2,960 after two passes (2,050 M5 end-of-line keep-outs)
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - top-r7
+     - aucilla_rib
+     - 4
+     - GDS, abstract pins with their own wire and only real metal kept (sign-off run top-s2)
+     - setup passes (sign-off, the tile's views)
+     - 0 (sign-off)
+     - -4.0 (sign-off, FF, 5 endpoints); SS and TT pass
+     - 0
+     - 0 router violations; DRC 4 (2 M6.W.3 at the clk pin, 2 V4.S.1-2-3 at tile pins); LVS clean
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - flat-t2
+     - both
+     - 4
+     - flat timing on sign-off runs tile-s3 and top-s2 (extracted)
+     - -4.6 (SS, inside each tile)
+     - -54.2
+     - +16.4 (SS), -4.0 (FF)
+     - not run
+     - not run
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

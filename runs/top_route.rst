@@ -386,3 +386,116 @@ and sdc.
 The tile copies' flops arrive at 527.2 to 570.5 ps and the top's at 515.0 to 580.1 ps (midway
 between early and late at SS). ``make scan-shift`` passed on the routed tile (four chains) and on
 the routed top through the eight tiles (34 chains, 2,086 shift cycles, 942 s).
+
+The fixes of runs top-r6 and top-r7
+-----------------------------------
+
+Four causes from sign-off run top-s1, each fixed in the flow; the top was then built again from
+synthesis (``make top-final``).
+
+- LVS (8 shorts, 1 open). flow/rib_tile/pin_wires.py now reads the routed tile database and writes
+  each pin net's own wire on the pin's layer, as drawn, and every other net's metal within 10 um of
+  the tile's edge. abstract_pins.py moves into a pin only the stretches of a merged obstruction
+  that lie on that own wire. The shorts came from two such obstructions that also held the wire
+  end of the neighbouring pin's net on the same track (elem_rx_data[106] below elem_tx_data[117] on
+  M3 at x = 53.856 um in the tile), once in each of four tile copies; the open from a top wire that
+  ended on the bloat beyond elem_tx_data[117]'s own wire.
+
+  Run top-r6 (twelve threads) kept the whole rest of each such obstruction as obstruction. Its
+  router stood at 8,947 and then 2,960 violations after two passes, 2,050 of them end-of-line
+  keep-outs on M5 (top-r5 had 847 after two): the bloat beyond a pin wire's end put back the
+  keep-out that top-r3 had met. It was stopped there. Run top-r7 keeps, of that rest, only the
+  metal that the tile database has in it (2 rectangles, the neighbour wire ends) and drops the
+  bloat: 221 stretches of own wire in 221 pins.
+- Grid (VSS of the bottom row cut off). flow/aucilla_rib/outline.tcl leaves one row free at the
+  die's bottom and top edges, so no row's rail lies on the edge.
+- Routing (a short between s_axi_awaddr[7] and a VSS strap on M6). flow/aucilla_rib/pins.tcl
+  leaves out of the west edge the three stretches under the M6 straps (strap width plus 0.25 um on
+  each side); a check on the floorplan database found no pin over a strap of its layer.
+- Hold (-25.4 ps at FF on the scan links from the AXI registers into the counters). The divider's
+  gate hangs two stages ahead instead of three, and flow/aucilla_rib/hold_fix.tcl repairs hold on
+  the clock-tree database in a session with the fast corner alone and the func mode, where hold
+  between clk and axi_clk is timed (the flow's two-corner session cannot time it). On the tree of
+  top-r6 and top-r7 (identical: 511.0 / 539.4 / 570.5 ps at SS):
+
+  .. code-block:: text
+
+     Hold repair in mode func at corner fast
+     worst slack min -32.13
+     [INFO RSZ-0032] Inserted 158 hold buffers.
+     worst slack min 2.00
+
+  With the stock libraries this session put the forwarded clock about 80 ps later than sign-off
+  does, and in shift mode it lost axi_clk's latency ahead of the gate, so the output ports are left
+  out of it and the mode is func (scan links are timed in func too).
+
+Run top-r7 (fourteen threads, from synthesis on the new abstract) placed, built the same tree and
+took the same 158 hold buffers as top-r6; global route had no overflow (10.1% used) and took 681 hold
+buffers of the flow's own. The detailed router converged in five passes (54 minutes):
+
+.. code-block:: text
+
+   Violations after each pass: 7175 779 427 14 0
+
+Sign-off of run top-r7 (run top-s2)
+-----------------------------------
+
+``signoff run signoff/aucilla_rib.toml -D variant=base --record -j 14``. Grid, IR and LVS now pass
+(VSS in one piece; 0 shorts, 0 opens), and so do placement, size, structure, design, equiv,
+parasitics, corners, crossings, macros, bench, gatesim, rtl, coverage, power, exceptions, clocks,
+constrained and mutants. The rest, in the command's words:
+
+.. code-block:: text
+
+   FAIL  electrical  fail slew/func/SS: 37 pins over; worst _20317_/A 0.351 ns (at most 0.32), _20321_/A1 0.3509 ns (at most 0.32)
+                     fail slew/func/FF: 40 pins over; worst _20317_/A 0.3716 ns (at most 0.32), ...
+   OPEN  slack       fail hold/func/FF: -0.004029 ns (at least 0), u_axi_regs.inject_bit_a[6]$_SDFFE_PN0P_/QN to u_counters.occupancy_sum[8]$_SDFF_PN0_/SI; 5 of 15152 endpoints miss, by 0.01476 ns in all
+   FAIL  sdc         fail input_delay/func: s_axi_araddr[10], s_axi_araddr[11], s_axi_araddr[2] and 43 more: [0, 0.9358] ns against the pin edge at SS (min at most 0, max at least 0.94)
+                     fail output_delay/func: s_axi_arready, s_axi_awready, s_axi_bvalid and 34 more: [0.004151, 0.94] ns against the pin edge at SS (min at most 0, max at least 0.94)
+   FAIL  drc         fail rule/M6.W.3: 2 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (0.00, 162.83) in aucilla_rib, (0.30, 162.83) in aucilla_rib
+                     fail rule/V4.S.1-2-3: 2 of 'Min. spacing between V4 : 33nm' at (113.19, 152.48) in aucilla_rib, (72.73, 152.48) in aucilla_rib
+
+- Slew: all on one net, net5004, a BUFx10 inserted at placement that drives 96 loads; the flow's
+  repair left it as it was, and sign-off's extraction puts it 10% over the limit. The tile's global
+  route keeps a 25% slew margin; the top's keeps none.
+- Hold: 5 scan links from the AXI registers into the counters at FF only (SS and TT pass), 4.0 ps
+  short. The hold repair aimed at +2.0 ps on placement estimates; routing took 6 ps of it.
+- SDC: the forwarded clock axi_clk_out reaches its port at 599.2 ps at SS (940 + 595 - 599.2 =
+  935.8 ps), later than the 595 ps at which the AXI master clocks, so the AXI port delays are 4.2 ps
+  easier than the specification's. With the divider's gate one stage later (two stages of advance
+  instead of three) the forwarded edge moved later with it; its chain (six stages, as many as the
+  delay stages) needs one stage less.
+- DRC M6.W.3: the clk pin is 0.064 um tall on M6, twice the minimum width.
+- DRC V4.S.1-2-3: the top's via VIA45 of spine_refl_data[34] (and of one other net) lands on the
+  part of a tile pin that is now the pin's own wire, closer than 33 nm to the tile's own V4 at that
+  wire's end; the abstract has no cut layers, so the router cannot see that via.
+
+When this state was landed, top-s2 had not ended: its routing check had read the layout strip by
+strip once (15 markers, in the middle strip and at the bottom edge, none in the west strip) and was
+reading it a second time, and levels had not reported, so the run has no verdict and wrote no
+record.
+
+``make flat-timing clock-tree vt-share`` on sign-off runs tile-s3 and top-s2 (run flat-t2, two
+sessions at a time):
+
+.. code-block:: text
+
+   mode     corner  setup WNS   setup TNS   hold WNS    hold TNS   flops unannotated
+   func     SS           -4.6       -54.2       16.4         0.0   55012           0
+   func     FF          239.1         0.0       -4.0      -137.3   55012           0
+   shift    SS         1580.8         0.0       16.4         0.0   55012           0
+   shift    FF         1738.5         0.0       -4.0      -137.3   55012           0
+   capture  SS         1580.8         0.0       16.4         0.0   55012           0
+   capture  FF         1738.5         0.0       -4.0      -137.3   55012           0
+   FLAT TIMING FAIL
+
+   insertion 589.1 ps at u_arbiter.u_grant_loop.slot_mask_q[15]$_SDFFE_PN0P_/CLK (at most 595)
+   skew of clk 72.8 ps over 54899 flops in the top and 8 copies (at most 100)
+   element-port flops: 3872, mean 551.8 ps, from 539.8 to 566.2
+   CLOCK TREE PASS
+   VT SHARE PASS: SLVT 3.35 % (at most 32 %)
+
+``make scan-shift`` passed on the routed top of run top-r7 through all 34 chains (55,012 scan flops
+traced). The ten worst hold paths of flat timing at FF (func_FF/hold_paths.rpt) end on scan links
+from the AXI registers, as in top-s2, and on AXI and element output ports; why the flat run finds
+port paths that top-s2 passes was not looked into.

@@ -14,42 +14,44 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 
 The block is **not signed off**. The tile is routed to GDS and the sign-off command has run in
 full on it (run tile-s3, SIGNOFF OPEN: every check passes but slack, by 9.1 ps of setup at SS,
-which signoff/pending lists). The top is routed to GDS with every pin of the eight tiles on its
-tracks (run top-r5, one router violation left) and the sign-off command has run in full on it
-(run top-s1): grid, slack (hold), IR and LVS fail, and
-its routing, DRC, mutants and levels checks had not ended when this state was landed, about 85
-minutes into the run, so that run has no verdict and wrote no record. The misses and their
-causes are under Status and in [signoff/pending](signoff/pending).
+which signoff/pending lists). The top is routed to GDS with no router violation and every pin of
+the eight tiles on its tracks (run top-r7), and the sign-off command has run on it (run top-s2):
+grid, IR and LVS now pass; electrical (slew on one net), SDC (the AXI port delays, by 4.2 ps), DRC
+(4 markers) and hold (-4.0 ps at FF on 5 scan links) do not. When this state was landed the run
+had not ended: its routing check was reading the layout a second time, strip by strip, and levels
+had not reported, so top-s2 has no verdict and wrote no record. The misses and their causes are
+under Status and in [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Measured figures are from the runs named in [runs/runs.rst](runs/runs.rst) (tile-s3 is the tile's
-sign-off run on the routed tile of run tile-r5; top-s1 is the top's sign-off run on the routed top of run top-r5; flat-t1 the flat timing of both sign-off runs' netlists and SPEF) and from `make bench`. The
-tile's slack is the sign-off command's, on its own extraction, at SS (0.63 V, 100 C) with 5% OCV for
+sign-off run on the routed tile of run tile-r5; top-s2 is the top's sign-off run on the routed top of
+run top-r7; flat-t2 the flat timing of both sign-off runs' netlists and SPEF) and from `make bench`.
+Slack is the sign-off command's, on its own extraction, at SS (0.63 V, 100 C) with 5% OCV for
 setup and at every corner for hold.
 
 | target | required | measured | from |
 |---|---|---|---|
-| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile -9.1 ps (one ring output; -4.6 ps on three clock-gate enables inside); top passes with the tile's views; flat -4.6 ps (the same enables in each copy) | tile-s3, top-s1, flat-t1 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top -21.4 / -25.0 / -25.4 ps in every mode, on 20 to 33 scan links from axi_clk registers into clk registers; flat -21.4 ps (SS) and -25.4 ps (FF) | tile-s3, top-s1, flat-t1 |
+| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile -9.1 ps (one ring output; -4.6 ps on three clock-gate enables inside); top passes with the tile's views; flat -4.6 ps (the same enables in each copy) | tile-s3, top-s2, flat-t2 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top passes at SS and TT, -4.0 ps at FF in every mode on 5 scan links from axi_clk registers into clk registers (TNS -14.8 ps); flat +16.4 ps (SS), -4.0 ps (FF) | tile-s3, top-s2, flat-t2 |
 | tile cells | about 24,000 | 21,547 synthesized, 27,132 routed, without taps, fill and decap | tile-s3 |
-| top cells | about 16,000 | 23,351 in the sign-off netlist, without taps, fill and decap | top-s1 |
-| placed total | about 208,000 | 240,407 flat (8 x 27,132 + 23,351), without taps, fill and decap | `make vt-share` on tile-s3 and top-s1 |
+| top cells | about 16,000 | 22,749 in the sign-off netlist, without taps, fill and decap | top-s2 |
+| placed total | about 208,000 | 239,805 flat (8 x 27,132 + 22,749), without taps, fill and decap | `make vt-share` on tile-s3 and top-s2 |
 | line buffers per stop | 2 to 4, nearest 24,000 cells | 4 (20,531 cells against 17,051 at 3, first synthesis) | [runs/line_buffers.rst](runs/line_buffers.rst) |
 | nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest, tile-s3 |
 | delivered bytes per cycle | 160 | 119.0 (no more than 128 can be delivered by eight 128-bit ports with one grant per cycle) | bench run nearest, tile-s3 |
 | command reflection | at most 8 cycles | 6 | bench run cmd_latency, tile-s3 |
 | testbench | every run passes | 15 of 15 items, and on both netlists from four starts (gatesim, 24 of 24) | tile-s3 |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.05% | tile-s3, CI |
-| mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; top 28 of 30 and 19 of 20 | tile-s3; `signoff run --only mutants` at the top |
+| mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; top 28 of 30 and 19 of 20 (`signoff run --only mutants`); the check passes in top-s2 | tile-s3, top-s2 |
 | tile shape and utilization | 1:2.4, 52% at first placement | 60.210 x 144.720 um (1:2.404), 51.6% placed, 57.2% routed | tile-r5, tile-s3 |
-| channels between tiles | at most 10 um | 8.046 um | top-r5 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 580.1 ps, skew 65.1 ps; element-port flops at a mean of 543.7 ps | flat-t1, `make clock-tree` |
-| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | tile 0.498% (0.398% at 1x, worst rail); top VDD 1.26% at 1x (limit 1.9%), VSS not computed because VSS is in two pieces (grid) | tile-s3, top-s1 |
-| SLVT share of cells | at most 32% | 3.34% flat (tile 3.22%, top 4.48%), without taps, fill and decap | top-s1, tile-s3, `make vt-share` |
-| power at the workload (TT) | reported | tile 14.50 mW (clock 2.91, sequential 4.98, combinational 6.61, leakage 0.05); the top's own cells 9.48 mW (sum of the sign-off run's instance table); the IR run's total with the eight tiles is 125 mW | tile-s3, top-s1 |
-| routing, DRC, LVS | clean | tile 0 router violations, DRC 0 and LVS 7 of 7; top 1 router violation (a short between the AXI pin s_axi_awaddr[7] and a VSS strap); LVS 8 shorts and 1 open at tile element pins; the routing and DRC checks of top-s1 had not ended when this state was landed | tile-s3, top-r5, top-s1 |
-| sign-off | SIGNOFF PASS at both levels | tile OPEN (slack); top no verdict, run not ended (grid, slack, ir and lvs fail; routing, drc, mutants and levels not judged) | tile-s3, top-s1 |
+| channels between tiles | at most 10 um | 8.046 um | top-r7 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 589.1 ps, skew 72.8 ps; element-port flops at a mean of 551.8 ps | flat-t2, `make clock-tree` |
+| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | tile 0.498% (0.398% at 1x, worst rail); top VDD 1.20%, VSS 1.29% at 1x (limit 1.9%); per instance at 1.25x not computed; the per-copy table needs the report that the unfinished top-s2 did not write | tile-s3, top-s2 |
+| SLVT share of cells | at most 32% | 3.35% flat (tile 3.22%, top 4.65%), without taps, fill and decap | top-s2, tile-s3, `make vt-share` |
+| power at the workload (TT) | reported | tile 14.50 mW (clock 2.91, sequential 4.98, combinational 6.61, leakage 0.05); the top's own cells 9.41 mW (sum of the sign-off run's instance table); the IR run's total with the eight tiles is 125 mW | tile-s3, top-s2 |
+| routing, DRC, LVS | clean | tile 0 router violations, DRC 0 and LVS 7 of 7; top 0 router violations, LVS clean (0 shorts, 0 opens), DRC 4 markers (M6.W.3 twice at the clk pin, V4.S.1-2-3 twice at tile pins); the sign-off routing check found 15 markers in two of its strips (the check had not ended) | tile-s3, top-r7, top-s2 |
+| sign-off | SIGNOFF PASS at both levels | tile OPEN (slack); top no verdict, run not ended (electrical, sdc, drc, slack and routing fail so far; levels not reported) | tile-s3, top-s2 |
 
 ## Using the repository
 
@@ -93,37 +95,43 @@ Done in this state of the repository:
   with four scan chains and lockup latches, its own clock tree, the planned grid, and its abstract
   and timing views written one corner a session. Its sign-off run in full (tile-s3) is OPEN with
   slack alone open.
-- The top from RTL to GDS (run top-r5): all eight tiles' pins on its tracks, its trunk, H-tree and
-  delay chains balanced to the tiles, two scan chains, the planned grid and bump feed points, global
-  route without overflow, and a detailed route that ends with one violation on an abstract whose
-  pins include their own wires (flow/rib_tile/abstract_pins.py). The sign-off command has run on it
-  in full (top-s1).
+- The tile's abstract gives each pin its own routed wire from the tile database
+  (flow/rib_tile/pin_wires.py and abstract_pins.py): the top's router converges on it, and the top's
+  LVS finds no short or open at the tile pins.
+- The top from RTL to GDS (run top-r7): all eight tiles' pins on its tracks, its trunk, H-tree and
+  delay chains balanced to the tiles, hold between clk and axi_clk repaired in a one-corner session
+  after the tree (flow/aucilla_rib/hold_fix.tcl), two scan chains, the planned grid with a row of
+  clearance at the die's edges, bump feed points, global route without overflow, and a detailed
+  route with no violation. The sign-off command has run on it (top-s2).
 - The project's own checks, each seen to refuse its bad inputs: scan shift simulation (passes on
   the routed tile and through all 34 chains of the routed top), four-state simulation (passes),
-  flat timing (fails on hold, below), insertion and skew (passes), IR drop per instance at 1.25
-  times the workload power (needs the top's VSS in one piece), SLVT share (passes), floorplan and
-  channel check.
-- Hand-off targets for GDS, LEF, Liberty, netlist, SPEF, SDC and grid files of both levels (not run
-  on this state).
+  flat timing (fails: -4.6 ps setup inside each tile copy, -4.0 ps hold at FF), insertion and skew
+  (passes), IR drop per instance at 1.25 times the workload power (needs the top's sign-off report),
+  SLVT share (passes), floorplan and channel check.
+- Hand-off targets for GDS, LEF, Liberty, netlist, SPEF, SDC and grid files of both levels; the
+  top's views were written from run top-r7 (`make top-views`); `make handoff` also needs the
+  per-instance IR table, which needs the top's sign-off report.
 
 Open, with their figures in [signoff/pending](signoff/pending):
 
 - Tile setup: 9.1 ps at one ring output and 4.6 ps on three clock-gate enables of the buffer pool
   at SS. The timing ECO now routes clean (every signal net routed again, run tile-e4) but leaves
   18 such enables up to 9.5 ps short, so the routed database stays final.
-- Top LVS: 8 shorts and 1 open at the tiles' element pins. abstract_pins.py takes an obstruction of
-  a pin's width that overlaps the pin for the pin's own wire, but the abstract's shapes are bloated
-  along their length too, so a neighbouring net's wire end can lie in it. The pin wires must come
-  from the tile's database instead.
-- Top grid and IR: the bottom row's VSS rail lies on the die's edge without vias, so its fillers,
-  taps and edge cells are cut off and VSS is in two pieces; no VSS drop is computed. The top's
-  core needs a row of clearance.
-- Top routing: one short between the AXI pin s_axi_awaddr[7] and a VSS strap on M6; the top's pin
-  placement must keep its M6 pins off the straps.
-- Hold at the top, -21.4 ps at SS and -25.4 ps at FF in every mode, on scan links from the AXI
-  registers into the counters, which the flow's view leaves untimed (its hold exception between
-  clk and axi_clk): hold repair in one-corner sessions of the sign-off modes, or one stage less of
-  advance for the divider's gate.
+- Top hold: -4.0 ps at FF on 5 scan links from the AXI registers into the counters (SS and TT
+  pass); the one-corner hold repair aimed at +2.0 ps on placement estimates. A larger margin is the
+  fix (not yet run).
+- Top slew: one net of 96 loads (net5004) at 0.351 ns at SS against 0.32 ns; the top's global route
+  keeps no slew margin, the tile's keeps 25%.
+- Top SDC: the forwarded clock reaches axi_clk_out at 599.2 ps at SS, after the 595 ps at which the
+  AXI master clocks, so the AXI port delays are 4.2 ps easier than the specification's; its chain
+  needs one stage less.
+- Top DRC: the clk pin is 0.064 um tall on M6 (rule M6.W.3 forbids an even multiple of the minimum
+  width), and the top's router put two V4 vias beside the tile's own via at the end of a pin wire
+  (V4.S.1-2-3), because the abstract has no cut layers.
+- Top routing check: the sign-off command's own routing check finds markers that the router's last
+  pass did not (M3 spacing and end-of-line keep-outs, one corner spacing on M4; 15 in the strips read
+  by the time of landing).
+- The top's levels check cannot pass while the tile's own run is OPEN.
 - Two tile mutants and two top mutants survive; the two in the tile's buffer pool change only
   when a credit goes out, which the specification leaves free at the ports.
 - The 160 bytes per cycle of the requirement, which these ports cannot deliver, and the twelve
