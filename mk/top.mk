@@ -63,15 +63,18 @@ top-cts: top-place
 	     flow/aucilla_rib/hold_fix.tcl \
 	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' clean_cts do-cts && \
 	     $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/aucilla_rib/hold_fix.tcl \
-	       RUN_LOG_NAME_STEM=4_2_hold_fix CORNERS=fast HOLD_MODE=func HOLD_FIX_MARGIN=2"
+	       RUN_LOG_NAME_STEM=4_2_hold_fix CORNERS=fast HOLD_MODE=func HOLD_FIX_MARGIN=8"
 	$(call top_status,clock tree)
 
 # ROUTING AND GDS
+# Repair at global route keeps a slew margin, as the tile's does: on the routed top of run top-r7 one
+# net of 96 loads reached 0.351 ns at SS against the 0.32 ns limit on its sign-off extraction (top-s2).
+TOP_GRT_MARGINS = SLEW_MARGIN=20 CAP_MARGIN=10
 .PHONY: top-grt top-route top-final
 top-grt: top-cts
-	$(TOP_STAGE) $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb "$(TOP_DONT_USE)" \
+	$(TOP_STAGE) $(TOP_STAMPS)/grt $(TOP_RESULTS)/5_1_grt.odb "$(TOP_DONT_USE) $(TOP_GRT_MARGINS)" \
 	  -- $(TOP_STAMPS)/cts \
-	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_1_grt"
+	  -- "$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_GRT_MARGINS) do-5_1_grt"
 	$(call top_status,global route)
 
 top-route: top-grt

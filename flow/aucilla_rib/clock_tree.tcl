@@ -209,7 +209,7 @@ foreach inst [$block getInsts] {
       $iterm disconnect
     }
     set chain $gated
-    for {set stage 0} {$stage < $stages} {incr stage} {
+    for {set stage 0} {$stage < $stages - $::env(TOP_CLOCK_FORWARD_TRIM)} {incr stage} {
       set chain [clock_buffer clock_forward_${gate_index}_$stage $gate_x $gate_y $chain]
     }
     foreach iterm $others_list {

@@ -19,6 +19,11 @@ export TOP_CLOCK_GATE_ADVANCE = 2
 # (SS) to -25.4 ps (FF) on the scan links from them into clk registers. About 40 ps a stage between
 # the two runs, so two stages should put them near the mean (estimate).
 export TOP_CLOCK_DIVIDER_ADVANCE = 2
+# The forwarded clock's chain behind the divider's gate has this many stages fewer than the delay
+# stages. With the gate at stage 2 and no trim, axi_clk_out reached its port at 599.2 ps at SS in
+# sign-off run top-s2, later than the 595 ps at which the AXI master clocks, so the AXI port delays
+# came out easier than the specification's (check sdc, by 4.2 ps).
+export TOP_CLOCK_FORWARD_TRIM = 1
 export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -51,7 +51,9 @@ foreach inst [$block getInsts] {
 set spine_low [expr {$spine_low / double($dbu)}]
 set spine_high [expr {$spine_high / double($dbu)}]
 set spine_centre [expr {($spine_low + $spine_high) / 2.0}]
-place_pin -pin_name clk -layer M6 -location [list 0 $spine_centre] -pin_size {0.3 0.064} -force_to_die_boundary
+# The clk pin is three M6 widths tall: an even multiple of the minimum width breaks the kit's rule
+# M6.W.3 (sign-off run top-s2, DRC, at the pin's two ends).
+place_pin -pin_name clk -layer M6 -location [list 0 $spine_centre] -pin_size {0.3 0.096} -force_to_die_boundary
 
 set west {}
 foreach bterm [$block getBTerms] {

@@ -92,6 +92,7 @@ def main():
 
     wires = collections.defaultdict(list)
     metal = collections.defaultdict(list)
+    cuts = []
     band = None
     with open(args.wires) as handle:
         for number, line in enumerate(handle, 1):
@@ -99,10 +100,12 @@ def main():
             if len(fields) == 2 and fields[0] == "BAND":
                 band = float(fields[1])
                 continue
-            if len(fields) != 7 or fields[0] not in ("PIN", "METAL"):
+            if len(fields) != 7 or fields[0] not in ("PIN", "METAL", "CUT"):
                 fail(f"{args.wires}:{number}: unread line: {line.strip()}")
             rect = tuple(float(value) for value in fields[3:])
-            if fields[0] == "PIN":
+            if fields[0] == "CUT":
+                cuts.append([fields[2], rect, True])
+            elif fields[0] == "PIN":
                 if fields[1] not in pins:
                     fail(f"{args.wires}:{number}: {fields[1]} is no pin of {args.lef}")
                 wires[fields[1]].append((fields[2], rect))
@@ -187,7 +190,11 @@ def main():
                         kept.extend([layer, found, True] for found in metal_in(layer, rect))
     if not moved:
         fail("no obstruction lies on a pin's own wire")
+    # The cuts of the pins' own vias go in as obstructions of their cut layers, as drawn: the
+    # abstract has no cut layer, and a pin that holds its wire lets the top's router put a via of
+    # its own beside the tile's (sign-off run top-s2, DRC V4.S.1-2-3, twice).
     obstructions.extend(kept)
+    obstructions.extend(cuts)
     obstructions.sort(key=lambda item: item[0])
 
     def with_moved(match):
@@ -215,7 +222,8 @@ def main():
         handle.write(head + "\n".join(lines) + text[obs_end:])
     count = sum(len(shapes) for shapes in moved.values())
     print(f"abstract_pins: {count} stretches of own wire moved into {len(moved)} pins, "
-          f"{len(kept)} rectangles of other metal kept from the rest of those obstructions")
+          f"{len(kept)} rectangles of other metal kept from the rest of those obstructions, "
+          f"{len(cuts)} cuts of the pins' own vias added")
 
 
 if __name__ == "__main__":

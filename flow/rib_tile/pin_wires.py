@@ -7,6 +7,9 @@ Lines of OUT.txt, in microns:
   PIN NAME LAYER X1 Y1 X2 Y2      the pin net's own routing on the layer of one of the pin's shapes that
                                   overlaps or touches that shape, as drawn (no bloat)
   METAL NET LAYER X1 Y1 X2 Y2     every other routed or special wire shape on a pin layer in the band
+  CUT NAME LAYER X1 Y1 X2 Y2      the cut of a via of the pin's net whose metal touches a PIN rectangle:
+                                  the abstract has no cut layers, and once the pin holds its wire the
+                                  top's router can put a via beside it (sign-off run top-s2: V4.S.1-2-3)
 flow/rib_tile/abstract_pins.py takes pin wire in the abstract from the PIN lines and keeps as obstruction
 only the METAL that lies there. A database with no routed pin wire fails, since the abstract would then
 lose what the top needs.
@@ -40,6 +43,27 @@ def wire_shapes(wire):
             if item.isVia():
                 continue
             yield item.getTechLayer().getName(), (item.xMin(), item.yMin(), item.xMax(), item.yMax())
+
+
+def via_boxes(shape):
+    """The boxes of a via shape, placed: (layer name, layer type, rectangle)."""
+    boxes = shape.getTechVia().getBoxes()
+    dx = shape.xMin() - min(box.xMin() for box in boxes)
+    dy = shape.yMin() - min(box.yMin() for box in boxes)
+    for box in boxes:
+        layer = box.getTechLayer()
+        yield layer.getName(), layer.getType(), (box.xMin() + dx, box.yMin() + dy, box.xMax() + dx, box.yMax() + dy)
+
+
+def via_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            if shape.shape.isVia() and shape.shape.getTechVia() is not None:
+                yield shape.shape
 
 
 def main():
@@ -88,6 +112,15 @@ def main():
                     found.add((layer, rect))
         for layer, rect in sorted(found):
             pin_lines.append(f"PIN {bterm.getName()} {layer} {um(rect)}")
+        cuts = set()
+        for via in via_shapes(wire):
+            boxes = list(via_boxes(via))
+            if any(kind == "ROUTING" and (layer, other) in found or
+                   (kind == "ROUTING" and any(layer == own_layer and touches(other, own) for own_layer, own in found))
+                   for layer, kind, other in boxes):
+                cuts.update((layer, rect) for layer, kind, rect in boxes if kind == "CUT")
+        for layer, rect in sorted(cuts):
+            pin_lines.append(f"CUT {bterm.getName()} {layer} {um(rect)}")
         if found:
             pins_with_wire += 1
     if not pin_lines:
@@ -109,7 +142,8 @@ def main():
                 metal_lines.append(f"METAL {net.getName()} {layer} {um(rect)}")
     with open(out, "w") as handle:
         handle.write(f"BAND {BAND_UM:g}\n" + "\n".join(pin_lines + metal_lines) + "\n")
-    print(f"pin_wires: {len(pin_lines)} wire rectangles on {pins_with_wire} pins, "
+    cut_count = sum(line.startswith("CUT ") for line in pin_lines)
+    print(f"pin_wires: {len(pin_lines) - cut_count} wire rectangles on {pins_with_wire} pins, {cut_count} via cuts, "
           f"{len(metal_lines)} rectangles of metal within {BAND_UM:g} um of the edge")
 
 

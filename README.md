@@ -112,6 +112,13 @@ Done in this state of the repository:
   top's views were written from run top-r7 (`make top-views`); `make handoff` also needs the
   per-instance IR table, which needs the top's sign-off report.
 
+The flow as committed carries, after run top-r7, one fix for each of top-s2's misses but the routing
+check's: the forwarded clock's chain one stage shorter (SDC), a hold repair margin of 8 ps instead of
+2 ps (hold), a 20% slew margin at the top's global route (slew), a clk pin three M6 widths tall
+(M6.W.3), and the cuts of the tile pins' own vias as obstructions in the abstract (V4.S.1-2-3). No
+run with them had ended when this state was landed, so `make` rebuilds the top from synthesis and
+the figures above are still those of top-r7 and top-s2.
+
 Open, with their figures in [signoff/pending](signoff/pending):
 
 - Tile setup: 9.1 ps at one ring output and 4.6 ps on three clock-gate enables of the buffer pool
