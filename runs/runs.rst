@@ -406,6 +406,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - not run
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-r8
+     - aucilla_rib
+     - 4
+     - GDS with the fixes for top-s2 (forwarded chain one stage shorter, hold margin 8 ps, 20% slew margin at global route, clk pin 0.096 um, abstract with the pin vias' cuts); eight threads beside sign-off runs
+     - not read
+     - not read
+     - +5.9 (FF, func, one-corner estimate after the repair)
+     - 0
+     - 0 router violations (7,153 / 835 / 523 / 4 / 0); sign-off not ended
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

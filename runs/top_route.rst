@@ -499,3 +499,13 @@ sessions at a time):
 traced). The ten worst hold paths of flat timing at FF (func_FF/hold_paths.rpt) end on scan links
 from the AXI registers, as in top-s2, and on AXI and element output ports; why the flat run finds
 port paths that top-s2 passes was not looked into.
+
+Run top-r8
+----------
+
+The fixes for top-s2's misses (see the README) went into run top-r8 (eight threads, beside top-s2,
+from synthesis, since the abstract changed): the same tree (511.0 / 539.3 / 570.5 ps at SS); the
+hold repair at an 8 ps margin took the one-corner estimate from -31.75 ps to +5.86 ps with 1,273
+buffers (it did not reach the margin on every endpoint); global route no overflow, 611 hold
+buffers of the flow's own; detailed route 7,153 / 835 / 523 / 4 / 0 violations. Its sign-off run
+had not ended when this state was landed.

@@ -115,9 +115,11 @@ Done in this state of the repository:
 The flow as committed carries, after run top-r7, one fix for each of top-s2's misses but the routing
 check's: the forwarded clock's chain one stage shorter (SDC), a hold repair margin of 8 ps instead of
 2 ps (hold), a 20% slew margin at the top's global route (slew), a clk pin three M6 widths tall
-(M6.W.3), and the cuts of the tile pins' own vias as obstructions in the abstract (V4.S.1-2-3). No
-run with them had ended when this state was landed, so `make` rebuilds the top from synthesis and
-the figures above are still those of top-r7 and top-s2.
+(M6.W.3), and the cuts of the tile pins' own vias as obstructions in the abstract (V4.S.1-2-3). Run
+top-r8 took the top with them from synthesis to GDS (hold repair -31.8 to +5.9 ps with 1,273
+buffers on the estimate, no overflow, detailed route 7,153 / 835 / 523 / 4 / 0 violations), but
+its sign-off run had not ended when this state was landed, so the figures above are still those of
+top-r7 and top-s2.
 
 Open, with their figures in [signoff/pending](signoff/pending):
 
