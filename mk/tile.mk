@@ -91,10 +91,11 @@ tile-final: tile-route
 	$(call tile_status,final)
 
 # FINAL RESULT
-# The routed tile (base), or its timing ECO (eco) once that routes clean. The ECO has not yet given a
-# clean route (runs/tile_route.rst), so the hand-off, the top and sign-off take the routed tile.
+# The routed tile (base), its timing ECO (eco), or its threshold-voltage swap (vt). The ECO has not
+# yet given a clean route (runs/tile_route.rst), so the hand-off, the top and sign-off take the
+# routed tile.
 TILE_FINAL_VARIANT ?= base
-TILE_FINAL_STAGE = $(if $(filter eco,$(TILE_FINAL_VARIANT)),eco,final)
+TILE_FINAL_STAGE = $(if $(filter eco vt,$(TILE_FINAL_VARIANT)),$(TILE_FINAL_VARIANT),final)
 TILE_FINAL_RESULTS = $(TILE_BUILD)/results/asap7/rib_tile/$(TILE_FINAL_VARIANT)
 
 # TIMING ECO
@@ -113,6 +114,29 @@ tile-eco: tile-final
 	     $(TILE_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TILE_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
 	$(call tile_status,timing ECO)
 
+# THRESHOLD-VOLTAGE SWAP
+# Combinational cells on setup paths within 10 ps of failing (mode func, both flow corners) take
+# their SLVT twin, which has the same pins and obstructions, so the routed wires stay as they are and
+# only the flow's final report and GDS run again, as the flow variant vt (flow/common/eco_vt_swap.tcl).
+TILE_VT_RESULTS := $(TILE_BUILD)/results/asap7/rib_tile/vt
+.PHONY: tile-vt
+tile-vt: tile-final
+	$(TILE_STAGE) $(TILE_STAMPS)/vt $(TILE_VT_RESULTS)/6_final.gds "$(TILE_DONT_USE)" \
+	  -- $(TILE_STAMPS)/final $(TILE_SDC) flow/common/eco_vt_swap.tcl flow/common/vt_twin.tcl \
+	  -- "mkdir -p $(TILE_VT_RESULTS) && \
+	     SIGNOFF_MODE=func $(TILE_ORFS) FLOW_VARIANT=vt DONT_USE_CELLS='$(TILE_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_swap.tcl \
+	       RUN_LOG_NAME_STEM=eco_vt \
+	       ECO_SOURCE=$(TILE_RESULTS) ECO_SDC=$(CURDIR)/$(TILE_SDC) VT_SETUP_MARGIN_PS=10 VT_HOLD_GUARD_PS=10 VT_MAX_ROUNDS=30 && \
+	     $(TILE_ORFS) FLOW_VARIANT=vt DONT_USE_CELLS='$(TILE_DONT_USE)' do-finish do-gds"
+	$(call tile_status,threshold-voltage swap)
+
+# The swap's footprint check must accept true twins and refuse three pairs that differ.
+.PHONY: vt-twin-fails
+vt-twin-fails:
+	FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 1 -exit tests/cases/vt_twin_mismatch.tcl > $(abspath $(BUILD))/vt_twin_fails.log 2>&1 || \
+	  { cat $(abspath $(BUILD))/vt_twin_fails.log; exit 1; }
+	grep '^vt-twin: all 3 bad pairs refused' $(abspath $(BUILD))/vt_twin_fails.log
+
 # VIEWS
 # Each corner is written in a session of its own, because with both loaded the fast view
 # takes the slow corner's clock-to-output.
@@ -120,7 +144,7 @@ tile-eco: tile-final
 # top can start before the tile is routed.
 TILE_VIEW_SOURCE ?= 6_final
 TILE_VIEW_STAGE = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 6_final,$(TILE_FINAL_STAGE),$(TILE_VIEW_SOURCE))))
-TILE_VIEW_VARIANT = $(if $(filter eco,$(TILE_VIEW_STAGE)),eco,base)
+TILE_VIEW_VARIANT = $(if $(filter eco vt,$(TILE_VIEW_STAGE)),$(TILE_VIEW_STAGE),base)
 TILE_VIEWS = $(TILE_BUILD)/views
 # A routed source gives the pins their own wire (flow/rib_tile/abstract_pins.py); an unrouted one has none.
 TILE_VIEW_ODB = $(TILE_BUILD)/results/asap7/rib_tile/$(TILE_VIEW_VARIANT)/$(TILE_VIEW_SOURCE).odb

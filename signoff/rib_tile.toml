@@ -1,7 +1,8 @@
 include = "signoff/rib_tile.limits.toml"
 design = "designs/rib_tile.json"
 
-# The flow variant judged: base (the routed tile) or eco (its timing ECO); -D variant=eco selects the latter.
+# The flow variant judged: base (the routed tile), eco (its timing ECO) or vt (its threshold-voltage
+# swap, flow/common/eco_vt_swap.tcl); -D variant=NAME selects it.
 [vars]
 variant = "base"
 
