@@ -91,10 +91,10 @@ tile-final: tile-route
 	$(call tile_status,final)
 
 # FINAL RESULT
-# The routed tile (base), its timing ECO (eco), or its threshold-voltage swap (vt). The ECO has not
-# yet given a clean route (runs/tile_route.rst), so the hand-off, the top and sign-off take the
-# routed tile.
-TILE_FINAL_VARIANT ?= base
+# The routed tile (base), its timing ECO (eco), or its threshold-voltage swap (vt). The swap passes
+# sign-off with no wire changed (run tile-s4, runs/tile_route.rst), while the ECO routes every net
+# again and ends worse, so the hand-off, the top and sign-off take the swap.
+TILE_FINAL_VARIANT ?= vt
 TILE_FINAL_STAGE = $(if $(filter eco vt,$(TILE_FINAL_VARIANT)),$(TILE_FINAL_VARIANT),final)
 TILE_FINAL_RESULTS = $(TILE_BUILD)/results/asap7/rib_tile/$(TILE_FINAL_VARIANT)
 

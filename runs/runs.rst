@@ -307,6 +307,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 (router)
      - not recorded
      - `tile route <tile_route.rst>`_
+   * - tile-v1
+     - rib_tile
+     - 4
+     - threshold-voltage swap of 30 cells on tile-r5, no wire changed (sign-off run tile-s4, SIGNOFF PASS)
+     - +9.2 (sign-off)
+     - 0 (sign-off)
+     - +2.6 (sign-off, FF)
+     - not run
+     - 0 router violations; DRC 0; LVS 7 of 7
+     - 4,686.5
+     - `tile route <tile_route.rst>`_
    * - top-r2
      - aucilla_rib
      - 4

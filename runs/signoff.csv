@@ -12,8 +12,8 @@ rib_tile,excepted_endpoints,0
 rib_tile,exceptions,2
 rib_tile,hold_slack_ns,0.002615
 rib_tile,period_ns,0.943
-rib_tile,power_mw,14.4984
-rib_tile,setup_slack_ns,-0.009123
+rib_tile,power_mw,14.4995
+rib_tile,setup_slack_ns,0.009232
 rib_tile,synth_cells,21547
 rib_tile,timed_endpoints,41121
 rib_tile,wire_length_um,329645

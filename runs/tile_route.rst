@@ -198,3 +198,47 @@ and the ring output, but read more setup misses inside than before it, on the re
 So tile-e4 is no better than tile-r5 (worst -9.5 ps against -9.1 ps, 18 endpoints against four),
 and the tile stays at variant base. The clock-gate enables of the buffer pool's last rows, fed from
 the ring registers, are the paths that every route of this tile leaves a few picoseconds short.
+
+Threshold-voltage swap on the routed tile (tile-v1, sign-off run tile-s4)
+-------------------------------------------------------------------------
+
+Every LVT cell of the kit has an SLVT twin whose LEF differs only in the threshold-voltage layers
+(LVTN/LVTP against SLVTN/SLVTP): same size, same pin shapes, same obstructions on the routing and
+cut layers. Swapping a cell for its twin leaves every wire, via and fill cell of the routed tile
+valid, so nothing is routed again and the abstract that the top is built on keeps the same metal.
+The stage (``make tile-vt``, flow/common/eco_vt_swap.tcl, flow variant vt) reads the routed tile
+with the flow's SPEF in mode func at both flow corners, and in rounds takes every endpoint within
+10 ps of failing and swaps, on its worst path, the combinational cell with the largest delay. It
+leaves registers, latches and clock gates alone, any cell with a scan input in its fanout through
+buffers and inverters (shift-mode hold is not timed in mode func), and any cell with a pin whose
+hold slack is under 10 ps; flow/common/vt_twin.tcl stops the stage if a pair's footprints differ
+(``make vt-twin-fails`` shows it refusing three pairs that do). On tile-r5 it read (run tile-v1,
+three threads, 5 minutes with the final report and GDS):
+
+.. code-block:: text
+
+   [INFO FLW-0760] VT swap: before, worst setup slack -7.71 ps, worst hold slack 2.61 ps
+   [INFO FLW-0765] VT swap: round 1, 44 endpoints under 10 ps, 18 cells swapped, worst setup -3.55 ps, worst hold 2.61 ps
+   [INFO FLW-0765] VT swap: round 7, 7 endpoints under 10 ps, 1 cells swapped, worst setup 7.81 ps, worst hold 2.61 ps
+   [INFO FLW-0766] VT swap: 30 cells swapped in 7 rounds; worst setup -7.71 -> 7.81 ps, worst hold 2.61 -> 2.61 ps
+
+The swapped cells are listed in the stage's report (reports/asap7/rib_tile/vt/vt_swap.txt): on
+the ring output ccw_out1[118] the inverter and the OA21 behind inject_stored_q[118]; on the
+clock-gate enables the buffers and gates between the ring registers and the row gates; and on
+input paths that were within 10 ps, input buffers and six hold buffers whose pins kept more than
+10 ps of hold slack. The worst hold slack did not move. The
+sign-off run on variant vt (tile-s4, ``signoff run signoff/rib_tile.toml -D variant=vt``) reads:
+
+.. code-block:: text
+
+   func SS setup +9.2 ps   TT +41.6 ps   FF +59.1 ps
+   hold SS +11.5 ps        TT +9.2 ps    FF +2.6 ps   (the same in shift and capture)
+
+and ends ``SIGNOFF PASS rib_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+levels, goals, faults, record``. Against tile-s3 on the routed tile, setup at SS went from -9.1 ps
+(four endpoints) to +9.2 ps; hold (+2.6 ps at FF), the wire length (329,645 um), DRC (0), LVS and the
+routing check are unchanged, and power moved from 14.4984 to 14.4995 mW (leakage of the 30 SLVT
+cells). The SLVT share of the tile's cells rises by 30 of 27,132 (0.11 points, estimate from the
+swap list; ``make vt-share`` reads the sign-off netlists). The tile's final variant is now vt
+(TILE_FINAL_VARIANT in mk/tile.mk); the top built on the base tile (top-r8) has not yet been built
+again on it.
