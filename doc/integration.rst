@@ -102,7 +102,9 @@ the hand-off refuses a level with a missing view or a view older than its final 
      - placement and routing of the chip
    * - Liberty
      - tile, top
-     - chip timing at SS, TT and FF, one session each
+     - chip timing at SS, TT and FF, one session each; the tile's input setup and hold arcs
+       carry the OCV losses of its own derates (listed per port beside each view), its
+       clock-to-output arcs do not, and the top's views carry none (see below)
    * - netlist (Verilog)
      - tile, top
      - simulation, equivalence and STA
@@ -120,6 +122,18 @@ the hand-off refuses a level with a missing view or a view older than its final 
      - tile
      - grid sizing by the chip's grid owner
 
+
+The views are extracted timing models, and the model writer leaves the SDC's 5% derates out: on
+the tile it writes the same Liberty with and without them. A level timed through such a view
+misses the derate of the paths inside it; on the element input elem_rx_ready that was 35 ps
+(the top read +29.0 ps of setup at the tile pin where flat timing read -5.9 ps, runs top-s3 and
+flat-t3). The tile's views therefore carry, on each input's setup and hold arcs, the loss that
+the derates cost that port inside the tile (flow/common/ocv_deltas.tcl and ocv_views.py; the
+losses per port are in rib_tile_CORNER_ocv.txt beside the views). A clock-to-output arc serves
+the late and the early analysis at once, so the outputs keep their arcs without derate, and their
+losses (up to about 32 ps at SS on the ring outputs) are listed only. Timing across the levels is
+signed off flat (``make flat-timing``), with every level's netlist and SPEF and the derates on
+every cell. The top's own views carry no OCV loss yet.
 
 Resets
 ------

@@ -16,7 +16,7 @@ test-function:
 	signoff run signoff/aucilla_rib.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI_OUT)/aucilla_rib_function
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory ir-instances-fails vt-share-fails handoff-fails vt-twin-fails
+	$(MAKE) --no-print-directory ir-instances-fails vt-share-fails handoff-fails vt-twin-fails ocv-views-fails
 
 test-flow:
 	$(MAKE) --no-print-directory tile-place THREADS=$(THREADS)

@@ -130,6 +130,21 @@ tile-vt: tile-final
 	     $(TILE_ORFS) FLOW_VARIANT=vt DONT_USE_CELLS='$(TILE_DONT_USE)' do-finish do-gds"
 	$(call tile_status,threshold-voltage swap)
 
+# The OCV losses of the views (flow/common/ocv_views.py): a good case must shift each input's setup
+# and hold values by its losses and leave the output alone; a losses file without one input must fail.
+OCV_CASES := tests/cases/ocv
+.PHONY: ocv-views-fails
+ocv-views-fails:
+	@mkdir -p $(abspath $(BUILD))/ocv_views_fails
+	cp $(OCV_CASES)/block.lib $(abspath $(BUILD))/ocv_views_fails/good.lib
+	$(PYTHON) flow/common/ocv_views.py --lib $(abspath $(BUILD))/ocv_views_fails/good.lib --deltas $(OCV_CASES)/good_ocv.txt
+	grep -o 'values("[^"]*")' $(abspath $(BUILD))/ocv_views_fails/good.lib | sed 's/values("\(.*\)")/\1/' | diff - $(OCV_CASES)/expected.txt
+	cp $(OCV_CASES)/block.lib $(abspath $(BUILD))/ocv_views_fails/missing.lib
+	! $(PYTHON) flow/common/ocv_views.py --lib $(abspath $(BUILD))/ocv_views_fails/missing.lib --deltas $(OCV_CASES)/missing_ocv.txt \
+	  2> $(abspath $(BUILD))/ocv_views_fails/missing.log
+	grep 'pin b\[0\] has no OCV loss' $(abspath $(BUILD))/ocv_views_fails/missing.log
+	@echo "ocv-views-fails: the good case was shifted and the incomplete losses were refused"
+
 # The swap's footprint check must accept true twins and refuse three pairs that differ.
 .PHONY: vt-twin-fails
 vt-twin-fails:
@@ -139,7 +154,8 @@ vt-twin-fails:
 
 # VIEWS
 # Each corner is written in a session of its own, because with both loaded the fast view
-# takes the slow corner's clock-to-output.
+# takes the slow corner's clock-to-output. write_timing_model leaves the SDC's derates out, so each
+# view's input setup and hold arcs then take the block's OCV losses (flow/common/ocv_views.py).
 # They come from the final database, or from an earlier one (TILE_VIEW_SOURCE = 4_cts) so that the
 # top can start before the tile is routed.
 TILE_VIEW_SOURCE ?= 6_final
@@ -158,14 +174,17 @@ endif
 tile-views: tile-$(TILE_VIEW_STAGE)
 	$(TILE_STAGE) $(TILE_STAMPS)/views $(TILE_VIEWS)/rib_tile_fast.lib "$(TILE_VIEW_SOURCE) $(TILE_VIEW_VARIANT)" \
 	  -- $(TILE_STAMPS)/$(TILE_VIEW_STAGE) $(TILE_SDC) $(TILE_CONFIG) flow/rib_tile/views.tcl flow/rib_tile/abstract_pins.py \
-	     flow/rib_tile/pin_wires.py \
+	     flow/rib_tile/pin_wires.py flow/common/ocv_deltas.tcl flow/common/ocv_views.py \
 	  -- "mkdir -p $(TILE_VIEWS) && \
 	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_slow \
 	       CORNERS=slow VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
+	     $(PYTHON) flow/common/ocv_views.py --lib $(TILE_VIEWS)/rib_tile_slow.lib --deltas $(TILE_VIEWS)/rib_tile_slow_ocv.txt && \
 	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_typical \
 	       CORNERS=typical VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
+	     $(PYTHON) flow/common/ocv_views.py --lib $(TILE_VIEWS)/rib_tile_typical.lib --deltas $(TILE_VIEWS)/rib_tile_typical_ocv.txt && \
 	     $(TILE_ORFS) FLOW_VARIANT=$(TILE_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rib_tile/views.tcl RUN_LOG_NAME_STEM=views_fast \
 	       CORNERS=fast VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_DIR=$(TILE_VIEWS) TILE_SDC=$(CURDIR)/$(TILE_SDC) && \
+	     $(PYTHON) flow/common/ocv_views.py --lib $(TILE_VIEWS)/rib_tile_fast.lib --deltas $(TILE_VIEWS)/rib_tile_fast_ocv.txt && \
 	     $(TILE_PIN_WIRES)"
 	$(call tile_status,views)
 

@@ -21,6 +21,10 @@ set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 write_timing_model -scene $view_corner -library_name rib_tile_$view_corner $::env(VIEW_DIR)/rib_tile_$view_corner.lib
+# The model leaves the SDC's derates out (0.95 early, 1.05 late in constraints/rib_tile.sdc); their
+# loss at each port goes to a file that flow/common/ocv_views.py adds to the inputs' arcs.
+source [file join [file dirname [info script]] .. common ocv_deltas.tcl]
+write_ocv_deltas $::env(VIEW_DIR)/rib_tile_${view_corner}_ocv.txt 0.95 1.05 clk
 # The obstructions are the tile's own shapes bloated by two spacings; flow/rib_tile/abstract_pins.py
 # then makes the pins' own wires part of the pins in rib_tile.lef. With whole layers obstructed,
 # the top's router found no access point on the pins of four of the eight instances (DRT-0073).
