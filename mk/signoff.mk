@@ -12,4 +12,4 @@ signoff-tile: tile-views
 	signoff run signoff/rib_tile.toml -D variant=$(TILE_FINAL_VARIANT) -j $(SIGNOFF_JOBS)
 
 signoff-top: top-$(TOP_FINAL_STAGE)
-	signoff run signoff/aucilla_rib.toml -D variant=$(TOP_FINAL_VARIANT) -j $(SIGNOFF_JOBS)
+	signoff run signoff/aucilla_rib.toml -D variant=$(TOP_FINAL_VARIANT) -D tile_variant=$(TILE_FINAL_VARIANT) -j $(SIGNOFF_JOBS)

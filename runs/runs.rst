@@ -420,12 +420,34 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
    * - top-r8
      - aucilla_rib
      - 4
-     - GDS with the fixes for top-s2 (forwarded chain one stage shorter, hold margin 8 ps, 20% slew margin at global route, clk pin 0.096 um, abstract with the pin vias' cuts); eight threads beside sign-off runs
-     - not read
-     - not read
-     - +5.9 (FF, func, one-corner estimate after the repair)
+     - GDS with the fixes for top-s2 (forwarded chain one stage shorter, hold margin 8 ps, 20% slew margin at global route, clk pin 0.096 um, abstract with the pin vias' cuts); eight threads beside sign-off runs; sign-off run top-s3 (27 passed, levels open, routing failed only on its pending row)
+     - +7.6 (sign-off, the tile's views)
+     - 0 (sign-off)
+     - +6.2 (sign-off, FF)
      - 0
-     - 0 router violations (7,153 / 835 / 523 / 4 / 0); sign-off not ended
+     - 0 router violations (7,153 / 835 / 523 / 4 / 0); DRC 0; LVS pass; routing check passes its items
+     - 3,253.3 (top cells)
+     - `top route <top_route.rst>`_
+   * - flat-t3
+     - both
+     - 4
+     - flat timing on sign-off runs tile-s4 and top-s3 (extracted)
+     - -5.9 (SS, element inputs elem_rx_ready)
+     - -254.1
+     - +18.8 (SS), +2.6 (FF)
+     - not run
+     - not run
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - top-r9
+     - aucilla_rib
+     - 4
+     - from synthesis on the swapped tile (vt) and its OCV-corrected views, fourteen threads; running when this state was landed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
      - not recorded
      - `top route <top_route.rst>`_
 

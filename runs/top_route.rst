@@ -509,3 +509,72 @@ hold repair at an 8 ps margin took the one-corner estimate from -31.75 ps to +5.
 buffers (it did not reach the margin on every endpoint); global route no overflow, 611 hold
 buffers of the flow's own; detailed route 7,153 / 835 / 523 / 4 / 0 violations. Its sign-off run
 had not ended when this state was landed.
+
+Sign-off of run top-r8 (run top-s3)
+-----------------------------------
+
+``signoff run signoff/aucilla_rib.toml -D variant=base --record -j 12`` (about 3 hours 20 minutes,
+the routing check alone 3 hours 8 minutes at four threads). The fixes of top-r8 held: electrical,
+slack, sdc and drc, which failed in top-s2, pass, and the run failed them only on the pending rows
+that named their top-s2 misses (a first start of the run, stopped after 45 minutes, showed it, and
+the run was started again without those rows). Setup at SS +7.6 ps, hold +25.5 / +15.4 / +6.2 ps
+at SS, TT and FF in every mode; DRC 0 on 205 of 1,023 windows; LVS 7 of 7; IR VDD 1.19%, VSS 1.29%
+at the workload's power; 125.5 mW for the block. The end of the run:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 11292 s
+           fail pending/*: nothing fails under the pending row aucilla_rib:routing: remove the row
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail rib_tile: build/signoff/rib_tile/report.json says OPEN [open: the tile's own sign-off run (tile-s3) is OPEN on slack, so the top's levels check cannot pass]
+   SIGNOFF FAIL aucilla_rib (not signed off): 27 passed; failed: routing; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The routing row had been kept because top-s2's strips had shown markers. The check read the layout
+in three strips with one tiling (0, 2 and 9 markers: corner spacing between ring nets in the
+middle channel, M3 end-of-line keep-outs and one spacing on net1082 at the bottom edge, as in
+top-s2) and again with a second tiling (0, 3 and 0 markers, at other places); no marker was found
+in both, and all its items passed. The router's own checker, run on the flow's database in 4 um
+boxes around three of the places, and on the sign-off's exported database before and after reading
+its nets.def back, found no marker there (a diagnostic run, not part of the flow). The row is now
+removed. Levels waits for the top to hold the tile that passed (tile-s4).
+
+Flat timing on the two sign-off runs (run flat-t3)
+--------------------------------------------------
+
+``make flat-timing clock-tree vt-share CHECK_TILE_RUN=build/signoff/rib_tile-vt
+CHECK_TOP_RUN=build/signoff/aucilla_rib`` (tile-s4, whose wires and pins are those of the tile in
+top-r8, and top-s3):
+
+.. code-block:: text
+
+   mode     corner  setup WNS   setup TNS   hold WNS    hold TNS   flops unannotated
+   func     SS           -5.9      -254.1       18.8         0.0   55012           0
+   func     FF          224.3         0.0        2.6         0.0   55012           0
+   shift    SS         1548.6         0.0       18.8         0.0   55012           0
+   capture  SS         1548.6         0.0       18.8         0.0   55012           0
+   insertion 572.4 ps at u_arbiter.u_grant_loop.slot_mask_q[22]$_SDFFE_PN0P_/CLK (at most 595)
+   skew of clk 62.6 ps over 54899 flops in the top and 8 copies (at most 100)
+   element-port flops: 3872, mean 541.4 ps, from 531.8 to 552.3
+   VT SHARE PASS: SLVT 3.44 % (at most 32 %)
+
+The tiles' own misses are gone; the worst paths are now element inputs: elem_rx_ready[7] through a
+hold buffer (hold9118, 22.5 ps) and the input buffer at the top, then the tile's 128-bit enable
+fan-out into u_rx_port.elem_rx_data[110], captured at 503.2 ps. The top's sign-off read +29.0 ps
+at u_tile_7/elem_rx_ready through the tile's Liberty. The 35 ps between the two is the tile's OCV:
+write_timing_model writes the same Liberty with and without the SDC's derates (compared byte for
+byte on the swapped tile), so the top never saw the 5% on the tile's data path and capturing clock
+path. The tile's views now add each input's loss to its setup and hold arcs (flow/common/
+ocv_deltas.tcl times each port from the ideal clock edge with and without the derates;
+flow/common/ocv_views.py shifts the arcs). On top-r8's netlist and top-s3's SPEF, the corrected SS
+view reads -7.2 ps at u_tile_7/elem_rx_ready (uncorrected +28.2 ps), 1.3 ps more pessimistic than
+flat. The largest input losses are 35.4 ps at SS, 27.0 ps at TT and 22.5 ps at FF; the outputs'
+losses (up to about 32 ps at SS) stay listed only. ``make ir-instances`` on tile-s4 and top-s3:
+every tile copy VDD 0.498%, VSS 0.483% at 1.25 times the power, the top VDD 1.490%, VSS 1.610%;
+2.108% together against 3% (IR PASS).
+
+Run top-r9
+----------
+
+The top from synthesis on the swapped tile (variant vt) and its OCV-corrected views, fourteen
+threads. Its tile views keep the abstract's pin wires of the base tile byte for byte
+(flow/rib_tile/pin_wires.py on both databases). It was running when this state was landed.

@@ -4,9 +4,11 @@ design = "designs/aucilla_rib.json"
 patience = 2
 
 # The flow variant judged: base (the routed top), eco (its timing ECO) or capped (the detailed route
-# stopped after a fixed number of passes, mk/top.mk); -D variant=NAME selects it.
+# stopped after a fixed number of passes, mk/top.mk); -D variant=NAME selects it. tile_variant names
+# the tile's final variant (TILE_FINAL_VARIANT in mk/tile.mk), whose GDS the top holds.
 [vars]
 variant = "base"
+tile_variant = "vt"
 
 [files]
 synth = "build/aucilla_rib/results/asap7/aucilla_rib/base/1_2_yosys.v"
@@ -16,7 +18,7 @@ gds = "build/aucilla_rib/results/asap7/aucilla_rib/$variant/6_final.gds"
 [[macro]]
 name = "rib_tile"
 lef = "build/rib_tile/views/rib_tile.lef"
-gds = "build/rib_tile/results/asap7/rib_tile/base/6_final.gds"
+gds = "build/rib_tile/results/asap7/rib_tile/$tile_variant/6_final.gds"
 lib = { slow = "build/rib_tile/views/rib_tile_slow.lib", typical = "build/rib_tile/views/rib_tile_typical.lib", fast = "build/rib_tile/views/rib_tile_fast.lib" }
 
 [[mode]]
