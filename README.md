@@ -15,9 +15,10 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 The block is **not signed off** yet at the top. The tile passes: its sign-off run on the
 threshold-voltage swap of the routed tile (run tile-s4) ends SIGNOFF PASS rib_tile, with +9.2 ps of
 setup at SS and +2.6 ps of hold at FF. The top is routed to GDS with no router violation (run
-top-r8, built on the tile before that swap), and its sign-off run (top-s3) passes every check but
-levels, which needs the top to be built on the very tile GDS that passed, and the routing check,
-whose strips report markers that the router does not (see Status). Flat timing across both
+top-r8, built on the tile before that swap). Its sign-off run (top-s3) passes 27 checks and every
+item of the routing check, but ends SIGNOFF FAIL on a pending row of that check that nothing failed
+under, and levels is open until the top is built on the very tile GDS that passed; that rebuild
+(run top-r9) is under way and has no sign-off run yet (see Status). Flat timing across both
 levels fails by 5.9 ps of setup at SS on the element input elem_rx_ready, which the top did not
 see because the tile's timing views carried no OCV derate; the views now do, and the top is to be
 built again on them. The misses and their causes are under Status and in
