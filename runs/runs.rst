@@ -442,12 +442,23 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
    * - top-r9
      - aucilla_rib
      - 4
-     - from synthesis on the swapped tile (vt) and its OCV-corrected views, fourteen threads; running when this state was landed
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - GDS from synthesis on the swapped tile (vt) and its OCV-corrected views, fourteen threads (62 minutes); partial sign-off runs (parasitics, slack, levels) only
+     - +18.4 (sign-off slack check, the tile's corrected views)
+     - 0
+     - +0.5 (sign-off slack check, FF, s_axi_wdata[18])
+     - 0
+     - 0 router violations (7,578 / 765 / 527 / 4 / 0); DRC, LVS and the routing check not run
+     - 2,658.9 (top cells, flow)
+     - `top route <top_route.rst>`_
+   * - flat-t4
+     - both
+     - 4
+     - flat timing and clock tree on tile-s4 and a partial sign-off run of top-r9 (parasitics and slack, extracted)
+     - +10.5 (SS)
+     - 0
+     - +18.8 (SS), +0.5 (FF)
+     - not run
+     - not run
      - not recorded
      - `top route <top_route.rst>`_
 

@@ -572,9 +572,54 @@ losses (up to about 32 ps at SS) stay listed only. ``make ir-instances`` on tile
 every tile copy VDD 0.498%, VSS 0.483% at 1.25 times the power, the top VDD 1.490%, VSS 1.610%;
 2.108% together against 3% (IR PASS).
 
-Run top-r9
-----------
+Run top-r9 and flat timing on it (run flat-t4)
+-----------------------------------------------
 
 The top from synthesis on the swapped tile (variant vt) and its OCV-corrected views, fourteen
-threads. Its tile views keep the abstract's pin wires of the base tile byte for byte
-(flow/rib_tile/pin_wires.py on both databases). It was running when this state was landed.
+threads, 62 minutes to GDS. Its tile views keep the abstract's pin wires of the base tile byte for
+byte (flow/rib_tile/pin_wires.py on both databases). The hold repair after the tree inserted 1,811
+buffers (top-r8: 1,273; the tile's hold arcs now carry their OCV loss) and ended at +7.8 ps at FF
+on the estimate. The setup repair at global route now saw the element inputs:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 5 endpoints with setup violations.
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.146 |   -34043.4 |       -8.7 |      5 | u_tile_4/elem_rx_ready
+       final |       0 |       5 |        0 |      0 |     0 |    +0.0% |    0.467 |   -34034.7 |        0.0 |      0 | u_tile_2/elem_rx_ready
+   [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+
+Global route had no overflow, and the detailed route ended clean (7,578 / 765 / 527 / 4 / 0). No full
+sign-off run has been made on top-r9 (it takes about three and a half hours). Partial runs with
+their own folders read:
+
+.. code-block:: text
+
+   signoff run signoff/aucilla_rib.toml --only parasitics,slack -j 12 --out build/signoff/aucilla_rib-r9p
+   PASS  parasitics   3 of 3 items passed, 70 s
+   PASS  slack        45 of 45 items passed, 70 s
+   figures: period_ns=0.943 setup_slack_ns=0.018413 hold_slack_ns=0.000499
+   signoff run signoff/aucilla_rib.toml --only levels,lock -j 4 --out build/signoff/aucilla_rib-r9l
+   FAIL  levels       1 of 2 items passed, 5 s
+           fail pending/*: nothing fails under the pending row aucilla_rib:levels: remove the row
+
+so the top now holds the tile GDS that passed, and the levels row is removed. The worst hold is
++0.5 ps at FF on the AXI input s_axi_wdata[18] into u_axi_regs.w_data_q[18]. Flat timing on
+tile-s4 and that partial run (``make flat-timing clock-tree vt-share
+CHECK_TOP_RUN=build/signoff/aucilla_rib-r9p FLAT_DIR=build/checks/flat_timing_r9``):
+
+.. code-block:: text
+
+   mode     corner  setup WNS   setup TNS   hold WNS    hold TNS   flops unannotated
+   func     SS           10.5         0.0       18.8         0.0   55012           0
+   func     FF          242.0         0.0        0.5         0.0   55012           0
+   shift    SS         1592.7         0.0       18.8         0.0   55012           0
+   shift    FF         1752.8         0.0        0.5         0.0   55012           0
+   FLAT TIMING PASS
+   insertion 581.8 ps at u_concentrator.g_queue[0].u_queue.write_q[0]$_SDFF_PN0_/CLK (at most 595)
+   skew of clk 67.6 ps over 54899 flops in the top and 8 copies (at most 100)
+   element-port flops: 3872, mean 550.7 ps, from 542.3 to 560.4
+   VT SHARE PASS: SLVT 3.41 % (at most 32 %)
+
+Flat setup went from -5.9 ps (flat-t3) to +10.5 ps: with the corrected views the top no longer
+spends the element inputs' margin. The full sign-off of top-r9, the top's views, the hand-off and
+the scan shift simulation on top-r9 have not run.

@@ -10,18 +10,19 @@ concentrator that reflects one command per cycle to every stop, and an AXI4-Lite
 registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed tile, rib_tile](runs/rib_tile_routed.png) ![Routed top, aucilla_rib, with the eight tiles as blocks](runs/aucilla_rib_routed.png)
+![Routed tile, rib_tile](runs/rib_tile_routed.png) ![Routed top of run top-r9, aucilla_rib, with the eight tiles as blocks](runs/aucilla_rib_routed.png)
 
 The block is **not signed off** yet at the top. The tile passes: its sign-off run on the
 threshold-voltage swap of the routed tile (run tile-s4) ends SIGNOFF PASS rib_tile, with +9.2 ps of
 setup at SS and +2.6 ps of hold at FF. The top is routed to GDS with no router violation (run
 top-r8, built on the tile before that swap). Its sign-off run (top-s3) passes 27 checks and every
 item of the routing check, but ends SIGNOFF FAIL on a pending row of that check that nothing failed
-under, and levels is open until the top is built on the very tile GDS that passed; that rebuild
-(run top-r9) is under way and has no sign-off run yet (see Status). Flat timing across both
-levels fails by 5.9 ps of setup at SS on the element input elem_rx_ready, which the top did not
-see because the tile's timing views carried no OCV derate; the views now do, and the top is to be
-built again on them. The misses and their causes are under Status and in
+under, and levels was open because top-r8 holds the tile before the swap. Flat timing on top-r8
+fails by 5.9 ps of setup at SS on the element input elem_rx_ready, which the top did not see
+because the tile's timing views carried no OCV derate. The views now carry it, and the top was
+built again on them and on the swapped tile (run top-r9, GDS with no router violation): partial
+sign-off runs on it pass slack and levels, and flat timing passes (+10.5 ps setup, +0.5 ps hold).
+Its full sign-off run has not been made. The open items are under Status and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -29,15 +30,16 @@ built again on them. The misses and their causes are under Status and in
 Measured figures are from the runs named in [runs/runs.rst](runs/runs.rst) (tile-s4 is the tile's
 sign-off run on its threshold-voltage swap, run tile-v1 on the routed tile of run tile-r5; top-s3
 is the top's sign-off run on the routed top of run top-r8; flat-t3 the flat timing and clock tree
-of both sign-off runs' netlists and SPEF) and from `make bench`. Slack is the sign-off command's,
+of both sign-off runs' netlists and SPEF; flat-t4 the same on tile-s4 and partial sign-off runs of
+top-r9) and from `make bench`. Slack is the sign-off command's,
 on its own extraction, at SS (0.63 V, 100 C) with 5% OCV for setup and at every corner for hold.
 The top of top-r8 holds the tile before the swap (variant base, sign-off run tile-s3, -9.1 ps);
 flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are the same.
 
 | target | required | measured | from |
 |---|---|---|---|
-| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile +9.2 ps; top +7.6 ps through the tile's views; flat -5.9 ps (TNS -254.1 ps) on element inputs elem_rx_ready, which the views missed by leaving out the tile's OCV | tile-s4, top-s3, flat-t3 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top +25.5 / +15.4 / +6.2 ps; flat +18.8 ps (SS), +2.6 ps (FF) | tile-s4, top-s3, flat-t3 |
+| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile +9.2 ps; top +7.6 ps through the tile's views; flat -5.9 ps (TNS -254.1 ps) on element inputs elem_rx_ready, which the views missed by leaving out the tile's OCV. Top-r9, built on the corrected views: top +18.4 ps, flat +10.5 ps (partial sign-off run) | tile-s4, top-s3, flat-t3; top-r9, flat-t4 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top +25.5 / +15.4 / +6.2 ps; flat +18.8 ps (SS), +2.6 ps (FF). Top-r9: top +0.5 ps at FF (an AXI input), flat +18.8 / +0.5 ps | tile-s4, top-s3, flat-t3; top-r9, flat-t4 |
 | tile cells | about 24,000 | 21,547 synthesized, 27,132 routed, without taps, fill and decap | tile-s4 |
 | top cells | about 16,000 | 23,799 in the sign-off netlist, without taps, fill and decap | top-s3 |
 | placed total | about 208,000 | 240,855 flat (8 x 27,132 + 23,799), without taps, fill and decap | `make vt-share` on tile-s4 and top-s3 |
@@ -50,12 +52,12 @@ flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are
 | mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; the top's check passes (two survivors named in its notes) | tile-s4, top-s3 |
 | tile shape and utilization | 1:2.4, 52% at first placement | 60.210 x 144.720 um (1:2.404), 51.6% placed, 57.2% routed | tile-r5, tile-s4 |
 | channels between tiles | at most 10 um | 8.046 um | top-r8 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 572.4 ps, skew 62.6 ps; element-port flops at a mean of 541.4 ps | flat-t3, `make clock-tree` |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 572.4 ps, skew 62.6 ps; element-port flops at a mean of 541.4 ps (top-r9: 581.8 ps, 67.6 ps, 550.7 ps) | flat-t3, flat-t4, `make clock-tree` |
 | static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | every tile copy VDD 0.498%, VSS 0.483%; top VDD 1.490%, VSS 1.610%; worst tile and top together 2.108% | `make ir-instances` on tile-s4 and top-s3 |
 | SLVT share of cells | at most 32% | 3.44% flat (tile 3.33%, top 4.44%), without taps, fill and decap | `make vt-share` on tile-s4 and top-s3 |
 | power at the workload (TT) | reported | tile 14.50 mW (clock 2.91, sequential 4.98, combinational 6.61, leakage 0.05); the top's own cells 9.55 mW (sum of the instance table); the block 125.5 mW with the eight tiles | tile-s4, top-s3 |
 | routing, DRC, LVS | clean | tile 0 router violations, routing check, DRC 0 and LVS pass; top 0 router violations, the sign-off routing check passes (its strips' markers did not recur in a second tiling), DRC 0 on 205 of 1,023 windows, LVS pass (0 shorts, 0 opens) | tile-s4, top-r8, top-s3 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL, by a pending row of the routing check that was kept in the run's list and that nothing failed under, with levels OPEN; every other check passes | tile-s4, top-s3 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL, by a pending row of the routing check that was kept in the run's list and that nothing failed under, with levels OPEN; every other check passes. Top-r9 has had partial runs only (parasitics, slack and levels pass) | tile-s4, top-s3, top-r9 |
 
 ## Using the repository
 
@@ -120,26 +122,28 @@ Done in this state of the repository:
   of the routing check; top-s2's misses (slew, hold, AXI port delays, DRC) are gone.
 - The project's own checks, each seen to refuse its bad inputs: scan shift simulation (passes on
   the routed tile and through all 34 chains of the routed top of top-r7), four-state simulation
-  (passes), flat timing (fails: -5.9 ps, flat-t3), insertion and skew (passes), IR drop per
+  (passes), flat timing (fails on top-r8 by 5.9 ps, flat-t3; passes on top-r9, flat-t4),
+  insertion and skew (passes), IR drop per
   instance at 1.25 times the workload power (passes, 2.108% of 3%), SLVT share (passes), floorplan
   and channel check.
 - Hand-off targets for GDS, LEF, Liberty, netlist, SPEF, SDC and grid files of both levels.
 
-Open, with their figures in [signoff/pending](signoff/pending):
+Open, with their figures in [signoff/pending](signoff/pending) where they are misses:
 
-- The top's verdict. top-s3 ends `SIGNOFF FAIL aucilla_rib: 27 passed; failed: routing; open:
-  levels`. The routing failure is the pending row aucilla_rib:routing, kept in the list that the run
-  read at its start because top-s2's strips had shown markers; top-s3's strips showed 11 markers in
-  one tiling and 3 others in a second, none in both, and the check passed all its items, so the row
-  is now removed. Levels is open because top-r8 holds the tile's base variant, whose run tile-s3 was
-  OPEN; the top has to be built again on the swapped tile and its new views, and signed off again.
-  That rebuild (run top-r9) was started from synthesis when this state was landed.
-- Flat timing: -5.9 ps of setup at SS on elem_rx_ready into the tiles' rx data registers (flat-t3),
-  behind a hold buffer that the top's repair put on that element input (elem_rx_ready[7]). The views that the top was
-  timed with carried no OCV; with the corrected views, run top-r9 sees these paths.
-- The top's own views and `make handoff` are of top-r7 and not rebuilt for top-r8; the hand-off
-  waits for the top that is built on the swapped tile. The top's views carry no OCV loss.
-- The scan shift simulation of the top ran on top-r7 (all 34 chains); it has not run on top-r8.
+- The top's verdict. top-s3 (on top-r8) ends `SIGNOFF FAIL aucilla_rib: 27 passed; failed:
+  routing; open: levels`. The routing failure is the pending row aucilla_rib:routing, kept in the
+  list that the run read at its start because top-s2's strips had shown markers; top-s3's strips
+  showed 11 markers in one tiling and 3 others in a second, none in both, and the check passed all
+  its items, so the row is removed. Levels was open because top-r8 holds the tile's base variant,
+  whose run tile-s3 was OPEN; on top-r9 levels passes, and its row is removed too.
+- Top-r9 (the top on the swapped tile and the corrected views) has GDS with no router violation,
+  and partial sign-off runs (parasitics, slack, levels) pass, with hold at FF only +0.5 ps; its full
+  sign-off run (about three and a half hours), its views, `make handoff` and the scan shift
+  simulation on it have not run. signoff/pending now holds no row of a sign-off check, so that run
+  is expected to read PASS if every other check passes as on top-r8; that is not yet shown.
+- The top's own views carry no OCV loss, and the tile's clock-to-output arcs carry none (one arc
+  serves late and early analysis); flat timing is the check across the levels.
+- The scan shift simulation of the top last ran on top-r7 (all 34 chains).
 - Two tile mutants and two top mutants survive; the two in the tile's buffer pool change only
   when a credit goes out, which the specification leaves free at the ports.
 - The 160 bytes per cycle of the requirement, which these ports cannot deliver, and the twelve
