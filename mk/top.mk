@@ -111,23 +111,35 @@ top-capped: top-grt
 	  -- "$(PYTHON) flow/common/layout_image.py --odb $(TOP_CAPPED_RESULTS)/6_final.odb --png $(TOP_BUILD)/aucilla_rib_capped.png --width 500"
 	$(call top_status,capped detailed route)
 
-# TIMING ECO
-# As for the tile: the last misses are repaired on the routed database with its own SPEF.
+# SLEW ECO
+# The last misses are repaired on the routed database with its own SPEF, by flow/common/eco_timing.tcl:
+# here slew and capacitance only (ECO_TIMING=0), with a 10% margin because the new nets' wires are
+# estimated until they are routed. Unchanged cells stay where they are. Every net, clock nets too,
+# loses its wires and is routed again on the incremental global route's guides (ECO_REROUTE=every):
+# with only the changed cells' nets to route (runs top-e1 and top-e2), the fresh router stopped on
+# the scan enable pin of an unchanged flop far from every change (DRT-1231). On run top-r9 one BUFx10 net of 97 loads reached
+# 0.359 ns at FF on the sign-off extraction (limit 0.32 ns) although it met 0.256 ns on the global
+# route's estimate, and one INVx2 driving a long wire reached 0.357 ns at SS.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/aucilla_rib/eco
+TOP_ECO_SETTINGS = ECO_TIMING=0 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_REROUTE=every
 .PHONY: top-eco
 top-eco: top-final
-	$(TOP_STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds "$(TOP_DONT_USE)" \
-	  -- $(TOP_STAMPS)/final $(TOP_SDC) flow/common/eco_timing.tcl \
-	  -- "mkdir -p $(TOP_ECO_RESULTS) && \
+	$(TOP_STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds "$(TOP_DONT_USE) $(TOP_ECO_SETTINGS)" \
+	  -- $(TOP_STAMPS)/final $(TOP_SDC) flow/common/eco_timing.tcl flow/aucilla_rib/route.mk \
+	     flow/aucilla_rib/final_layer_rc.tcl $(TOP_TILE_GDS) \
+	  -- "mkdir -p $(TOP_ECO_RESULTS) && cp $(TOP_RESULTS)/clock_period.txt $(TOP_ECO_RESULTS)/ && \
 	     $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl \
 	       RUN_LOG_NAME_STEM=eco \
-	       ECO_SOURCE=$(TOP_RESULTS) ECO_SDC=$(CURDIR)/$(TOP_SDC) ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10 && \
+	       ECO_SOURCE=$(TOP_RESULTS) ECO_SDC=$(CURDIR)/$(TOP_SDC) $(TOP_ECO_SETTINGS) && \
 	     $(TOP_ORFS) FLOW_VARIANT=eco DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
-	$(call top_status,timing ECO)
+	$(TOP_STAGE) $(TOP_STAMPS)/eco_picture $(TOP_BUILD)/aucilla_rib_eco.png "" \
+	  -- $(TOP_STAMPS)/eco flow/common/layout_image.py \
+	  -- "$(PYTHON) flow/common/layout_image.py --odb $(TOP_ECO_RESULTS)/6_final.odb --png $(TOP_BUILD)/aucilla_rib_eco.png --width 500"
+	$(call top_status,slew ECO)
 
 # FINAL RESULT
-# As for the tile: the routed top (base), or its timing ECO (eco).
-TOP_FINAL_VARIANT ?= base
+# The routed top (base), or its slew ECO (eco, the final top since run top-e3).
+TOP_FINAL_VARIANT ?= eco
 TOP_FINAL_STAGE = $(if $(filter eco capped,$(TOP_FINAL_VARIANT)),$(TOP_FINAL_VARIANT),final)
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/aucilla_rib/$(TOP_FINAL_VARIANT)
 

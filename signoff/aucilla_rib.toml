@@ -3,11 +3,12 @@ design = "designs/aucilla_rib.json"
 # The top holds eight tiles flat in its layout checks, so every tool gets twice the time.
 patience = 2
 
-# The flow variant judged: base (the routed top), eco (its timing ECO) or capped (the detailed route
-# stopped after a fixed number of passes, mk/top.mk); -D variant=NAME selects it. tile_variant names
+# The flow variant judged: eco (the slew ECO on the routed top, TOP_FINAL_VARIANT in mk/top.mk), base
+# (the routed top) or capped (the detailed route stopped after a fixed number of passes); -D
+# variant=NAME selects it. tile_variant names
 # the tile's final variant (TILE_FINAL_VARIANT in mk/tile.mk), whose GDS the top holds.
 [vars]
-variant = "base"
+variant = "eco"
 tile_variant = "vt"
 
 [files]

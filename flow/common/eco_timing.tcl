@@ -32,9 +32,18 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent, default 0) keep new nets clear of the limits, because
+# their wires are estimated here and routed afterwards. With ECO_TIMING = 0 only slew and
+# capacitance are repaired: the top's flow sessions time no hold between clk and axi_clk (see
+# flow/aucilla_rib/hold_fix.tcl), so a hold repair here would act on a partial view.
+set eco_slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 0}]
+set eco_cap_margin [expr {[env_var_exists_and_non_empty ECO_CAP_MARGIN] ? $::env(ECO_CAP_MARGIN) : 0}]
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+if {![env_var_equals ECO_TIMING 0]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 # LEGALIZATION
 # Cells that the repair left alone are held in place, so that only new and resized cells move. These
@@ -106,22 +115,37 @@ foreach inst $changed {
     }
   }
 }
-# A neighbour keeps its clock wires, so that the trees stay as they were timed.
+# A neighbour keeps its clock wires, so that the trees stay as they were timed. With
+# ECO_NEIGHBOUR_MAX_PINS set, a neighbour's net of more pins keeps its wires too (tried on the top in
+# run top-e2, where it did not prevent the DRT-1231 below).
+set neighbour_max_pins [expr {[env_var_exists_and_non_empty ECO_NEIGHBOUR_MAX_PINS] ? $::env(ECO_NEIGHBOUR_MAX_PINS) : 1000000000}]
+set kept_neighbour_nets 0
 dict for {name inst} $affected {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $changed_nets [$net getName]]} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $neighbour_max_pins} {
+        incr kept_neighbour_nets
+        continue
+      }
       dict set changed_nets [$net getName] $net
     }
   }
 }
+utl::info FLW 751 "Timing ECO: $kept_neighbour_nets neighbours' nets of more than $neighbour_max_pins pins keep their wires."
+
 # With ECO_REROUTE = all, every signal net but the clock nets loses its wires and keeps its guides.
 # With only the nets above, the router stopped twice on scan enable pins of unchanged flops without
 # access point (DRT-1231, runs tile-e2 and tile-e3); a full detailed route on the incremental guides
 # avoids that at the cost of the router's full time.
-if {[env_var_equals ECO_REROUTE all]} {
+# With ECO_REROUTE = every, the clock nets lose theirs as well, so that the router starts from the
+# state in which the flow's own detailed route found every pin: on the top (runs top-e1 and top-e2),
+# with only the changed cells' nets to route, the fresh router found no access point on the scan
+# enable pin of an unchanged flop 45 um from every changed cell (DRT-1231), among the wires that stayed.
+if {[env_var_equals ECO_REROUTE all] || [env_var_equals ECO_REROUTE every]} {
+  set kept_types [expr {[env_var_equals ECO_REROUTE every] ? {POWER GROUND} : {POWER GROUND CLOCK}}]
   foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND CLOCK}} {
+    if {[$net getSigType] ni $kept_types} {
       dict set changed_nets [$net getName] $net
     }
   }

@@ -27,6 +27,12 @@ if [ -e "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; the
   exit 0
 fi
 
+# With RUN_STAGE_DRY set, a stage whose inputs changed is named and nothing runs (make stops there).
+if [ -n "${RUN_STAGE_DRY:-}" ]; then
+  echo "$(basename "$stamp"): would run (inputs changed or output missing)" >&2
+  exit 1
+fi
+
 # A failed stage must leave no earlier output behind for later steps to read.
 rm -f "$stamp" "$output"
 mkdir -p "$(dirname "$stamp")"
