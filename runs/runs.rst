@@ -461,6 +461,61 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - not run
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-s4
+     - aucilla_rib
+     - 4
+     - sign-off run on top-r9, stopped about an hour in after electrical failed (slew 0.359 ns against 0.32 ns, one net of 97 loads); routing check not ended
+     - passed (slack check)
+     - 0
+     - passed (slack check)
+     - 0
+     - DRC and LVS passed
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - top-e1, top-e2
+     - aucilla_rib
+     - 4
+     - slew ECO on top-r9 with only the changed nets (and their neighbours') routed again; both stopped in detailed route on DRT-1231 at an untouched flop's scan enable
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - top-e3
+     - aucilla_rib
+     - 4
+     - slew ECO on top-r9 (one INVx2 resized, one BUFx24 splitting the 97-load net), every net routed again, fourteen threads; GDS
+     - +16.6 (flow SPEF, own STA)
+     - 0
+     - +1.6 (flow SPEF, own STA, FF)
+     - 0
+     - 0 router violations (7,712 / 876 / 541 / 10 / 3 / 3 / 0)
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - tile-r6, tile-v2
+     - rib_tile
+     - 4
+     - tile-r5 and tile-v1 built again from the committed files on a new machine (eight and three threads); the same placement, route and swap figures (sign-off run tile-s5, SIGNOFF PASS, runs/signoff.csv unchanged)
+     - +9.2 (sign-off)
+     - 0 (sign-off)
+     - +2.6 (sign-off, FF)
+     - 0
+     - 0 router violations; DRC 0; LVS 7 of 7
+     - 4,686.5
+     - `tile route <tile_route.rst>`_
+   * - top-r10, top-e4
+     - aucilla_rib
+     - 4
+     - top-r9 and top-e3 built again from the committed files on the rebuilt tile (fourteen threads); the same hold buffers, router passes and ECO changes
+     - see the record
+     - see the record
+     - see the record
+     - 0
+     - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

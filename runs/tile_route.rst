@@ -242,3 +242,17 @@ cells). The SLVT share of the tile's cells rises by 30 of 27,132 (0.11 points, e
 swap list; ``make vt-share`` reads the sign-off netlists). The tile's final variant is now vt
 (TILE_FINAL_VARIANT in mk/tile.mk); the top built on the base tile (top-r8) has not yet been built
 again on it.
+
+The tile rebuilt on a new machine (runs tile-r6 and tile-v2, sign-off run tile-s5)
+----------------------------------------------------------------------------------
+
+The machine that held build/ was replaced, and its build folder went with it. The tile was built
+again from the committed files with the same thread counts (``make tile-final THREADS=8``, 72
+minutes from synthesis to GDS beside a CI run; ``make tile-vt THREADS=3``; ``make tile-views``).
+Placement read 51.6% utilization as in tile-r5, the detailed route went 14,929 / 3,166 / 2,718 /
+128 / 5 / 1 / 1 / 0 violations, and the swap read the same seven rounds and 30 cells as tile-v1
+(worst setup -7.71 -> 7.81 ps, worst hold 2.61 ps). Its sign-off run (tile-s5,
+``signoff run signoff/rib_tile.toml -D variant=vt --record -j 3``, 93 minutes) ends
+``SIGNOFF PASS rib_tile: 26 passed`` and wrote runs/signoff.csv's tile rows unchanged: setup
++9.232 ps, hold +2.615 ps, 4,686.5 um2 of cells, 329,645 um of wire, 14.5 mW, 21,547 synthesized
+cells.

@@ -623,3 +623,75 @@ CHECK_TOP_RUN=build/signoff/aucilla_rib-r9p FLAT_DIR=build/checks/flat_timing_r9
 Flat setup went from -5.9 ps (flat-t3) to +10.5 ps: with the corrected views the top no longer
 spends the element inputs' margin. The full sign-off of top-r9, the top's views, the hand-off and
 the scan shift simulation on top-r9 have not run.
+
+Sign-off of run top-r9 (run top-s4, stopped)
+--------------------------------------------
+
+``signoff run signoff/aucilla_rib.toml -D variant=base -D tile_variant=vt --record -j 12`` on
+top-r9. It was stopped about an hour in, once electrical had failed and before the routing check
+had ended, so it wrote no report.json. By then lock, placement, size, structure, design, grid,
+equiv, parasitics, slack, corners, macros, crossings, bench (15 of 15), gatesim (24 of 24), rtl,
+coverage, power, ir, lvs (7 of 7), exceptions, clocks, constrained, sdc, mutants and drc had
+passed, and:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 19 items passed
+           slew at SS: 31 pins over 0.32 ns, worst _13925_/Y 0.3572 ns
+           slew at TT: 30 pins over, slew at FF: 36 pins over, worst _19521_/A 0.359 ns
+
+Diagnosis. The SS worst is an INVx2 (_13925_) driving a long wire on spine_inject_arm[4]. All the
+TT and FF pins are loads of one net, net4989: a BUFx10 (place4990) with 97 loads packed in a box
+of 14 by 8 um. Its driver's own output slew is 0.024 ns at FF, so the slew at the loads is made by
+the wire, not the cell; the global route's estimate had given the net 0.256 ns, inside the flow's
+20% margin. STA trials on the routed database (outside the flow) with the buffer's SLVT twin or a
+larger buffer did not bring the loads under the limit; the net has to be split. The flow's own
+SPEF gave the same slews as the sign-off extraction, so the ECO can judge them.
+
+Scan shift simulation on top-r9 (``make scan-shift``): SCAN SHIFT PASS aucilla_rib, chains 0 to 33,
+55,012 flops, 2,086 shift cycles (1,110 s); the tile's chains pass too.
+
+Slew ECO (runs top-e1 to top-e3)
+--------------------------------
+
+``make top-eco`` runs flow/common/eco_timing.tcl on the routed database with the flow's SPEF:
+repair_design only (ECO_TIMING = 0, no repair_timing), with 10% slew and capacitance margins
+because the new nets' wires are estimated there and routed afterwards, then the flow's detailed
+route, fill, final report and GDS as the flow variant eco.
+
+- top-e1 (only the changed cells' nets and their neighbours' nets lost their wires, 52 nets) and
+  top-e2 (ECO_NEIGHBOUR_MAX_PINS = 8: a neighbour's net of more than eight pins keeps its wires, 45
+  nets) both stopped in the detailed route:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_concentrator.u_snoop_combiner.count_q\[2\]$_SDFF_PN0_/SE does not have access point
+
+  The flop is at x = 198 um, 45 um from every changed cell, and all its nets were still routed;
+  the fresh router reads the guides of every net (234,630 guides on 33,964 nets) either way.
+- top-e3 (ECO_REROUTE = every: every net, the clock nets too, loses its wires and keeps its
+  guides; fourteen threads, about 45 minutes of detailed route). repair_design found 3 slew
+  violations, resized _13925_ from INVx2 to INVx3 and inserted one buffer, load_slew11720 (BUFx24),
+  that splits net4989. 33,943 of 33,964 nets were routed again; the router's violations went
+  7,712 / 876 / 541 / 10 / 3 / 3 / 0. An STA of the eco's final database (the flow's SPEF, the
+  sign-off Liberty and SDC, mode func; outside the flow and the sign-off command) read setup
+  +16.59 / +161.09 / +237.93 ps and hold +17.27 / +12.61 / +1.55 ps at SS / TT / FF, TNS 0, and no
+  slew or capacitance violator at any corner (load_slew11720/Y 0.046 ns, _13925_/Y 0.176 ns at SS).
+
+The eco variant is now the top's final result (TOP_FINAL_VARIANT in mk/top.mk, variant in
+signoff/aucilla_rib.toml). A sign-off run on it (top-s5) was started and was ended, unfinished, by
+the shutdown of the machine, which also took the build folder; every result was then built again
+from the committed files (below).
+
+The top rebuilt on a new machine (runs top-r10 and top-e4)
+----------------------------------------------------------
+
+With the build folder gone (see the tile's record), the top was built again from the committed
+files on the rebuilt tile (``make top-eco THREADS=14``): synthesis to GDS of the routed top in
+about two hours, the detailed route alone 96 minutes because the tile's sign-off run (tile-s5,
+three cores) ran beside it. Every figure that was compared repeats top-r9 and top-e3: the trunk
+and balance (top registers 540.3 ps, tile registers 540.5 ps at SS), 1,811 hold buffers after the
+tree, five setup endpoints at global route resized to SLVT, no overflow (10.15% of the routing
+resources used), router violations 7,578 / 765 / 527 / 4 / 0; in the ECO, 3 slew violations, one
+cell resized and one buffer inserted in 2 nets, 33,943 of 33,964 nets routed again, and a first
+router pass of 7,712 violations.

@@ -13,22 +13,21 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 ![Routed tile, rib_tile](runs/rib_tile_routed.png) ![Routed top of run top-r9, aucilla_rib, with the eight tiles as blocks](runs/aucilla_rib_routed.png)
 
 The block is **not signed off** yet at the top. The tile passes: its sign-off run on the
-threshold-voltage swap of the routed tile (run tile-s4) ends SIGNOFF PASS rib_tile, with +9.2 ps of
-setup at SS and +2.6 ps of hold at FF. The top is routed to GDS with no router violation (run
-top-r8, built on the tile before that swap). Its sign-off run (top-s3) passes 27 checks and every
-item of the routing check, but ends SIGNOFF FAIL on a pending row of that check that nothing failed
-under, and levels was open because top-r8 holds the tile before the swap. Flat timing on top-r8
-fails by 5.9 ps of setup at SS on the element input elem_rx_ready, which the top did not see
-because the tile's timing views carried no OCV derate. The views now carry it, and the top was
-built again on them and on the swapped tile (run top-r9, GDS with no router violation): partial
-sign-off runs on it pass slack and levels, and flat timing passes (+10.5 ps setup, +0.5 ps hold).
-Its full sign-off run has not been made. The open items are under Status and in
+threshold-voltage swap of the routed tile ends SIGNOFF PASS rib_tile, with +9.2 ps of setup at SS
+and +2.6 ps of hold at FF (run tile-s4, and tile-s5 on the same tile rebuilt from the committed
+files on a new machine, with every figure equal). The top's final result is now the slew ECO on
+the routed top (flow variant eco, runs top-e3 and its rebuild top-e4): the first full sign-off run
+on the routed top of top-r9 (top-s4, stopped) failed electrical on 37 pins over the 0.32 ns slew
+limit, and the ECO splits the net behind them. Both levels were then built again from the
+committed files on a new machine, with the same figures. No full sign-off run has ended on the eco
+top. The open items are under Status and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
 
 Measured figures are from the runs named in [runs/runs.rst](runs/runs.rst) (tile-s4 is the tile's
-sign-off run on its threshold-voltage swap, run tile-v1 on the routed tile of run tile-r5; top-s3
+sign-off run on its threshold-voltage swap, run tile-v1 on the routed tile of run tile-r5, and
+tile-s5 the same run on that tile rebuilt, with the same figures; top-s3
 is the top's sign-off run on the routed top of run top-r8; flat-t3 the flat timing and clock tree
 of both sign-off runs' netlists and SPEF; flat-t4 the same on tile-s4 and partial sign-off runs of
 top-r9) and from `make bench`. Slack is the sign-off command's,
@@ -57,7 +56,7 @@ flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are
 | SLVT share of cells | at most 32% | 3.44% flat (tile 3.33%, top 4.44%), without taps, fill and decap | `make vt-share` on tile-s4 and top-s3 |
 | power at the workload (TT) | reported | tile 14.50 mW (clock 2.91, sequential 4.98, combinational 6.61, leakage 0.05); the top's own cells 9.55 mW (sum of the instance table); the block 125.5 mW with the eight tiles | tile-s4, top-s3 |
 | routing, DRC, LVS | clean | tile 0 router violations, routing check, DRC 0 and LVS pass; top 0 router violations, the sign-off routing check passes (its strips' markers did not recur in a second tiling), DRC 0 on 205 of 1,023 windows, LVS pass (0 shorts, 0 opens) | tile-s4, top-r8, top-s3 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL, by a pending row of the routing check that was kept in the run's list and that nothing failed under, with levels OPEN; every other check passes. Top-r9 has had partial runs only (parasitics, slack and levels pass) | tile-s4, top-s3, top-r9 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (and again on the rebuilt tile); top: no full run has ended on the final top (eco). top-s3 on top-r8 ended FAIL by a stale pending row of the routing check, with levels OPEN; top-s4 on top-r9 failed electrical (slew, 37 pins up to 0.359 ns) and was stopped; the ECO removes those misses (own STA on the flow SPEF, top-e3) | tile-s4, tile-s5, top-s3, top-s4, top-e3 |
 
 ## Using the repository
 
@@ -120,6 +119,20 @@ Done in this state of the repository:
   grid, equiv, parasitics, electrical, corners, slack, crossings, macros, bench, gatesim, coverage,
   power, rtl, ir, lvs, exceptions, clocks, constrained, sdc, drc, mutants and goals, and every item
   of the routing check; top-s2's misses (slew, hold, AXI port delays, DRC) are gone.
+- The slew ECO on the routed top (`make top-eco`, flow variant eco, the top's final result): the
+  first full sign-off run on top-r9 (top-s4) failed electrical on 37 pins over 0.32 ns, all but one
+  on one BUFx10 net of 97 loads whose slew the wire makes (0.359 ns at FF). flow/common/eco_timing.tcl
+  runs repair_design alone with 10% slew and capacitance margins on the flow's SPEF, which split
+  that net with a BUFx24 and resized one INVx2, and routes every net again from its guides, since
+  the incremental route twice stopped on DRT-1231 at an untouched flop (runs top-e1 and top-e2). The
+  result routes with no violation (top-e3). An STA of its final database on the flow's SPEF
+  (outside the sign-off command) read no slew or capacitance violator at any corner, setup +16.6 ps
+  at SS and hold +1.6 ps at FF.
+- A rebuild from the committed files alone: the machine that held build/ was replaced, and the
+  tile, its swap, its views, the top and its ECO were built again with the same thread counts
+  (runs tile-r6, tile-v2, top-r10, top-e4). Every figure compared repeats: the tile's sign-off run
+  on the rebuild (tile-s5) is SIGNOFF PASS and left runs/signoff.csv unchanged, and the top's
+  router and ECO counts equal top-r9's and top-e3's.
 - The project's own checks, each seen to refuse its bad inputs: scan shift simulation (passes on
   the routed tile and through all 34 chains of the routed top of top-r7), four-state simulation
   (passes), flat timing (fails on top-r8 by 5.9 ps, flat-t3; passes on top-r9, flat-t4),
@@ -130,20 +143,17 @@ Done in this state of the repository:
 
 Open, with their figures in [signoff/pending](signoff/pending) where they are misses:
 
-- The top's verdict. top-s3 (on top-r8) ends `SIGNOFF FAIL aucilla_rib: 27 passed; failed:
-  routing; open: levels`. The routing failure is the pending row aucilla_rib:routing, kept in the
-  list that the run read at its start because top-s2's strips had shown markers; top-s3's strips
-  showed 11 markers in one tiling and 3 others in a second, none in both, and the check passed all
-  its items, so the row is removed. Levels was open because top-r8 holds the tile's base variant,
-  whose run tile-s3 was OPEN; on top-r9 levels passes, and its row is removed too.
-- Top-r9 (the top on the swapped tile and the corrected views) has GDS with no router violation,
-  and partial sign-off runs (parasitics, slack, levels) pass, with hold at FF only +0.5 ps; its full
-  sign-off run (about three and a half hours), its views, `make handoff` and the scan shift
-  simulation on it have not run. signoff/pending now holds no row of a sign-off check, so that run
-  is expected to read PASS if every other check passes as on top-r8; that is not yet shown.
+- The top's verdict. No full sign-off run has ended on the final top (eco): top-s5 was ended by
+  the machine's shutdown, and after the rebuild too little of the session was left for the run of
+  about three and a half hours (the routing check alone took 3 hours 8 minutes on top-r8).
+  signoff/pending holds no row of a sign-off check, so the full run is expected to read PASS if
+  every check passes as in the partial runs and in top-s3; that is not yet shown. The last full
+  run that ended is top-s3 on top-r8 (`SIGNOFF FAIL aucilla_rib: 27 passed; failed: routing; open:
+  levels`, the routing failure being a stale pending row and levels the tile's base variant).
 - The top's own views carry no OCV loss, and the tile's clock-to-output arcs carry none (one arc
   serves late and early analysis); flat timing is the check across the levels.
-- The scan shift simulation of the top last ran on top-r7 (all 34 chains).
+- The scan shift simulation passed on top-r9 (all 34 chains, 55,012 flops, 2,086 shift cycles); it
+  has not run on the eco top.
 - Two tile mutants and two top mutants survive; the two in the tile's buffer pool change only
   when a credit goes out, which the specification leaves free at the ports.
 - The 160 bytes per cycle of the requirement, which these ports cannot deliver, and the twelve
