@@ -516,6 +516,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 router violations
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-s6
+     - aucilla_rib
+     - 4
+     - two partial sign-off runs on top-e4 (variant eco), every check but routing and the RTL's function checks; electrical now passes; not ended when landed
+     - +16.6 (sign-off slack check)
+     - 0
+     - +1.6 (sign-off slack check, FF)
+     - 0
+     - see the record
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

@@ -693,5 +693,69 @@ three cores) ran beside it. Every figure that was compared repeats top-r9 and to
 and balance (top registers 540.3 ps, tile registers 540.5 ps at SS), 1,811 hold buffers after the
 tree, five setup endpoints at global route resized to SLVT, no overflow (10.15% of the routing
 resources used), router violations 7,578 / 765 / 527 / 4 / 0; in the ECO, 3 slew violations, one
-cell resized and one buffer inserted in 2 nets, 33,943 of 33,964 nets routed again, and a first
-router pass of 7,712 violations.
+cell resized and one buffer inserted in 2 nets, 33,943 of 33,964 nets routed again, and router
+violations 7,712 / 876 / 541 / 10 / 3 / 3 / 0 (the ECO stage took 100 minutes). The layout picture
+of the ECO's final database is byte for byte the one committed from top-e3
+(runs/aucilla_rib_routed.png).
+
+Partial sign-off runs on the eco top (run top-s6)
+-------------------------------------------------
+
+The full run takes about three and a half hours, more than was left of the session after the
+rebuild, so the checks that the ECO can change were run in two partial runs with their own folders,
+which are no sign-off:
+
+.. code-block:: text
+
+   signoff run signoff/aucilla_rib.toml -D variant=eco -D tile_variant=vt -j 7 --out build/signoff/aucilla_rib-e4p \
+     --only lock,placement,grid,macros,size,structure,equiv,parasitics,slack,corners,electrical,clocks,power,ir,lvs,drc,levels,frozen,antenna,rebuilt,faults
+   signoff run signoff/aucilla_rib.toml -D variant=eco -D tile_variant=vt -j 5 --out build/signoff/aucilla_rib-e4q \
+     --only gatesim,rtl,crossings,exceptions,constrained,sdc
+
+When this state was landed they had read:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 81 s
+   PASS  size         2 of 2 items passed, 101 s
+   PASS  structure    7 of 7 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 203 s
+   PASS  grid         7 of 7 items passed, 276 s
+   PASS  macros       7 of 7 items passed, 418 s
+   PASS  parasitics   3 of 3 items passed, 625 s
+   PASS  electrical   19 of 19 items passed, 674 s
+   PASS  corners      14 of 14 items passed, 674 s
+   PASS  slack        45 of 45 items passed, 677 s
+   PASS  power        3 of 3 items passed, 760 s
+   PASS  ir           2 of 2 items passed, 1156 s
+   PASS  lvs          7 of 7 items passed, 1436 s
+   PASS  crossings    4 of 4 items passed, 286 s
+   PASS  rtl          6 of 6 items passed, 487 s
+   PASS  gatesim      24 of 24 items passed, 515 s
+
+Electrical, which failed in top-s4, now passes at every corner. The worst slack of each mode and
+corner (the runs' timing/MODE/CORNER/sta.tsv, in ps) equals the STA of top-e3 on the flow's SPEF:
+
+.. code-block:: text
+
+   mode     corner  setup     hold
+   func     SS       +16.6   +17.3
+   func     TT      +161.1   +12.6
+   func     FF      +237.9    +1.6
+   shift    SS     +1603.8   +17.3
+   shift    TT     +1702.6   +12.6
+   shift    FF     +1762.7    +1.6
+   capture  (as shift)
+
+IR at the workload's power (ir/VDD.log, ir/VSS.log): VDD 1.28%, VSS 1.29% worst drop. The routing
+check, which takes about three hours at the top, and the function checks on the RTL (design, bench,
+coverage, mutants; they passed in CI at this commit and in top-s4 on the same RTL) were not part of
+these runs; and of the partial runs, clocks, drc, levels, faults, exceptions, constrained, sdc had not reported when this state was landed, so they are not judged here.
+Flat timing on tile-s5 and these runs' netlist and SPEF (``make flat-timing clock-tree vt-share
+CHECK_TOP_RUN=build/signoff/aucilla_rib-e4p``) was started as well and had not ended either; the
+last flat figures are flat-t4's on top-r9. The scan shift simulation on the eco top passed (SCAN
+SHIFT PASS aucilla_rib, chains 0 to 33, 55,012 of 55,012 scan flops, 2,086 shift cycles, 1,516 s).

@@ -20,7 +20,8 @@ the routed top (flow variant eco, runs top-e3 and its rebuild top-e4): the first
 on the routed top of top-r9 (top-s4, stopped) failed electrical on 37 pins over the 0.32 ns slew
 limit, and the ECO splits the net behind them. Both levels were then built again from the
 committed files on a new machine, with the same figures. No full sign-off run has ended on the eco
-top. The open items are under Status and in
+top; partial sign-off runs on it (top-s6) pass electrical, slack (+16.6 ps setup at SS, +1.6 ps
+hold at FF), IR and 14 other checks, without the routing check. The open items are under Status and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -37,8 +38,8 @@ flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are
 
 | target | required | measured | from |
 |---|---|---|---|
-| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile +9.2 ps; top +7.6 ps through the tile's views; flat -5.9 ps (TNS -254.1 ps) on element inputs elem_rx_ready, which the views missed by leaving out the tile's OCV. Top-r9, built on the corrected views: top +18.4 ps, flat +10.5 ps (partial sign-off run) | tile-s4, top-s3, flat-t3; top-r9, flat-t4 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top +25.5 / +15.4 / +6.2 ps; flat +18.8 ps (SS), +2.6 ps (FF). Top-r9: top +0.5 ps at FF (an AXI input), flat +18.8 / +0.5 ps | tile-s4, top-s3, flat-t3; top-r9, flat-t4 |
+| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile +9.2 ps; top (eco) +16.6 ps through the tile's OCV-corrected views; flat +10.5 ps on top-r9, whose timing the ECO moved by 1.8 ps at the top. Before: top-r8 +7.6 ps, flat -5.9 ps on element inputs elem_rx_ready, which the views missed by leaving out the tile's OCV | tile-s4, tile-s5, top-s6 (partial), flat-t4; top-s3, flat-t3 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top (eco) +17.3 / +12.6 / +1.6 ps in every mode; flat +18.8 / +0.5 ps (SS / FF) on top-r9. Before: top-r8 +25.5 / +15.4 / +6.2 ps | tile-s4, tile-s5, top-s6 (partial), flat-t4; top-s3 |
 | tile cells | about 24,000 | 21,547 synthesized, 27,132 routed, without taps, fill and decap | tile-s4 |
 | top cells | about 16,000 | 23,799 in the sign-off netlist, without taps, fill and decap | top-s3 |
 | placed total | about 208,000 | 240,855 flat (8 x 27,132 + 23,799), without taps, fill and decap | `make vt-share` on tile-s4 and top-s3 |
@@ -52,10 +53,10 @@ flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are
 | tile shape and utilization | 1:2.4, 52% at first placement | 60.210 x 144.720 um (1:2.404), 51.6% placed, 57.2% routed | tile-r5, tile-s4 |
 | channels between tiles | at most 10 um | 8.046 um | top-r8 |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 572.4 ps, skew 62.6 ps; element-port flops at a mean of 541.4 ps (top-r9: 581.8 ps, 67.6 ps, 550.7 ps) | flat-t3, flat-t4, `make clock-tree` |
-| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | every tile copy VDD 0.498%, VSS 0.483%; top VDD 1.490%, VSS 1.610%; worst tile and top together 2.108% | `make ir-instances` on tile-s4 and top-s3 |
+| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | every tile copy VDD 0.498%, VSS 0.483%; top VDD 1.490%, VSS 1.610%; worst tile and top together 2.108% (the eco top at 1 x its workload power: VDD 1.28%, VSS 1.29%; `make ir-instances` has not run on it) | `make ir-instances` on tile-s4 and top-s3; top-s6 (partial) |
 | SLVT share of cells | at most 32% | 3.44% flat (tile 3.33%, top 4.44%), without taps, fill and decap | `make vt-share` on tile-s4 and top-s3 |
 | power at the workload (TT) | reported | tile 14.50 mW (clock 2.91, sequential 4.98, combinational 6.61, leakage 0.05); the top's own cells 9.55 mW (sum of the instance table); the block 125.5 mW with the eight tiles | tile-s4, top-s3 |
-| routing, DRC, LVS | clean | tile 0 router violations, routing check, DRC 0 and LVS pass; top 0 router violations, the sign-off routing check passes (its strips' markers did not recur in a second tiling), DRC 0 on 205 of 1,023 windows, LVS pass (0 shorts, 0 opens) | tile-s4, top-r8, top-s3 |
+| routing, DRC, LVS | clean | tile 0 router violations, routing check, DRC 0 and LVS pass; top 0 router violations, the sign-off routing check passes (its strips' markers did not recur in a second tiling), DRC 0 on 205 of 1,023 windows, LVS pass (0 shorts, 0 opens); the eco top: 0 router violations, routing check not run, LVS pass, DRC not reported yet | tile-s4, tile-s5, top-r8, top-s3, top-e4, top-s6 |
 | sign-off | SIGNOFF PASS at both levels | tile PASS (and again on the rebuilt tile); top: no full run has ended on the final top (eco). top-s3 on top-r8 ended FAIL by a stale pending row of the routing check, with levels OPEN; top-s4 on top-r9 failed electrical (slew, 37 pins up to 0.359 ns) and was stopped; the ECO removes those misses (own STA on the flow SPEF, top-e3) | tile-s4, tile-s5, top-s3, top-s4, top-e3 |
 
 ## Using the repository
@@ -128,13 +129,16 @@ Done in this state of the repository:
   result routes with no violation (top-e3). An STA of its final database on the flow's SPEF
   (outside the sign-off command) read no slew or capacitance violator at any corner, setup +16.6 ps
   at SS and hold +1.6 ps at FF.
+- The scan shift simulation on the eco top and the rebuilt tile (`make scan-shift`): SCAN SHIFT PASS
+  aucilla_rib, chains 0 to 33, 55,012 of 55,012 scan flops, 2,086 shift cycles (1,516 s); the
+  tile's four chains pass too.
 - A rebuild from the committed files alone: the machine that held build/ was replaced, and the
   tile, its swap, its views, the top and its ECO were built again with the same thread counts
   (runs tile-r6, tile-v2, top-r10, top-e4). Every figure compared repeats: the tile's sign-off run
   on the rebuild (tile-s5) is SIGNOFF PASS and left runs/signoff.csv unchanged, and the top's
   router and ECO counts equal top-r9's and top-e3's.
 - The project's own checks, each seen to refuse its bad inputs: scan shift simulation (passes on
-  the routed tile and through all 34 chains of the routed top of top-r7), four-state simulation
+  the routed tile and through all 34 chains of the eco top), four-state simulation
   (passes), flat timing (fails on top-r8 by 5.9 ps, flat-t3; passes on top-r9, flat-t4),
   insertion and skew (passes), IR drop per
   instance at 1.25 times the workload power (passes, 2.108% of 3%), SLVT share (passes), floorplan
@@ -152,8 +156,8 @@ Open, with their figures in [signoff/pending](signoff/pending) where they are mi
   levels`, the routing failure being a stale pending row and levels the tile's base variant).
 - The top's own views carry no OCV loss, and the tile's clock-to-output arcs carry none (one arc
   serves late and early analysis); flat timing is the check across the levels.
-- The scan shift simulation passed on top-r9 (all 34 chains, 55,012 flops, 2,086 shift cycles); it
-  has not run on the eco top.
+- `make handoff` has not run on the eco top: it takes the IR-per-instance table, which needs the
+  full run's report.json. The top's views (`make top-views`) were written from the eco top.
 - Two tile mutants and two top mutants survive; the two in the tile's buffer pool change only
   when a credit goes out, which the specification leaves free at the ports.
 - The 160 bytes per cycle of the requirement, which these ports cannot deliver, and the twelve
