@@ -701,7 +701,7 @@ of the ECO's final database is byte for byte the one committed from top-e3
 Partial sign-off runs on the eco top (run top-s6)
 -------------------------------------------------
 
-The full run takes about three and a half hours, more than was left of the session after the
+The full run takes about three and a half hours, more than was left after the
 rebuild, so the checks that the ECO can change were run in two partial runs with their own folders,
 which are no sign-off:
 

@@ -148,7 +148,7 @@ Done in this state of the repository:
 Open, with their figures in [signoff/pending](signoff/pending) where they are misses:
 
 - The top's verdict. No full sign-off run has ended on the final top (eco): top-s5 was ended by
-  the machine's shutdown, and after the rebuild too little of the session was left for the run of
+  the machine's shutdown, and after the rebuild too little time was left for the run of
   about three and a half hours (the routing check alone took 3 hours 8 minutes on top-r8).
   signoff/pending holds no row of a sign-off check, so the full run is expected to read PASS if
   every check passes as in the partial runs and in top-s3; that is not yet shown. The last full
