@@ -527,6 +527,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - see the record
      - not recorded
      - `top route <top_route.rst>`_
+   * - flat-t5
+     - both
+     - 4
+     - flat timing, clock tree and SLVT share on tile-s5 and the partial sign-off run top-s6 of the eco top (parasitics extracted by the sign-off command)
+     - +10.5 (SS)
+     - 0
+     - +18.8 (SS), +1.5 (FF)
+     - not run
+     - not run
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

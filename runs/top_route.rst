@@ -755,7 +755,39 @@ IR at the workload's power (ir/VDD.log, ir/VSS.log): VDD 1.28%, VSS 1.29% worst 
 check, which takes about three hours at the top, and the function checks on the RTL (design, bench,
 coverage, mutants; they passed in CI at this commit and in top-s4 on the same RTL) were not part of
 these runs; and of the partial runs, clocks, drc, levels, faults, exceptions, constrained, sdc had not reported when this state was landed, so they are not judged here.
-Flat timing on tile-s5 and these runs' netlist and SPEF (``make flat-timing clock-tree vt-share
-CHECK_TOP_RUN=build/signoff/aucilla_rib-e4p``) was started as well and had not ended either; the
-last flat figures are flat-t4's on top-r9. The scan shift simulation on the eco top passed (SCAN
+Flat timing on tile-s5 and these runs' netlist and SPEF was started as well and had not ended
+when that state was landed; it was run again (flat-t5, below). The scan shift simulation on the eco top passed (SCAN
 SHIFT PASS aucilla_rib, chains 0 to 33, 55,012 of 55,012 scan flops, 2,086 shift cycles, 1,516 s).
+
+Flat timing on the eco top (run flat-t5)
+----------------------------------------
+
+Flat timing, clock tree and SLVT share on tile-s5 and the netlist and SPEF of the partial run
+top-s6 (the eco top), two sessions at a time:
+
+.. code-block:: text
+
+   make flat-timing clock-tree vt-share CHECK_TOP_RUN=build/signoff/aucilla_rib-e4p CHECK_JOBS=2
+   mode     corner  setup WNS   setup TNS   hold WNS    hold TNS   flops unannotated
+   func     SS           10.5         0.0       18.8         0.0   55012           0
+   func     FF          240.8         0.0        1.5         0.0   55012           0
+   shift    SS         1593.9         0.0       18.8         0.0   55012           0
+   shift    FF         1753.4         0.0        1.5         0.0   55012           0
+   capture  SS         1593.9         0.0       18.8         0.0   55012           0
+   capture  FF         1753.4         0.0        1.5         0.0   55012           0
+   FLAT TIMING PASS
+   insertion 580.0 ps at u_concentrator.g_queue[0].u_queue.count_q[2]$_SDFF_PN0_/CLK (at most 595)
+   skew of clk 66.6 ps over 54899 flops in the top and 8 copies (at most 100)
+   element-port flops: 3872, mean 549.8 ps, from 541.1 to 559.7
+   CLOCK TREE PASS
+                   cells     SLVT      LVT      RVT  SLVT %
+   rib_tile        27132      903    26229        0    3.33
+   top             25304     1048    24256        0    4.14
+   flat           242360     8272   234088        0    3.41
+   VT SHARE PASS: SLVT 3.41 % (at most 32 %)
+
+Against flat-t4 (top-r9), the ECO moved flat hold at FF from +0.5 to +1.5 ps and left setup at SS
+at +10.5 ps; insertion fell from 581.8 to 580.0 ps and skew from 67.6 to 66.6 ps. The top's cell
+count in the sign-off netlist is 25,304 without taps, fill and decap (23,799 on top-r8, with 1,273
+hold buffers against 1,811 from top-r9 on; the rest of the difference was not broken down). Each session took 5 to 12 minutes, beside
+the full sign-off run top-s7.
