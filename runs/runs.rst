@@ -538,6 +538,28 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - not run
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-s7
+     - aucilla_rib
+     - 4
+     - full sign-off run on top-e4 (variant eco) with tile-s5: SIGNOFF FAIL, 28 passed, routing failed by a time-out of its checker on one strip (patience 2); ir-instances and handoff on it
+     - +16.6 (sign-off)
+     - 0 (sign-off)
+     - +1.6 (sign-off, FF)
+     - 0
+     - DRC 0 on 205 of 1,023 windows; LVS 7 of 7; routing check's rules item not ended
+     - 3,364.5 (top cells, sign-off)
+     - `top route <top_route.rst>`_
+   * - top-s7r
+     - aucilla_rib
+     - 4
+     - the routing check alone on the eco top with patience 6 (own folder, no sign-off); see the record for whether it ended
+     - not run
+     - not run
+     - not run
+     - 0
+     - see the record
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

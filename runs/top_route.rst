@@ -791,3 +791,95 @@ at +10.5 ps; insertion fell from 581.8 to 580.0 ps and skew from 67.6 to 66.6 ps
 count in the sign-off netlist is 25,304 without taps, fill and decap (23,799 on top-r8, with 1,273
 hold buffers against 1,811 from top-r9 on; the rest of the difference was not broken down). Each session took 5 to 12 minutes, beside
 the full sign-off run top-s7.
+
+Full sign-off run on the eco top (run top-s7)
+---------------------------------------------
+
+``signoff run signoff/aucilla_rib.toml -D variant=eco -D tile_variant=vt --record -j 14``, with the
+tile's report of tile-s5, from 20:17 to 00:13 (3 hours 56 minutes, 14,130 s of it the routing check). Every check but
+routing passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  size         2 of 2 items passed, 65 s
+   PASS  structure    7 of 7 items passed, 90 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  design       14 of 14 items passed, 112 s
+   PASS  equiv        6 of 6 items passed, 136 s
+   PASS  parasitics   3 of 3 items passed, 166 s
+   PASS  electrical   19 of 19 items passed, 168 s
+   PASS  corners      14 of 14 items passed, 172 s
+   PASS  slack        45 of 45 items passed, 175 s
+   PASS  crossings    4 of 4 items passed, 215 s
+   PASS  macros       7 of 7 items passed, 264 s
+   PASS  bench        15 of 15 items passed, 420 s
+   PASS  gatesim      24 of 24 items passed, 679 s
+   PASS  coverage     3 of 3 items passed, 784 s
+   PASS  rtl          6 of 6 items passed, 787 s
+   PASS  power        3 of 3 items passed, 869 s
+   PASS  ir           2 of 2 items passed, 1299 s
+   PASS  lvs          7 of 7 items passed, 1500 s
+   PASS  mutants      2 of 2 items passed, 2021 s
+   PASS  exceptions   3 of 3 items passed, 2022 s
+   PASS  clocks       24 of 24 items passed, 2022 s
+   PASS  constrained  26 of 26 items passed, 2023 s
+   PASS  sdc          29 of 29 items passed, 2036 s
+   PASS  drc          3 of 3 items passed, 3548 s
+           note: the deck ran on 205 of the die's 1023 windows; --seed draws others
+   ERROR routing      5 of 6 items passed, 14130 s
+           error rules: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../routing/tile21-1.log
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL aucilla_rib (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults, record
+
+The routing check's other items passed: 0 of 33,964 signal nets open, 0 shorts, no net above M7 and
+no supply above M9. Its rules item runs the router's checker on the layout in three vertical strips,
+one strip at a time at four threads, with one tiling and then a second. The strips' times were 47,
+56 and 30 minutes in the first tiling (the first two beside the run's other checks), and 40 minutes
+for the second tiling's first strip; its middle strip (x 89.4 to 208.7 um) had not ended after 60
+minutes, the time-out of patience = 2, on an otherwise idle machine. The reports of the strips that
+ended held 1, 2 and 8 raw markers in the first tiling (corner spacing between ring nets at x 80 um,
+two M3 corner spacings at y 160 um, and end-of-line rules on two cw_word1 nets at x 285 um, y 183 um)
+and none in the second tiling's first strip; which of them the check would set aside as tile-edge
+markers is decided only when both tilings end. In top-s3 on top-r8 the same check ended in 3 hours
+8 minutes. Diagnosis: the check's time-out, not a marker, failed the run. Fix:
+signoff/aucilla_rib.toml now sets patience = 6 (three hours a tool); the miss stands in
+signoff/pending with its figures until a full run ends with the check clean.
+
+The other figures of the run (report.json): setup and hold in every mode and corner as in top-s6
+(func SS +16.6 / +17.3 ps, TT +161.1 / +12.6 ps, FF +237.9 / +1.6 ps; shift and capture SS +1603.8
+/ +17.3 ps, TT +1702.6 / +12.6 ps, FF +1762.7 / +1.6 ps; TNS 0); clock latency 552.3 ps mean and
+skew 66.6 ps at SS, port skew 25.5 ps (at most 47.2); DRC 0 judged markers in 205 of 1,023 windows;
+LVS 7 of 7 (0 shorts, 0 of 33,966 nets open); IR VDD 1.28%, VSS 1.29% at the workload's power; power
+125.7 mW for the block at TT, of which 116.0 mW are the eight tiles at their own run's 14.5 mW and
+9.7 mW the top's own cells (clock 3.31, sequential 2.92, combinational 3.43, leakage 0.04); 13,799
+cells in the size check (buffers and ties aside; 25,304 in the routed netlist without taps, fill
+and decap); mutants 28 of 30 (one more proved equivalent) and 19 of 20 in control logic, with the
+survivors named in the run's notes:
+
+.. code-block:: text
+
+   survivor 1 (all): rtl/rib_clock_gate.sv:9: ...g_row[0].u_row_gate.clk inverted at pin CLK of ...u_row_gate.u_icg
+   survivor 29 (all): rtl/rib_buffer_pool.sv:343: 'from_send | (receive_count >= LINE_BUFFERS - 2)' stuck at 1 ... offer_stay
+   survivor 106 (control): rtl/rib_grant_loop.sv:182: u_arbiter.g_queue[3].u_queue.pop stuck at 1 as the condition of 'grant_ring[stop] <= {loop_ccw, use_second};'
+
+No test was added for them in this state. Survivor 106 makes grant_ring[3] load on every cycle
+instead of on a pop; by reading the RTL (no proof was run), the tiles use grant_ring only together
+with grant_valid (rtl/rib_buffer_pool.sv: grant_here = grant_valid & (grant_ring == ring)), which is
+the registered pop itself, so no port of the RTL can tell the mutant apart. The check did not
+prove it equivalent, and it stays listed.
+
+After the run, ``make ir-instances`` (tile-s5 and top-s7) read:
+
+.. code-block:: text
+
+   u_tile_0 .. u_tile_7  14.500 mW  VDD 0.398 % at 1x, 0.498 % at 1.25x (share 0.625 %); VSS 0.387 / 0.483 %
+   top                  125.664 mW  VDD 1.276 / 1.595 % (share 2.375 %); VSS 1.288 / 1.610 %
+   worst tile and top drops add to 2.108 % at 1.25x, against 3 %
+   IR PASS
+
+and ``make handoff`` wrote both levels' views to build/handoff/ (the top's views from the eco top).
+A routing-only run with the new patience (``--only routing --out build/signoff/aucilla_rib-s7r``,
+run top-s7r) was started after it; it is no sign-off.

@@ -1,7 +1,9 @@
 include = ["signoff/aucilla_rib.limits.toml", "signoff/aucilla_rib_bumps.toml"]
 design = "designs/aucilla_rib.json"
-# The top holds eight tiles flat in its layout checks, so every tool gets twice the time.
-patience = 2
+# The top holds eight tiles flat in its layout checks, so every tool gets six times the time: at
+# patience = 2, one strip of the routing check (the router's checker on a 120 um strip, four
+# threads) had not ended after 60 minutes in run top-s7, which failed the check.
+patience = 6
 
 # The flow variant judged: eco (the slew ECO on the routed top, TOP_FINAL_VARIANT in mk/top.mk), base
 # (the routed top) or capped (the detailed route stopped after a fixed number of passes); -D
