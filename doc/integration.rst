@@ -181,24 +181,33 @@ clk pulse.
 Status
 ------
 
-The block is not signed off, and no sign-off run has been made at either
-level.
+The tile is signed off: its sign-off run on the final tile (variant vt) ends SIGNOFF PASS
+rib_tile (runs tile-s4 and tile-s5). The top is not signed off: its full sign-off run on the final
+top (variant eco, run top-s7) passes 28 checks and fails the routing check, whose router-checker
+strip did not end within its time-out; the opens, shorts and layer items of that check pass. The
+figures below are from those runs and from the project's own checks; the README's targets table
+names the run of each.
 
 Done:
 
-* RTL of the tile and the top, with ``LINE_BUFFERS`` = 4.
-* The top-level testbench, whose twelve runs pass on the RTL, and the
-  four-state run (``make xcheck``).
-* The reference model with its throughput table and review cases, and the two
-  Murphi models (``make model``).
-* Placement of both levels. The tile run at ``LINE_BUFFERS`` = 3 placed at
-  51.9% with a placed WNS of +3.2 ps at SS, and the top run gave the
-  outline above.
+* RTL of the tile and the top, with ``LINE_BUFFERS`` = 4, frozen at commit 1c4e04d.
+* Both levels routed to GDS, with scan (34 chains, shift simulated through all of them on the
+  final netlists), clock trees, the planned grids and bumps.
+* Timing: tile setup +9.2 ps at SS, hold +2.6 ps at FF; top setup +16.6 ps at SS, hold +1.6 ps at
+  FF, in every mode; flat across both levels +10.5 ps and +1.5 ps (``make flat-timing``, run
+  flat-t5). Clock insertion 580.0 ps and skew 66.6 ps flat.
+* IR at 1.25 times the workload's power: each tile copy 0.498% (VDD) and 0.483% (VSS), the top
+  1.595% and 1.610%, 2.108% together against 3% (``make ir-instances``).
+* Power at the workload (TT): 14.50 mW a tile, 125.7 mW for the block.
+* DRC 0 judged markers on the windows that the deck ran (36 of the tile's 105, 205 of the top's
+  1,023), the markers of rules that stock blocks break too set aside (15,642 in the tile, 140,403
+  in the top); LVS, traced from the GDS to the cells' pins since the kit has no LVS deck, with no
+  short or open at both levels.
+* The hand-off views (``make handoff``).
 
 Open:
 
-* Clock tree, routing, power grid and IR drop, timing sign-off and the
-  hand-off views.
+* The top's routing check, which must end clean in a full sign-off run.
 * The 160 bytes per cycle, which these ports cannot deliver. The bench measures
   10.23 transfers holding segments and 119.0 bytes per cycle on
   nearest-neighbour traffic.

@@ -10,54 +10,55 @@ concentrator that reflects one command per cycle to every stop, and an AXI4-Lite
 registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip integration are in
 [doc/integration.rst](doc/integration.rst).
 
-![Routed tile, rib_tile](runs/rib_tile_routed.png) ![Routed top of run top-r9, aucilla_rib, with the eight tiles as blocks](runs/aucilla_rib_routed.png)
+![Routed tile, rib_tile](runs/rib_tile_routed.png) ![Routed top of run top-e3 (the eco top, rebuilt byte for byte in top-e4), aucilla_rib, with the eight tiles as blocks](runs/aucilla_rib_routed.png)
 
 The block is **not signed off** yet at the top. The tile passes: its sign-off run on the
 threshold-voltage swap of the routed tile ends SIGNOFF PASS rib_tile, with +9.2 ps of setup at SS
 and +2.6 ps of hold at FF (run tile-s4, and tile-s5 on the same tile rebuilt from the committed
-files on a new machine, with every figure equal). The top's final result is now the slew ECO on
-the routed top (flow variant eco, runs top-e3 and its rebuild top-e4): the first full sign-off run
-on the routed top of top-r9 (top-s4, stopped) failed electrical on 37 pins over the 0.32 ns slew
-limit, and the ECO splits the net behind them. Both levels were then built again from the
-committed files on a new machine, with the same figures. No full sign-off run has ended on the eco
-top; partial sign-off runs on it (top-s6) pass electrical, slack (+16.6 ps setup at SS, +1.6 ps
-hold at FF), IR and 14 other checks, without the routing check. The open items are under Status and in
-[signoff/pending](signoff/pending).
+files on a new machine, with every figure equal). The top's final result is the slew ECO on
+the routed top (flow variant eco, runs top-e3 and its rebuild top-e4). Its full sign-off run
+(top-s7) ends `SIGNOFF FAIL aucilla_rib (not signed off): 28 passed; failed: routing`: every check
+passes, slack (+16.6 ps setup at SS, +1.6 ps hold at FF), electrical, IR, DRC, LVS and levels
+among them, except the routing check, whose rules item (the router's checker, strip by strip) hit
+its time-out on one strip before it ended; its other items (opens, shorts, layers) pass. The time-out
+is now three times as long (patience = 6 in signoff/aucilla_rib.toml), and the miss is listed in
+[signoff/pending](signoff/pending). The open items are under Status.
 
 ## Targets and results
 
 Measured figures are from the runs named in [runs/runs.rst](runs/runs.rst) (tile-s4 is the tile's
 sign-off run on its threshold-voltage swap, run tile-v1 on the routed tile of run tile-r5, and
-tile-s5 the same run on that tile rebuilt, with the same figures; top-s3
-is the top's sign-off run on the routed top of run top-r8; flat-t3 the flat timing and clock tree
-of both sign-off runs' netlists and SPEF; flat-t4 the same on tile-s4 and partial sign-off runs of
-top-r9) and from `make bench`. Slack is the sign-off command's,
+tile-s5 the same run on that tile rebuilt, with the same figures; top-s7 is the top's full sign-off
+run on its final result, the eco top of run top-e4, and top-s3 the one on the routed top of run
+top-r8; flat-t5 the flat timing and clock tree on tile-s5 and the eco top's netlist and SPEF
+(partial run top-s6, the same layout as top-s7's); flat-t3 and flat-t4 the same on earlier tops) and
+from `make bench`. Slack is the sign-off command's,
 on its own extraction, at SS (0.63 V, 100 C) with 5% OCV for setup and at every corner for hold.
 The top of top-r8 holds the tile before the swap (variant base, sign-off run tile-s3, -9.1 ps);
 flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are the same.
 
 | target | required | measured | from |
 |---|---|---|---|
-| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile +9.2 ps; top (eco) +16.6 ps through the tile's OCV-corrected views; flat +10.5 ps on top-r9, whose timing the ECO moved by 1.8 ps at the top. Before: top-r8 +7.6 ps, flat -5.9 ps on element inputs elem_rx_ready, which the views missed by leaving out the tile's OCV | tile-s4, tile-s5, top-s6 (partial), flat-t4; top-s3, flat-t3 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top (eco) +17.3 / +12.6 / +1.6 ps in every mode; flat +18.8 / +0.5 ps (SS / FF) on top-r9. Before: top-r8 +25.5 / +15.4 / +6.2 ps | tile-s4, tile-s5, top-s6 (partial), flat-t4; top-s3 |
+| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile +9.2 ps; top (eco) +16.6 ps through the tile's OCV-corrected views (TT +161.1, FF +237.9; shift and capture +1603.8 at SS; TNS 0); flat +10.5 ps. Before: top-r8 +7.6 ps, flat -5.9 ps on element inputs elem_rx_ready, which the views missed by leaving out the tile's OCV | tile-s5, top-s7, flat-t5; top-s3, flat-t3 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top (eco) +17.3 / +12.6 / +1.6 ps in every mode, TNS 0; flat +18.8 / +1.5 ps (SS / FF). Before: top-r8 +25.5 / +15.4 / +6.2 ps, flat on top-r9 +0.5 ps at FF | tile-s5, top-s7, flat-t5; top-s3, flat-t4 |
 | tile cells | about 24,000 | 21,547 synthesized, 27,132 routed, without taps, fill and decap | tile-s4 |
-| top cells | about 16,000 | 23,799 in the sign-off netlist, without taps, fill and decap | top-s3 |
-| placed total | about 208,000 | 240,855 flat (8 x 27,132 + 23,799), without taps, fill and decap | `make vt-share` on tile-s4 and top-s3 |
+| top cells | about 16,000 | 25,304 in the eco top's netlist, without taps, fill and decap (13,799 in the size check, buffers and ties aside; 23,799 on top-r8) | flat-t5 (`make vt-share`), top-s7 |
+| placed total | about 208,000 | 242,360 flat (8 x 27,132 + 25,304), without taps, fill and decap | `make vt-share` on tile-s5 and the eco top (flat-t5) |
 | line buffers per stop | 2 to 4, nearest 24,000 cells | 4 (20,531 cells against 17,051 at 3, first synthesis) | [runs/line_buffers.rst](runs/line_buffers.rst) |
 | nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest, tile-s4 |
 | delivered bytes per cycle | 160 | 119.0 (no more than 128 can be delivered by eight 128-bit ports with one grant per cycle) | bench run nearest, tile-s4 |
 | command reflection | at most 8 cycles | 6 | bench run cmd_latency, tile-s4 |
 | testbench | every run passes | 15 of 15 items, and on both netlists from four starts (gatesim, 24 of 24) | tile-s4, top-s3 |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.05% | tile-s4, CI |
-| mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; the top's check passes (two survivors named in its notes) | tile-s4, top-s3 |
+| mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; top 28 of 30 (one more proved equivalent) and 19 of 20, survivors named in its notes | tile-s4, top-s7 |
 | tile shape and utilization | 1:2.4, 52% at first placement | 60.210 x 144.720 um (1:2.404), 51.6% placed, 57.2% routed | tile-r5, tile-s4 |
 | channels between tiles | at most 10 um | 8.046 um | top-r8 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 572.4 ps, skew 62.6 ps; element-port flops at a mean of 541.4 ps (top-r9: 581.8 ps, 67.6 ps, 550.7 ps) | flat-t3, flat-t4, `make clock-tree` |
-| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | every tile copy VDD 0.498%, VSS 0.483%; top VDD 1.490%, VSS 1.610%; worst tile and top together 2.108% (the eco top at 1 x its workload power: VDD 1.28%, VSS 1.29%; `make ir-instances` has not run on it) | `make ir-instances` on tile-s4 and top-s3; top-s6 (partial) |
-| SLVT share of cells | at most 32% | 3.44% flat (tile 3.33%, top 4.44%), without taps, fill and decap | `make vt-share` on tile-s4 and top-s3 |
-| power at the workload (TT) | reported | tile 14.50 mW (clock 2.91, sequential 4.98, combinational 6.61, leakage 0.05); the top's own cells 9.55 mW (sum of the instance table); the block 125.5 mW with the eight tiles | tile-s4, top-s3 |
-| routing, DRC, LVS | clean | tile 0 router violations, routing check, DRC 0 and LVS pass; top 0 router violations, the sign-off routing check passes (its strips' markers did not recur in a second tiling), DRC 0 on 205 of 1,023 windows, LVS pass (0 shorts, 0 opens); the eco top: 0 router violations, routing check not run, LVS pass, DRC not reported yet | tile-s4, tile-s5, top-r8, top-s3, top-e4, top-s6 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (and again on the rebuilt tile); top: no full run has ended on the final top (eco). top-s3 on top-r8 ended FAIL by a stale pending row of the routing check, with levels OPEN; top-s4 on top-r9 failed electrical (slew, 37 pins up to 0.359 ns) and was stopped; the ECO removes those misses (own STA on the flow SPEF, top-e3) | tile-s4, tile-s5, top-s3, top-s4, top-e3 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 580.0 ps, skew 66.6 ps over 54,899 flops; element-port flops at a mean of 549.8 ps (541.1 to 559.7) | flat-t5, `make clock-tree` |
+| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | every tile copy VDD 0.498%, VSS 0.483%; top VDD 1.595%, VSS 1.610%; worst tile and top together 2.108% (at 1 x: tile 0.398% / 0.387%, top 1.276% / 1.288%) | `make ir-instances` on tile-s5 and top-s7 |
+| SLVT share of cells | at most 32% | 3.41% flat (tile 3.33%, top 4.14%), without taps, fill and decap | `make vt-share` on tile-s5 and the eco top (flat-t5) |
+| power at the workload (TT) | reported | tile 14.50 mW (clock 2.91, sequential 4.98, combinational 6.61, leakage 0.05); the top's own cells 9.7 mW (clock 3.31, sequential 2.92, combinational 3.43, leakage 0.04); the block 125.7 mW with the eight tiles at 14.5 mW each | tile-s4, tile-s5, top-s7 |
+| routing, DRC, LVS | clean | tile 0 router violations, routing check, DRC 0 (36 of 105 windows) and LVS pass; eco top 0 router violations (7,712 / 876 / 541 / 10 / 3 / 3 / 0 over the passes), DRC 0 on 205 of 1,023 windows (markers of the 18 rules that stock blocks break too set aside), LVS 7 of 7 (0 shorts, 0 of 33,966 nets open); its routing check's opens, shorts and layers pass, its rules item timed out (listed in pending). On top-r8 the whole routing check passed | tile-s4, tile-s5, top-e4, top-s7; top-s3 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (tile-s4, and tile-s5 on the rebuilt tile); top FAIL: 28 passed, failed: routing (the checker's time-out on one strip); before: top-s3 on top-r8 FAIL by a stale pending row, top-s4 on top-r9 failed electrical and was stopped | tile-s4, tile-s5, top-s7; top-s3, top-s4 |
 
 ## Using the repository
 
@@ -129,6 +130,12 @@ Done in this state of the repository:
   result routes with no violation (top-e3). An STA of its final database on the flow's SPEF
   (outside the sign-off command) read no slew or capacitance violator at any corner, setup +16.6 ps
   at SS and hold +1.6 ps at FF.
+- The full sign-off run on the eco top (top-s7, 3 hours 56 minutes at 14 cores): 28 checks pass,
+  among them slack (45 of 45), electrical (19 of 19), clocks, sdc, constrained, exceptions,
+  crossings, power, ir, drc, lvs, bench, gatesim, coverage, mutants and levels (the tile's report of
+  tile-s5 says PASS). Routing fails only on its time-out (see Open). `make ir-instances` on tile-s5
+  and top-s7 passes (2.108% of 3% at 1.25 times the workload power), and `make handoff` wrote both
+  levels' views from the final results.
 - The scan shift simulation on the eco top and the rebuilt tile (`make scan-shift`): SCAN SHIFT PASS
   aucilla_rib, chains 0 to 33, 55,012 of 55,012 scan flops, 2,086 shift cycles (1,516 s); the
   tile's four chains pass too.
@@ -139,27 +146,33 @@ Done in this state of the repository:
   router and ECO counts equal top-r9's and top-e3's.
 - The project's own checks, each seen to refuse its bad inputs: scan shift simulation (passes on
   the routed tile and through all 34 chains of the eco top), four-state simulation
-  (passes), flat timing (fails on top-r8 by 5.9 ps, flat-t3; passes on top-r9, flat-t4),
-  insertion and skew (passes), IR drop per
+  (passes), flat timing (fails on top-r8 by 5.9 ps, flat-t3; passes on top-r9, flat-t4, and on the
+  eco top, flat-t5: +10.5 ps setup at SS, +1.5 ps hold at FF), insertion and skew (passes, 580.0 ps
+  and 66.6 ps), IR drop per
   instance at 1.25 times the workload power (passes, 2.108% of 3%), SLVT share (passes), floorplan
   and channel check.
 - Hand-off targets for GDS, LEF, Liberty, netlist, SPEF, SDC and grid files of both levels.
 
 Open, with their figures in [signoff/pending](signoff/pending) where they are misses:
 
-- The top's verdict. No full sign-off run has ended on the final top (eco): top-s5 was ended by
-  the machine's shutdown, and after the rebuild too little time was left for the run of
-  about three and a half hours (the routing check alone took 3 hours 8 minutes on top-r8).
-  signoff/pending holds no row of a sign-off check, so the full run is expected to read PASS if
-  every check passes as in the partial runs and in top-s3; that is not yet shown. The last full
-  run that ended is top-s3 on top-r8 (`SIGNOFF FAIL aucilla_rib: 27 passed; failed: routing; open:
-  levels`, the routing failure being a stale pending row and levels the tile's base variant).
+- The top's verdict: top-s7 ends `SIGNOFF FAIL aucilla_rib (not signed off): 28 passed; failed:
+  routing`. The routing check's rules item runs the router's checker in three strips, twice with
+  two tilings, one strip at a time at four threads; the second tiling's middle strip (x 89.4 to
+  208.7 um) had not ended after the 60 minutes that patience = 2 gave it, and a check that cannot
+  end fails. The strips that ended held 1, 2 and 8 raw markers in the first tiling and none in the
+  second's first strip; whether any would recur in both tilings is not known. patience is now 6
+  (signoff/aucilla_rib.toml), and the row aucilla_rib:routing in signoff/pending holds the miss;
+  it must be removed before the next full run if the check is to pass there. The run takes about
+  four hours; a routing-only run with the new patience (top-s7r, no sign-off) is recorded in
+  runs/top_route.rst.
 - The top's own views carry no OCV loss, and the tile's clock-to-output arcs carry none (one arc
   serves late and early analysis); flat timing is the check across the levels.
-- `make handoff` has not run on the eco top: it takes the IR-per-instance table, which needs the
-  full run's report.json. The top's views (`make top-views`) were written from the eco top.
-- Two tile mutants and two top mutants survive; the two in the tile's buffer pool change only
-  when a credit goes out, which the specification leaves free at the ports.
+- Two tile mutants and three top mutants survive; the two in the tile's buffer pool change only
+  when a credit goes out, which the specification leaves free at the ports. The top's survivors
+  (top-s7) are an inverted clock of one row gate in a line buffer, the buffer pool's offer_stay
+  term, and an arbiter grant-ring register that loads on every cycle instead of on a pop; by reading
+  the RTL (no proof run), the last is read only together with grant_valid, so no port can tell it
+  apart. No bench case was added for them.
 - The 160 bytes per cycle of the requirement, which these ports cannot deliver, and the twelve
   transfers that the requirement expects at four buffers, which one grant per cycle caps at 11.
 - Errors on consecutive beats of one line cannot be produced from the ports, so that review case
