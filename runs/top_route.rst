@@ -881,5 +881,11 @@ After the run, ``make ir-instances`` (tile-s5 and top-s7) read:
    IR PASS
 
 and ``make handoff`` wrote both levels' views to build/handoff/ (the top's views from the eco top).
+
+As a diagnostic outside the flow and the sign-off command, the router's checker
+(``drt::check_drc -box``, four threads) ran in 4 um boxes around the four places of the raw
+markers (x 80.0 y 123.0, x 115.0 y 159.9, x 132.0 y 160.2, x 284.9 y 182.9), once on the flow's
+final database of the eco top and once on the database that the sign-off run exported
+(layout/final.odb, without its nets.def read back): 0 markers in each box, as on top-r8 in top-s3.
 A routing-only run with the new patience (``--only routing --out build/signoff/aucilla_rib-s7r``,
 run top-s7r) was started after it; it is no sign-off.
