@@ -552,12 +552,12 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
    * - top-s7r
      - aucilla_rib
      - 4
-     - the routing check alone on the eco top with patience 6 (own folder, no sign-off); see the record for whether it ended
+     - the routing check alone on the eco top with patience 6 (own folder, no sign-off); stopped during its first strip, no result
      - not run
      - not run
      - not run
      - 0
-     - see the record
+     - not ended
      - not recorded
      - `top route <top_route.rst>`_
 

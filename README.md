@@ -163,8 +163,9 @@ Open, with their figures in [signoff/pending](signoff/pending) where they are mi
   second's first strip; whether any would recur in both tilings is not known. patience is now 6
   (signoff/aucilla_rib.toml), and the row aucilla_rib:routing in signoff/pending holds the miss;
   it must be removed before the next full run if the check is to pass there. The run takes about
-  four hours; a routing-only run with the new patience (top-s7r, no sign-off) is recorded in
-  runs/top_route.rst.
+  four hours. The router's checker, run outside the sign-off command in 4 um boxes around the four
+  places of the raw markers, found none there (runs/top_route.rst); a routing-only run with the new
+  patience (top-s7r) was stopped unfinished.
 - The top's own views carry no OCV loss, and the tile's clock-to-output arcs carry none (one arc
   serves late and early analysis); flat timing is the check across the levels.
 - Two tile mutants and three top mutants survive; the two in the tile's buffer pool change only
