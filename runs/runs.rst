@@ -552,7 +552,7 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
    * - top-s7r
      - aucilla_rib
      - 4
-     - the routing check alone on the eco top with patience 6 (own folder, no sign-off); stopped during its first strip, no result
+     - the routing check alone on the eco top with patience 6 (own folder, no sign-off); stopped during its second strip, no result
      - not run
      - not run
      - not run

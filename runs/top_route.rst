@@ -888,6 +888,7 @@ markers (x 80.0 y 123.0, x 115.0 y 159.9, x 132.0 y 160.2, x 284.9 y 182.9), onc
 final database of the eco top and once on the database that the sign-off run exported
 (layout/final.odb, without its nets.def read back): 0 markers in each box, as on top-r8 in top-s3.
 A routing-only run with the new patience (``--only routing --out build/signoff/aucilla_rib-s7r``,
-run top-s7r, no sign-off) was started after it and stopped 40 minutes in, during its first strip,
-when it was clear that its six strips (about four hours at four threads) could not end before
-this state was landed; it has no result.
+run top-s7r, no sign-off) was started after it and stopped 40 minutes in, during its second
+strip, when it was clear that its six strips (about four hours at four threads) could not end
+before this state was landed; it has no result. Its first strip ended in 33 minutes on the
+otherwise idle machine, with the same raw marker as top-s7's first strip.

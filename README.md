@@ -165,7 +165,7 @@ Open, with their figures in [signoff/pending](signoff/pending) where they are mi
   it must be removed before the next full run if the check is to pass there. The run takes about
   four hours. The router's checker, run outside the sign-off command in 4 um boxes around the four
   places of the raw markers, found none there (runs/top_route.rst); a routing-only run with the new
-  patience (top-s7r) was stopped unfinished.
+  patience (top-s7r) was stopped unfinished, during its second strip.
 - The top's own views carry no OCV loss, and the tile's clock-to-output arcs carry none (one arc
   serves late and early analysis); flat timing is the check across the levels.
 - Two tile mutants and three top mutants survive; the two in the tile's buffer pool change only
