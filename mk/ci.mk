@@ -1,14 +1,14 @@
 # CONTINUOUS INTEGRATION
-# The function group and the tile's flow through placement run side by side.
+# The function group, the rule checks and the tile's flow through placement run side by side.
 CI_OUT := $(BUILD)/ci
 TILE_PLACED := $(BUILD)/rib_tile/results/asap7/rib_tile/base/3_place.odb
 TOP_SYNTH_NETLIST := $(BUILD)/aucilla_rib/results/asap7/aucilla_rib/base/1_2_yosys.v
 
-.PHONY: test test-function test-flow
+.PHONY: test test-function test-flow test-rules
 
 test:
 	@mkdir -p $(CI_OUT)
-	$(MAKE) -j2 --no-print-directory test-function test-flow
+	$(MAKE) -j3 --no-print-directory test-function test-flow test-rules
 	@echo "make test: every step passed"
 
 test-function:
@@ -17,6 +17,10 @@ test-function:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory ir-instances-fails vt-share-fails handoff-fails vt-twin-fails ocv-views-fails
+
+test-rules:
+	$(MAKE) --no-print-directory rule-check
+	$(MAKE) --no-print-directory rule-check-fails
 
 test-flow:
 	$(MAKE) --no-print-directory tile-place THREADS=$(THREADS)

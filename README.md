@@ -50,7 +50,7 @@ flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are
 | command reflection | at most 8 cycles | 6 | bench run cmd_latency, tile-s4 |
 | testbench | every run passes | 15 of 15 items, and on both netlists from four starts (gatesim, 24 of 24) | tile-s4, top-s3 |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.05% | tile-s4, CI |
-| mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; top 28 of 30 (one more proved equivalent) and 19 of 20, survivors named in its notes | tile-s4, top-s7 |
+| mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; top 28 of 30 (one more proved equivalent) and 19 of 20, survivors named in its notes; outside the sign-off command, the rule checks refuse four of the five survivors (the fifth argued unreachable) | tile-s4, top-s7, rule-f1 |
 | tile shape and utilization | 1:2.4, 52% at first placement | 60.210 x 144.720 um (1:2.404), 51.6% placed, 57.2% routed | tile-r5, tile-s4 |
 | channels between tiles | at most 10 um | 8.046 um | top-r8 |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 580.0 ps, skew 66.6 ps over 54,899 flops; element-port flops at a mean of 549.8 ps (541.1 to 559.7) | flat-t5, `make clock-tree` |
@@ -65,15 +65,16 @@ flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are
 `make test` is the test command, and CI runs it through `.ci/run`. It runs the sign-off command's
 lock, design, bench and coverage checks at both levels with mutants at the top, the reference
 model's self-test, the four-state Icarus check, the refusal cases of the IR, SLVT and hand-off
-checks, of the threshold-voltage swap's footprint check and of the views' OCV losses, the tile's
-flow through placement with the floorplan check and the scan shift simulation
-and their failing cases, and the sign-off command's early checks on the placed tile and on the
-synthesized top. It takes about 30 minutes.
+checks, of the threshold-voltage swap's footprint check and of the views' OCV losses, the rule
+checks bound into the RTL with their refusal cases, the tile's flow through placement with the
+floorplan check and the scan shift simulation and their failing cases, and the sign-off command's
+early checks on the placed tile and on the synthesized top. It takes about 30 minutes.
 
 | target | what it builds |
 |---|---|
 | `make bench` | the 12 testbench runs under Verilator, outside the sign-off command |
 | `make xcheck` | the four-state Icarus run (about 6 minutes); `make xcheck-fails` its bad input |
+| `make rule-check` | the rule checks of tb/rule_checks.sv bound into the RTL (free-buffer rule of every buffer pool, row clock edges, grant ring register) under seven runs of the block's bench and under the one-tile random bench tb/pool_rule_tb.sv (40 seeds and its directed trials), about 7 minutes; `make rule-check-fails` the mutant check's survivors written into copies of the RTL, each of which must be refused (about 15 minutes) |
 | `make model` | the reference model's table and review cases, and the Murphi models (about 15 minutes, not in CI) |
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final`, `tile-eco`, `tile-vt` | the tile's flow stages, each rerun only when the content of its inputs changes; `tile-vt` swaps cells on near-critical paths for their SLVT twins on the routed tile without touching a wire |
 | `make tile-views` | the tile's LEF and Liberty (SS, TT, FF, one session each) from its final result (TILE_FINAL_VARIANT, vt by default), the inputs' setup and hold arcs carrying the tile's OCV losses |
@@ -168,12 +169,17 @@ Open, with their figures in [signoff/pending](signoff/pending) where they are mi
   patience (top-s7r) was stopped unfinished, during its second strip.
 - The top's own views carry no OCV loss, and the tile's clock-to-output arcs carry none (one arc
   serves late and early analysis); flat timing is the check across the levels.
-- Two tile mutants and three top mutants survive; the two in the tile's buffer pool change only
-  when a credit goes out, which the specification leaves free at the ports. The top's survivors
-  (top-s7) are an inverted clock of one row gate in a line buffer, the buffer pool's offer_stay
-  term, and an arbiter grant-ring register that loads on every cycle instead of on a pop; by reading
-  the RTL (no proof run), the last is read only together with grant_valid, so no port can tell it
-  apart. No bench case was added for them.
+- The sign-off command's mutant check leaves two survivors in the tile (20 and 22, in the buffer
+  pool's free-buffer decisions) and three at the top (1, an inverted clock of one row gate in a
+  line buffer; 29, the buffer pool's offer_stay term; 106, an arbiter grant-ring register that loads
+  on every cycle instead of on a pop). Its benches may not reach inside the design, so its counts
+  stay. The project's rule checks (`make rule-check`, tb/rule_checks.sv) compare every buffer pool's
+  decisions with the specification's free-buffer rule in every cycle, every row clock edge with the
+  ring clock and every grant ring with its grants, under the block's bench and a one-tile random
+  bench; `make rule-check-fails` writes each survivor into a copy of the RTL and sees 20, 22, 1 and
+  106 refused (runs/rule_checks.rst, runs rule-c1 and rule-f1). Survivor 29 is not refused: no run
+  reaches the state it changes, and by reasoning on the RTL (no proof run) that state cannot be
+  reached; the argument is in runs/rule_checks.rst. It stays listed as caught by no test.
 - The 160 bytes per cycle of the requirement, which these ports cannot deliver, and the twelve
   transfers that the requirement expects at four buffers, which one grant per cycle caps at 11.
 - Errors on consecutive beats of one line cannot be produced from the ports, so that review case
