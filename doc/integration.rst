@@ -181,10 +181,9 @@ clk pulse.
 Status
 ------
 
-The tile is signed off: its sign-off run on the final tile (variant vt) ends SIGNOFF PASS
-rib_tile (runs tile-s4 and tile-s5). The top is not signed off: its full sign-off run on the final
-top (variant eco, run top-s7) passes 28 checks and fails the routing check, whose router-checker
-strip did not end within its time-out; the opens, shorts and layer items of that check pass. The
+Both levels are signed off: the tile's sign-off run on the final tile (variant vt) ends SIGNOFF
+PASS rib_tile (runs tile-s4 and tile-s5), and the top's full sign-off run on the final top (variant
+eco, run top-s8, with tile-s5's report) ends SIGNOFF PASS aucilla_rib with 29 checks passed. The
 figures below are from those runs and from the project's own checks; the README's targets table
 names the run of each.
 
@@ -194,8 +193,8 @@ Done:
 * Both levels routed to GDS, with scan (34 chains, shift simulated through all of them on the
   final netlists), clock trees, the planned grids and bumps.
 * Timing: tile setup +9.2 ps at SS, hold +2.6 ps at FF; top setup +16.6 ps at SS, hold +1.6 ps at
-  FF, in every mode; flat across both levels +10.5 ps and +1.5 ps (``make flat-timing``, run
-  flat-t5). Clock insertion 580.0 ps and skew 66.6 ps flat.
+  FF, in every mode; flat across both levels +10.5 ps and +1.5 ps (``make flat-timing``, runs
+  flat-t5 and flat-t6). Clock insertion 580.0 ps and skew 66.6 ps flat.
 * IR at 1.25 times the workload's power: each tile copy 0.498% (VDD) and 0.483% (VSS), the top
   1.595% and 1.610%, 2.108% together against 3% (``make ir-instances``).
 * Power at the workload (TT): 14.50 mW a tile, 125.7 mW for the block.
@@ -203,11 +202,12 @@ Done:
   1,023), the markers of rules that stock blocks break too set aside (15,642 in the tile, 140,403
   in the top); LVS, traced from the GDS to the cells' pins since the kit has no LVS deck, with no
   short or open at both levels.
+* Routing: 0 violations in the sign-off command's routing check at both levels, 0 of 33,964 of the
+  top's signal nets open, 0 shorts.
 * The hand-off views (``make handoff``).
 
 Open:
 
-* The top's routing check, which must end clean in a full sign-off run.
 * The 160 bytes per cycle, which these ports cannot deliver. The bench measures
   10.23 transfers holding segments and 119.0 bytes per cycle on
   nearest-neighbour traffic.

@@ -563,3 +563,25 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.
+   * - top-s8
+     - aucilla_rib
+     - 4
+     - full sign-off run on top-e4 (variant eco) with tile-s5, patience 6: SIGNOFF PASS aucilla_rib, 29 passed; ir-instances and handoff on it
+     - +16.6 (sign-off)
+     - 0 (sign-off)
+     - +1.6 (sign-off, FF)
+     - 0
+     - routing check 0 violations; DRC 0 on 205 of 1,023 windows; LVS 7 of 7
+     - 3,364.5 (top cells, sign-off)
+     - `top route <top_route.rst>`_
+   * - flat-t6
+     - both
+     - 4
+     - flat timing, clock tree and SLVT share on tile-s5 and top-s8 (the same layout as flat-t5)
+     - +10.5 (SS)
+     - 0
+     - +18.8 (SS), +1.5 (FF)
+     - not run
+     - not run
+     - not recorded
+     - `top route <top_route.rst>`_

@@ -12,35 +12,34 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 
 ![Routed tile, rib_tile](runs/rib_tile_routed.png) ![Routed top of run top-e3 (the eco top, rebuilt byte for byte in top-e4), aucilla_rib, with the eight tiles as blocks](runs/aucilla_rib_routed.png)
 
-The block is **not signed off** yet at the top. The tile passes: its sign-off run on the
-threshold-voltage swap of the routed tile ends SIGNOFF PASS rib_tile, with +9.2 ps of setup at SS
-and +2.6 ps of hold at FF (run tile-s4, and tile-s5 on the same tile rebuilt from the committed
-files on a new machine, with every figure equal). The top's final result is the slew ECO on
-the routed top (flow variant eco, runs top-e3 and its rebuild top-e4). Its full sign-off run
-(top-s7) ends `SIGNOFF FAIL aucilla_rib (not signed off): 28 passed; failed: routing`: every check
-passes, slack (+16.6 ps setup at SS, +1.6 ps hold at FF), electrical, IR, DRC, LVS and levels
-among them, except the routing check, whose rules item (the router's checker, strip by strip) hit
-its time-out on one strip before it ended; its other items (opens, shorts, layers) pass. The time-out
-is now three times as long (patience = 6 in signoff/aucilla_rib.toml), and the miss is listed in
-[signoff/pending](signoff/pending). The open items are under Status.
+The block is **signed off at both levels**. The tile's sign-off run on the threshold-voltage swap
+of the routed tile ends SIGNOFF PASS rib_tile, with +9.2 ps of setup at SS and +2.6 ps of hold at
+FF (run tile-s4, and tile-s5 on the same tile rebuilt from the committed files on a new machine,
+with every figure equal). The top's final result is the slew ECO on the routed top (flow variant
+eco, runs top-e3 and its rebuild top-e4). Its full sign-off run top-s8 ends `SIGNOFF PASS
+aucilla_rib: 29 passed` (not applicable: frozen, antenna, rebuilt, faults, record), with +16.6 ps
+of setup at SS and +1.6 ps of hold at FF, and the tile's report of tile-s5 behind its levels
+check. The run before it (top-s7) failed only on the time-out of the routing check's router
+checker on one strip; with patience = 6 (signoff/aucilla_rib.toml) every strip ended and the check
+passed with no violation. The items still open, none of them a failed check, are under Status.
 
 ## Targets and results
 
 Measured figures are from the runs named in [runs/runs.rst](runs/runs.rst) (tile-s4 is the tile's
 sign-off run on its threshold-voltage swap, run tile-v1 on the routed tile of run tile-r5, and
-tile-s5 the same run on that tile rebuilt, with the same figures; top-s7 is the top's full sign-off
-run on its final result, the eco top of run top-e4, and top-s3 the one on the routed top of run
-top-r8; flat-t5 the flat timing and clock tree on tile-s5 and the eco top's netlist and SPEF
-(partial run top-s6, the same layout as top-s7's); flat-t3 and flat-t4 the same on earlier tops) and
-from `make bench`. Slack is the sign-off command's,
+tile-s5 the same run on that tile rebuilt, with the same figures; top-s8 is the top's full sign-off
+run on its final result, the eco top of run top-e4 (SIGNOFF PASS), top-s7 the one before it on the
+same layout, and top-s3 the one on the routed top of run top-r8; flat-t6 the flat timing and clock
+tree on tile-s5 and top-s8's netlist and SPEF, with the same figures as flat-t5 on the partial run
+top-s6 of the same layout; flat-t3 and flat-t4 the same on earlier tops) and from `make bench`. Slack is the sign-off command's,
 on its own extraction, at SS (0.63 V, 100 C) with 5% OCV for setup and at every corner for hold.
 The top of top-r8 holds the tile before the swap (variant base, sign-off run tile-s3, -9.1 ps);
 flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are the same.
 
 | target | required | measured | from |
 |---|---|---|---|
-| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile +9.2 ps; top (eco) +16.6 ps through the tile's OCV-corrected views (TT +161.1, FF +237.9; shift and capture +1603.8 at SS; TNS 0); flat +10.5 ps. Before: top-r8 +7.6 ps, flat -5.9 ps on element inputs elem_rx_ready, which the views missed by leaving out the tile's OCV | tile-s5, top-s7, flat-t5; top-s3, flat-t3 |
-| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top (eco) +17.3 / +12.6 / +1.6 ps in every mode, TNS 0; flat +18.8 / +1.5 ps (SS / FF). Before: top-r8 +25.5 / +15.4 / +6.2 ps, flat on top-r9 +0.5 ps at FF | tile-s5, top-s7, flat-t5; top-s3, flat-t4 |
+| ring clock, setup at SS, 28 ps uncertainty | 943 ps, WNS >= 0 | tile +9.2 ps; top (eco) +16.6 ps through the tile's OCV-corrected views (TT +161.1, FF +237.9; shift and capture +1603.8 at SS; TNS 0); flat +10.5 ps. Before: top-r8 +7.6 ps, flat -5.9 ps on element inputs elem_rx_ready, which the views missed by leaving out the tile's OCV | tile-s5, top-s8 (as top-s7), flat-t6 (as flat-t5); top-s3, flat-t3 |
+| hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | tile +11.5 / +9.2 / +2.6 ps; top (eco) +17.3 / +12.6 / +1.6 ps in every mode, TNS 0; flat +18.8 / +1.5 ps (SS / FF). Before: top-r8 +25.5 / +15.4 / +6.2 ps, flat on top-r9 +0.5 ps at FF | tile-s5, top-s8 (as top-s7), flat-t6 (as flat-t5); top-s3, flat-t4 |
 | tile cells | about 24,000 | 21,547 synthesized, 27,132 routed, without taps, fill and decap | tile-s4 |
 | top cells | about 16,000 | 25,304 in the eco top's netlist, without taps, fill and decap (13,799 in the size check, buffers and ties aside; 23,799 on top-r8) | flat-t5 (`make vt-share`), top-s7 |
 | placed total | about 208,000 | 242,360 flat (8 x 27,132 + 25,304), without taps, fill and decap | `make vt-share` on tile-s5 and the eco top (flat-t5) |
@@ -50,15 +49,15 @@ flat-t3 times top-r8's netlist with the swapped tile's, whose wires and pins are
 | command reflection | at most 8 cycles | 6 | bench run cmd_latency, tile-s4 |
 | testbench | every run passes | 15 of 15 items, and on both netlists from four starts (gatesim, 24 of 24) | tile-s4, top-s3 |
 | coverage | 90% of lines and branches | tile 100% / 100%, top 100% / 99.05% | tile-s4, CI |
-| mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; top 28 of 30 (one more proved equivalent) and 19 of 20, survivors named in its notes; outside the sign-off command, the rule checks refuse four of the five survivors (the fifth argued unreachable) | tile-s4, top-s7, rule-f1 |
+| mutants | 85% of 30, and 70% of 20 in control logic | tile 28 of 30 (93.3%) and 20 of 20; top 28 of 30 (one more proved equivalent) and 19 of 20, survivors named in its notes; outside the sign-off command, the rule checks refuse four of the five survivors (the fifth argued unreachable) | tile-s4, top-s7, top-s8, rule-f1 |
 | tile shape and utilization | 1:2.4, 52% at first placement | 60.210 x 144.720 um (1:2.404), 51.6% placed, 57.2% routed | tile-r5, tile-s4 |
 | channels between tiles | at most 10 um | 8.046 um | top-r8 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 580.0 ps, skew 66.6 ps over 54,899 flops; element-port flops at a mean of 549.8 ps (541.1 to 559.7) | flat-t5, `make clock-tree` |
-| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | every tile copy VDD 0.498%, VSS 0.483%; top VDD 1.595%, VSS 1.610%; worst tile and top together 2.108% (at 1 x: tile 0.398% / 0.387%, top 1.276% / 1.288%) | `make ir-instances` on tile-s5 and top-s7 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 580.0 ps, skew 66.6 ps over 54,899 flops; element-port flops at a mean of 549.8 ps (541.1 to 559.7) | flat-t5 and flat-t6, `make clock-tree` |
+| static IR drop at 1.25 x workload power, per rail | 3% (tile 0.625%, top 2.375% shares) | every tile copy VDD 0.498%, VSS 0.483%; top VDD 1.595%, VSS 1.610%; worst tile and top together 2.108% (at 1 x: tile 0.398% / 0.387%, top 1.276% / 1.288%) | `make ir-instances` on tile-s5 and top-s7, and on top-s8 |
 | SLVT share of cells | at most 32% | 3.41% flat (tile 3.33%, top 4.14%), without taps, fill and decap | `make vt-share` on tile-s5 and the eco top (flat-t5) |
 | power at the workload (TT) | reported | tile 14.50 mW (clock 2.91, sequential 4.98, combinational 6.61, leakage 0.05); the top's own cells 9.7 mW (clock 3.31, sequential 2.92, combinational 3.43, leakage 0.04); the block 125.7 mW with the eight tiles at 14.5 mW each | tile-s4, tile-s5, top-s7 |
-| routing, DRC, LVS | clean | tile 0 router violations, routing check, DRC 0 (36 of 105 windows) and LVS pass; eco top 0 router violations (7,712 / 876 / 541 / 10 / 3 / 3 / 0 over the passes), DRC 0 on 205 of 1,023 windows (markers of the 18 rules that stock blocks break too set aside), LVS 7 of 7 (0 shorts, 0 of 33,966 nets open); its routing check's opens, shorts and layers pass, its rules item timed out (listed in pending). On top-r8 the whole routing check passed | tile-s4, tile-s5, top-e4, top-s7; top-s3 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (tile-s4, and tile-s5 on the rebuilt tile); top FAIL: 28 passed, failed: routing (the checker's time-out on one strip); before: top-s3 on top-r8 FAIL by a stale pending row, top-s4 on top-r9 failed electrical and was stopped | tile-s4, tile-s5, top-s7; top-s3, top-s4 |
+| routing, DRC, LVS | clean | tile 0 router violations, routing check, DRC 0 (36 of 105 windows) and LVS pass; eco top 0 router violations (7,712 / 876 / 541 / 10 / 3 / 3 / 0 over the passes), routing check 6 of 6 (0 violations, 0 shorts, 0 of 33,964 nets open), DRC 0 on 205 of 1,023 windows (markers of the 18 rules that stock blocks break too set aside), LVS 7 of 7 (0 shorts, 0 of 33,966 nets open) | tile-s4, tile-s5, top-e4, top-s8 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (tile-s4, and tile-s5 on the rebuilt tile); top SIGNOFF PASS, 29 passed (top-s8). Before: top-s7 FAIL on the routing checker's time-out, top-s3 on top-r8 FAIL by a stale pending row, top-s4 on top-r9 failed electrical | tile-s4, tile-s5, top-s8; top-s7, top-s3, top-s4 |
 
 ## Using the repository
 
@@ -131,12 +130,14 @@ Done in this state of the repository:
   result routes with no violation (top-e3). An STA of its final database on the flow's SPEF
   (outside the sign-off command) read no slew or capacitance violator at any corner, setup +16.6 ps
   at SS and hold +1.6 ps at FF.
-- The full sign-off run on the eco top (top-s7, 3 hours 56 minutes at 14 cores): 28 checks pass,
-  among them slack (45 of 45), electrical (19 of 19), clocks, sdc, constrained, exceptions,
-  crossings, power, ir, drc, lvs, bench, gatesim, coverage, mutants and levels (the tile's report of
-  tile-s5 says PASS). Routing fails only on its time-out (see Open). `make ir-instances` on tile-s5
-  and top-s7 passes (2.108% of 3% at 1.25 times the workload power), and `make handoff` wrote both
-  levels' views from the final results.
+- The full sign-off run on the eco top (top-s8, 4 hours 59 minutes at 14 cores, most of it the
+  routing check's six router-checker strips at four threads): SIGNOFF PASS aucilla_rib, 29 checks
+  passed, among them slack (45 of 45), electrical (19 of 19), clocks, sdc, constrained, exceptions,
+  crossings, power, ir, drc, lvs, routing (6 of 6, 0 violations), bench, gatesim, coverage, mutants
+  and levels (the tile's report of tile-s5 says PASS). The run before it on the same layout
+  (top-s7) failed only on the routing checker's time-out at patience = 2. `make ir-instances` on
+  tile-s5 and top-s8 passes (2.108% of 3% at 1.25 times the workload power), and `make handoff`
+  wrote both levels' views from the final results.
 - The scan shift simulation on the eco top and the rebuilt tile (`make scan-shift`): SCAN SHIFT PASS
   aucilla_rib, chains 0 to 33, 55,012 of 55,012 scan flops, 2,086 shift cycles (1,516 s); the
   tile's four chains pass too.
@@ -154,19 +155,9 @@ Done in this state of the repository:
   and channel check.
 - Hand-off targets for GDS, LEF, Liberty, netlist, SPEF, SDC and grid files of both levels.
 
-Open, with their figures in [signoff/pending](signoff/pending) where they are misses:
+Open, with their figures in [signoff/pending](signoff/pending) where they are misses against the
+specification (no sign-off check fails):
 
-- The top's verdict: top-s7 ends `SIGNOFF FAIL aucilla_rib (not signed off): 28 passed; failed:
-  routing`. The routing check's rules item runs the router's checker in three strips, twice with
-  two tilings, one strip at a time at four threads; the second tiling's middle strip (x 89.4 to
-  208.7 um) had not ended after the 60 minutes that patience = 2 gave it, and a check that cannot
-  end fails. The strips that ended held 1, 2 and 8 raw markers in the first tiling and none in the
-  second's first strip; whether any would recur in both tilings is not known. patience is now 6
-  (signoff/aucilla_rib.toml), and the row aucilla_rib:routing in signoff/pending holds the miss;
-  it must be removed before the next full run if the check is to pass there. The run takes about
-  four hours. The router's checker, run outside the sign-off command in 4 um boxes around the four
-  places of the raw markers, found none there (runs/top_route.rst); a routing-only run with the new
-  patience (top-s7r) was stopped unfinished, during its second strip.
 - The top's own views carry no OCV loss, and the tile's clock-to-output arcs carry none (one arc
   serves late and early analysis); flat timing is the check across the levels.
 - The sign-off command's mutant check leaves two survivors in the tile (20 and 22, in the buffer
