@@ -64,18 +64,27 @@ set outside [at_mean_arrival clk]
 # RING PORTS
 # A ring segment is sender register and on-ramp mux (330 ps, of which the mux select's fanout
 # to the 151 bits takes about 100), channel or row turnaround wire with repeaters (450 ps),
-# then receiver input buffer to ring register (163 ps). The sender's output holds for 35 ps after
-# its clock, so the receiver needs no hold buffer ahead of its input buffer, where setup is tight.
+# then receiver input buffer to ring register (163 ps). The sender's outputs hold for 50 ps after
+# the mean register clock, and the receiver takes the same 50 ps as its minimum input delay (the
+# wire between two tiles of a row adds under 1 ps at FF). With 35 ps, the clock's 5% derates on
+# the unshared clock paths from the reference register and to the ring register (22 ps at FF), and
+# the ring registers' clock 25 ps after the reference's at FF, put three hold buffers on each ring
+# input, which took 63 ps of the receiver's 163 at SS and missed
+# setup by 7.2 ps (runs tile-v5 and tile-t4). On routed tiles the outputs held 53 to 62 ps at FF and
+# the inputs needed 48 without a hold buffer (run tile-q1), so 50 ps serves both (runs/tile_route.rst).
 set ring_sender 330
-set ring_hold 35
+set ring_hold 50
 set ring_wire 450
 set ring_receiver [expr {943 - $ring_sender - $ring_wire}]
 set_input_delay {*}$outside -max [expr {$ring_sender + $ring_wire}] $ring_inputs
-# The flow alone repairs ring-input hold against 12 ps more: after detailed routing and extraction,
-# sign-off read those inputs 11.6 ps worse than the flow's 6 ps margin at global route (runs tile-r3,
-# tile-s2: -5.6 ps at SS on 49 ring inputs). Sign-off modes and the timing views keep the budget.
+# The flow alone repairs ring-input hold against 12 ps more before its parasitics are extracted:
+# after detailed routing and extraction, sign-off read those inputs 11.6 ps worse than the flow's
+# 6 ps margin at global route (runs tile-r3, tile-s2: -5.6 ps at SS on 49 ring inputs). The timing
+# ECO on the routed tile sets parasitics_extracted and repairs against the budget itself, as do
+# sign-off modes and the timing views.
 set ring_hold_flow_margin 12
-if {$mode eq "flow" && !([info exists ::abstract_view] && $::abstract_view)} {
+if {$mode eq "flow" && !([info exists ::abstract_view] && $::abstract_view) &&
+    !([info exists ::parasitics_extracted] && $::parasitics_extracted)} {
   set_input_delay {*}$outside -min [expr {$ring_hold - $ring_hold_flow_margin}] $ring_inputs
 } else {
   set_input_delay {*}$outside -min $ring_hold $ring_inputs

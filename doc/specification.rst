@@ -836,8 +836,8 @@ register arrival of the tile.
      - Input delay min / max (ps)
      - Output delay min / max (ps)
    * - ring (``cw_*``, ``ccw_*``)
-     - 35 / 780
-     - -35 / 613
+     - 50 / 780
+     - -50 / 613
    * - element (``elem_*``)
      - 0 / 330 + offset
      - -offset / 330
@@ -848,10 +848,20 @@ register arrival of the tile.
      - 20 / 450
      - (input only)
 
-A ring output must hold 35 ps after the sender's clock, so the receiving tile
-may take 35 ps as its minimum input delay. The hold buffers therefore sit on
-the sender's side, where the output path has about 250 ps to spare, and the
-receiver's input path, which has the full 780 ps outside, needs none. The
+A ring output must hold 50 ps after the sender's mean register clock, so the
+receiving tile may take 50 ps as its minimum input delay; the wire between two
+tiles of a row adds under 1 ps at FF. Both budgets count from the mean
+register clock of each tile, and each pays the 5% clock derates on the
+unshared clock paths from the reference register to its own port register
+(22 ps at FF, 36 ps at SS), which the top's timing, with one clock tree for
+both tiles, does not; at FF the ring registers are also clocked 25 ps after
+the reference register. With 35 ps on both sides, the receiver needed three
+hold buffers on each ring input, and the ring inputs missed setup by 7.2 ps;
+routed tiles then held their outputs 53 to 62 ps at FF and needed 48 ps at
+their inputs without a hold buffer, so 50 ps serves both sides
+(runs/tile_route.rst). The
+receiver's input path, which has the full 780 ps outside, then needs no hold
+buffer of its own beyond the flow's margin. The
 element offset is 595 ps less the 200 ps trunk and the tile's own mean
 arrival, about 80 ps at SS after the tree. At TT and FF the 595 ps and the
 200 ps are scaled by the planned buffer delay ratios of 0.75 and 0.6, as in the

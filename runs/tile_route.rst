@@ -380,3 +380,41 @@ budgets together, so the next attempts are shorter paths on both sides of the ri
 (fewer hold buffers on the inputs, whose 35 ps minimum input delay needs them, and placement of
 the ring registers near their pins). None of that was run. The committed flow keeps the 10 ps
 margin of tile-e3, and no tile on the frozen outline is signed off.
+
+Ring budgets: why the ring inputs carried three hold buffers (runs tile-q1 and top-q1)
+--------------------------------------------------------------------------------------
+
+Two timing sessions in OpenROAD, one corner each, read the routed tile of run tile-v6 (its own
+SPEF, constraints/rib_tile.sdc in mode func) and the routed top of run top-r11 (its own SPEF, the
+tile's views of run tile-v6, constraints/aucilla_rib.sdc in mode func). They are diagnostics
+outside the flow and the sign-off command.
+
+Tile, ``cw_in0[6]`` into ``g_ring[0].u_ring_stop.ring_word[6]`` (run tile-q1):
+
+.. code-block:: text
+
+   FF hold:  reference register clock 196.96 (early), + 35 input delay, + 4.79 port wire,
+             + 13.98 / 11.81 / 8.07 / 7.48 hold8212, hold6547, input424, hold6548  -> 278.13
+             ring register clock 243.78 (late), + 8 uncertainty, + 5.63 hold       -> 257.41, slack +20.7
+   SS setup: reference register clock 374.06 (late), + 780, + 10.75 port wire,
+             + 29.46 / 19.93 / 14.14 / 13.07 (the same four buffers)               -> 1241.43
+             ring register clock 342.60 (early) + 943, - 28 uncertainty, - 22.28   -> 1235.33, slack -6.1
+
+Without derates the ring register is clocked 4.4 ps after the reference register at SS and 24.9 ps
+after it at FF. The budget counts from the reference register's late clock at SS and its early clock
+at FF, and times the ring register on its own early (SS) or late (FF) clock, with no common-path
+credit: 36 ps lost at SS and 22 ps at FF. Without its three hold buffers the input would arrive at 244.9 ps at FF and miss
+hold by 12.5 ps against 35 ps of input delay, so it needs 47.6 ps. The outputs on the same tile held
+61.8 ps at FF (hold slack +26.8 against -35; the narrower tile-v4 held 53.0 in its sign-off slack
+check); ring outputs missed setup by up to 11.5 ps at SS there, inputs by up to 6.5 ps.
+
+Top, worst ring hold at FF through the tiles' views (run top-q1): ``u_tile_2/ccw_out1[134]`` to
+``u_tile_1/ccw_in1[134]`` +77.2 ps, with 0.36 ps of wire between the two tiles of a row; the top
+times both ends on one clock tree with common-path credit, so it does not pay those derates.
+
+Fix: the ring budget's hold on both sides is 50 ps (the sender's outputs hold 50 ps after its mean
+register clock, and the receiver assumes 50 ps), which the measured outputs meet and which leaves
+the inputs with no hold buffer by the sign-off measure. The timing ECO, which works on extracted
+parasitics, no longer adds the flow's 12 ps pre-route margin to ring-input hold
+(flow/common/eco_timing.tcl sets parasitics_extracted). The tile was rebuilt from synthesis with
+both changes as run tile-r9.

@@ -29,28 +29,28 @@ sdc = ["constraints/rib_tile.sdc"]
 name = "clk"
 driver = "BUFx4_ASAP7_75t_L"
 
-# A sending tile holds its ring outputs 35 ps past its clock, which the receiving tile's inputs may assume.
+# A sending tile holds its ring outputs 50 ps past its clock, which the receiving tile's inputs may assume.
 [[timing.port]]
 name = "cw_in*"
-input_ns = [0.035, 0.78]
+input_ns = [0.05, 0.78]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ccw_in*"
-input_ns = [0.035, 0.78]
+input_ns = [0.05, 0.78]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "cw_out*"
-output_ns = [-0.035, 0.613]
+output_ns = [-0.05, 0.613]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
 name = "ccw_out*"
-output_ns = [-0.035, 0.613]
+output_ns = [-0.05, 0.613]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 

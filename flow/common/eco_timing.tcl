@@ -11,6 +11,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 set ::clock_tree_built 1
+# The SDC drops the margins that it keeps for the flow before extraction (constraints/rib_tile.sdc).
+set ::parasitics_extracted 1
 read_sdc $::env(ECO_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
