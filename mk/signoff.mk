@@ -12,8 +12,20 @@ SIGNOFF_RECORD ?= --record
 
 signoff: signoff-tile signoff-top top-views checks handoff-sdc handoff
 
+# Each run is a stage like the flow's (flow/common/run_stage.sh): it is made again only when its
+# level's final database, or the content of a file that the sign-off command may read, has changed,
+# so that `make signoff` resumes where an earlier session stopped. A run that fails leaves no stamp.
+SIGNOFF_STAMPS = $(abspath $(BUILD))/signoff/stamps
+SIGNOFF_SOURCES := Makefile $(shell find constraints designs flow formal mk model rtl scripts signoff tb tests -type f \
+  -not -path '*/__pycache__/*' -not -name '*.pyc' | LC_ALL=C sort)
+
 signoff-tile: tile-views
-	signoff run signoff/rib_tile.toml -D variant=$(TILE_FINAL_VARIANT) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS)
+	$(TILE_STAGE) $(SIGNOFF_STAMPS)/rib_tile $(abspath $(BUILD))/signoff/rib_tile/report.json "$(TILE_FINAL_VARIANT) $(SIGNOFF_RECORD)" \
+	  -- $(TILE_STAMPS)/$(TILE_FINAL_STAGE) $(SIGNOFF_SOURCES) \
+	  -- "signoff run signoff/rib_tile.toml -D variant=$(TILE_FINAL_VARIANT) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS)"
 
 signoff-top: top-$(TOP_FINAL_STAGE) | signoff-tile
-	signoff run signoff/aucilla_rib.toml -D variant=$(TOP_FINAL_VARIANT) -D tile_variant=$(TILE_FINAL_VARIANT) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS)
+	$(TOP_STAGE) $(SIGNOFF_STAMPS)/aucilla_rib $(abspath $(BUILD))/signoff/aucilla_rib/report.json \
+	  "$(TOP_FINAL_VARIANT) $(TILE_FINAL_VARIANT) $(SIGNOFF_RECORD)" \
+	  -- $(TOP_STAMPS)/$(TOP_FINAL_STAGE) $(SIGNOFF_STAMPS)/rib_tile $(SIGNOFF_SOURCES) \
+	  -- "signoff run signoff/aucilla_rib.toml -D variant=$(TOP_FINAL_VARIANT) -D tile_variant=$(TILE_FINAL_VARIANT) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS)"
