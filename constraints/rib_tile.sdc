@@ -120,7 +120,16 @@ if {$tile_arrival == 0.0} {
   set tile_arrival [expr {300 * $clock_scale}]
 }
 set element_offset [expr {$element_clock - $trunk_budget - $tile_arrival}]
-set_input_delay {*}$outside -max [expr {$element_outside + $element_offset}] $element_inputs
+# The top's tree clocks each tile pin so that the tile's registers meet the top's own registers: the
+# top read 172.9 ps at the tile pins at SS where 200 ps were planned. An element input therefore
+# reaches the tile pin later than the planned offset says, by that difference (27.1 ps), by the top's
+# input buffer and wire to the tile pin (24.4 ps), and by the 5% late derate on the top's clock path
+# to its reference register, 194 ps longer than the tile's (9.7 ps): 61 ps at SS, scaled at TT and FF
+# as the clocks are. The top's elem_rx_ready paths missed setup by 7 to 14 ps at the tile pins with
+# the tile built without this share (run top-r12, after the tree). The outputs' minimum keeps the
+# planned offset: their hold is timed at the top and flat with the measured clocks.
+set element_top_share [expr {61 * $clock_scale}]
+set_input_delay {*}$outside -max [expr {$element_outside + $element_offset + $element_top_share}] $element_inputs
 set_input_delay {*}$outside -min 0 $element_inputs
 set_output_delay {*}$outside -max $element_outside $element_outputs
 set_output_delay {*}$outside -min [expr {-$element_offset}] $element_outputs
