@@ -649,6 +649,28 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - not read
      - not recorded
      - `top route <top_route.rst>`_
+   * - tile-r9, tile-e5, tile-v7, tile-s7
+     - rib_tile
+     - 4
+     - GDS, timing ECO and Vt swap on the 50 ps ring budgets (commit 356f701); SIGNOFF PASS; superseded by the element-input share of commit b157c6c
+     - +7.2 (sign-off, ccw_out0[11])
+     - 0
+     - +4.4 (sign-off, SS)
+     - 0
+     - 0 (sign-off)
+     - 4669.6
+     - `tile route <tile_route.rst>`_
+   * - top-r12, top-q2
+     - aucilla_rib
+     - 4
+     - GDS (base; the slew ECO was stopped) from synthesis on tile-v7's views; sign-off slack check only
+     - -12.6 (sign-off, elem_rx_ready[4])
+     - -39.4
+     - +1.8 (sign-off)
+     - 0
+     - not read
+     - not recorded
+     - `tile route <tile_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

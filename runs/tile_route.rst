@@ -418,3 +418,80 @@ the inputs with no hold buffer by the sign-off measure. The timing ECO, which wo
 parasitics, no longer adds the flow's 12 ps pre-route margin to ring-input hold
 (flow/common/eco_timing.tcl sets parasitics_extracted). The tile was rebuilt from synthesis with
 both changes as run tile-r9.
+
+The tile on the 50 ps ring budgets (runs tile-r9, tile-e5, tile-v7; sign-off run tile-s7)
+-----------------------------------------------------------------------------------------
+
+The tile was rebuilt from synthesis with the committed flow at eight threads (commit 356f701) on a
+new machine with an empty build folder: synthesis to views in 56 minutes. Figures from the flow's
+logs:
+
+.. code-block:: text
+
+   global route (tile-r9)   setup -0.8 ps, hold +6.0 ps after the flow's repair (1,920 hold buffers
+                            after the tree, 194 at global route), no overflow
+   routed (tile-r9)         worst slack -3.40 ps setup (ccw_out0[68]), -2.40 ps hold, as the ECO read it
+   timing ECO (tile-e5)     setup +10.7 ps after 13 resizes (12 of them Vt), 189 hold buffers;
+                            detailed route clean, 0 antenna violations, 332,769 um of wire
+   Vt swap (tile-v7)        3 cells to SLVT, worst setup -0.94 -> +6.86 ps, hold +4.69 ps (flow)
+
+The first sign-off run on it was stopped 6 minutes in: its slack check passed, and the command
+failed the check because the pending row ``rib_tile:slack`` no longer covered a miss ("nothing fails
+under the pending row rib_tile:slack: remove the row"). The row was removed and the run repeated as
+``make signoff-tile`` (``signoff run signoff/rib_tile.toml -D variant=vt --record -j 4``, run
+tile-s7, 1,781 s):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 474 s
+   PASS  drc          3 of 3 items passed, 1079 s
+   PASS  mutants      2 of 2 items passed, 1181 s
+   figures: die_area_um2=8713.6 cell_area_um2=4669.6 wire_length_um=3.3277e+05 power_mw=16.343
+            period_ns=0.943 setup_slack_ns=0.007157 hold_slack_ns=0.004446 timed_endpoints=41121
+   SIGNOFF PASS rib_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Slack by item: output setup +7.2 ps at SS (``g_ring[2].u_ring_stop.inject_valid`` to
+``ccw_out0[11]``), input setup +18.9 ps at SS (``ccw_in0[150]``, the ring inputs, -7.2 ps on the
+35 ps budget), hold +4.4 ps at SS on ``ccw_in1[130]`` and +5.1 ps at FF (``spine_inject_bit_b[0]``),
+output hold +9.1 ps at FF (``ccw_out0[13]``). The ring inputs carry no hold buffer of the budget's
+making now; the other figures (mutant survivor 22, coverage, DRC in 36 of 105 windows) are the
+command's as printed in its report.
+
+The element input that the top then missed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built from synthesis on tile-v7's views (run top-r12, fourteen threads). After its tree
+the flow read all eight ``u_tile_N/elem_rx_ready`` pins short, -7.4 to -13.6 ps at SS, and after its
+repair at global route -34.3 ps (``u_tile_5``). The tile itself reads +47.7 ps on that port in
+tile-s7 (a timing session on its netlist and SPEF, run tile-q2):
+
+.. code-block:: text
+
+   reference register clock 381.27, + 368.20 input delay (330 + 38.2 offset)       -> 749.47
+   elem_rx_ready, hold7835 (22.98), input674 (30.32), NOR2 and OR2 (81.34),
+   the enable's fan-out place4185, place4184 (69 loads), place4183 (119.76),
+   OR3 and OAI21 (72.64)                                                           -> 1162.79
+   u_rx_port.elem_rx_data[47] clock 1269.49 - 28 uncertainty - 30.98 setup         -> 1210.51, slack +47.7
+
+The top's path to the same pin, after the tree (top-r12, flow report):
+
+.. code-block:: text
+
+   reference register clock 574.63, + 389.30 input delay (330 + 59.3 offset), port wire 6.13,
+   input556 (BUFx3, SLVT) 18.20, wire 0.11                                         -> 988.37
+   u_tile_4/clk 172.86 + 943 - 28 uncertainty - 113.05 view setup                   -> 974.81, slack -13.6
+
+The routed top (base, before its slew ECO, which was stopped) read the same in the sign-off
+command's slack check (``signoff run signoff/aucilla_rib.toml -D variant=base -D tile_variant=vt
+--only slack --out build/signoff/aucilla_rib-q2``, run top-q2): -12.6 ps at SS from
+``elem_rx_ready[4]`` to ``u_tile_4/elem_rx_ready``, 7 of 15,152 endpoints, 39.4 ps in all; hold
++1.8 ps. There the reference register's clock is 587.6 ps, the input delay 379.3 ps, the port and
+input buffer 23.7 ps, and ``u_tile_4/clk`` 176.1 ps with 113.0 ps of view setup.
+
+The tile's SDC took the tile pin at the planned 200 ps trunk. The top's tree balances the tiles'
+registers to its own and reached the pins at 172.9 ps, 27.1 ps earlier; its input buffer and wire
+take 24.4 ps, and the 5% late derate on its clock path to the reference register, 194 ps longer than
+the tile's, 9.7 ps. The tile's element inputs now carry that 61 ps at SS (scaled by the clocks at TT
+and FF) in constraints/rib_tile.sdc, and the tile and top were built again from synthesis
+(commit b157c6c). The outputs' minimum keeps the planned offset, since their hold is timed at the
+top and flat with the measured clocks.
