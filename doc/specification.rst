@@ -839,7 +839,7 @@ register arrival of the tile.
      - 50 / 780
      - -50 / 613
    * - element (``elem_*``)
-     - 0 / 330 + offset
+     - 0 / 330 + offset + 61 (top share)
      - -offset / 330
    * - spine and stop number
      - 20 / 693
@@ -867,6 +867,15 @@ arrival, about 80 ps at SS after the tree. At TT and FF the 595 ps and the
 200 ps are scaled by the planned buffer delay ratios of 0.75 and 0.6, as in the
 top's constraints. Only sign-off's one-corner sessions scale. The flow times
 both corners in one session and keeps the SS offset.
+
+The element inputs also carry the top's share of their path, 61 ps at SS (scaled
+as the clocks are): the top's tree reaches the tile pins about 27 ps before the
+planned 200 ps, because it balances the tiles' registers to its own; the top's
+input buffer and wire to the tile pin take about 24 ps; and the 5% late derate
+on the top's longer clock path to its reference register costs about 10 ps.
+Without it the top missed setup by 12.6 ps at the tile's ``elem_rx_ready`` pin
+while the tile alone had 47.7 ps (runs/tile_route.rst). The outputs' minimum
+keeps the planned offset, since their hold is timed at the top and flat.
 
 
 Power grid
