@@ -25,15 +25,15 @@ rib_tile,bench_nearest_neighbor_transfers,10.23
 rib_tile,bench_peak_transfers,11
 rib_tile,bench_workload_window_end_ns,3177
 rib_tile,bench_workload_window_start_ns,341.4
-rib_tile,cell_area_um2,4669.62
+rib_tile,cell_area_um2,4674.45
 rib_tile,core_area_um2,8275.61
 rib_tile,die_area_um2,8713.59
 rib_tile,excepted_endpoints,0
 rib_tile,exceptions,2
-rib_tile,hold_slack_ns,0.004446
+rib_tile,hold_slack_ns,0.005301
 rib_tile,period_ns,0.943
-rib_tile,power_mw,16.3433
-rib_tile,setup_slack_ns,0.007157
+rib_tile,power_mw,16.2063
+rib_tile,setup_slack_ns,0.016887
 rib_tile,synth_cells,21344
 rib_tile,timed_endpoints,41121
-rib_tile,wire_length_um,332769
+rib_tile,wire_length_um,324777

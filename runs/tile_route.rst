@@ -495,3 +495,39 @@ the tile's, 9.7 ps. The tile's element inputs now carry that 61 ps at SS (scaled
 and FF) in constraints/rib_tile.sdc, and the tile and top were built again from synthesis
 (commit b157c6c). The outputs' minimum keeps the planned offset, since their hold is timed at the
 top and flat with the measured clocks.
+
+The tile with the element-input share (runs tile-r10, tile-e6, tile-v8; sign-off run tile-s8)
+-------------------------------------------------------------------------------------------
+
+Commit b157c6c built from synthesis in a fresh clone with an empty build folder (the release build,
+eight threads, synthesis to views in about 65 minutes beside other runs). Figures from the flow's
+logs:
+
+.. code-block:: text
+
+   global route (tile-r10)  setup -74.9 ps before the flow's repair, +22.5 ps after it (865 resizes,
+                            704 of them Vt, 22 buffers); hold 389 buffers, -11.9 ps left on ring inputs
+                            against the flow's 12 ps pre-route margin; no overflow
+   routed (tile-r10)        worst slack +1.91 ps setup, -4.06 ps hold, as the ECO read it
+   timing ECO (tile-e6)     5 setup endpoints, 2 resizes and 2 pin swaps, +10.1 ps; 46 hold buffers,
+                            +6.0 ps; routed clean
+   Vt swap (tile-v8)        1 cell, worst setup 9.08 -> 16.80 ps, hold +5.22 ps (flow)
+
+The sign-off run (``make signoff-tile`` in that clone, ``signoff run signoff/rib_tile.toml -D
+variant=vt --record -j 4``, run tile-s8, 1,711 s):
+
+.. code-block:: text
+
+   figures: die_area_um2=8713.6 cell_area_um2=4674.5 wire_length_um=3.2478e+05 power_mw=16.206
+            period_ns=0.943 setup_slack_ns=0.016887 hold_slack_ns=0.005301 timed_endpoints=41121
+   SIGNOFF PASS rib_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable there because the clone had no lock beside it; ``signoff lock``
+in the same clone, once the lock was placed beside it, printed LOCK PASS (0 of 2 locked files
+missing or changed), and the main checkout's tile-s7 run passed its lock check on the same
+signoff/ files. Slack by item at SS: output setup +16.9 ps (``u_cmd_port.spine_cmd_data[42]`` to
+``spine_cmd_data[42]``), ring-input setup +18.2 ps (``ccw_in1[150]``), hold +6.5 ps; at FF hold
++5.3 ps (a scan-shift path in the line buffers) and output hold +12.7 ps. ``elem_rx_ready`` reads
++67.7 ps against its new 445.0 ps input delay (330 + 54.0 offset + 61 share), where tile-s7 read
++47.7 ps against 368.2 ps: the flow, seeing the path as critical, made it about 97 ps faster (an
+estimate from the two slacks and budgets, whose reference registers differ).
