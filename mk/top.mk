@@ -140,9 +140,35 @@ top-eco: top-final
 	$(call top_status,slew ECO)
 
 # FINAL RESULT
-# The routed top (base), or its slew ECO (eco, the final top since run top-e3).
-TOP_FINAL_VARIANT ?= eco
-TOP_FINAL_STAGE = $(if $(filter eco capped,$(TOP_FINAL_VARIANT)),$(TOP_FINAL_VARIANT),final)
+# HOLD ECO
+# Hold between clk and axi_clk is timed only in sessions with one corner loaded, since with two
+# OpenSTA gives the generated axi_clk the slow corner's latency at the fast one; the flow repairs it
+# after the tree on the placement estimate (flow/aucilla_rib/hold_fix.tcl, 8 ps of margin). On run
+# top-r13 the scan link u_axi_regs.s_axi_rdata[4] to u_ring_reset_west.stage_q[0]/SI then missed
+# hold by 0.2 ps at FF in the sign-off command's slack check (run top-q3). This stage repairs hold
+# on the slew ECO's routed database with its own SPEF, at FF in mode func (flow/aucilla_rib/hold_eco.sdc),
+# and routes every net again as the slew ECO does. Setup is not seen at FF; it is judged at sign-off.
+TOP_HOLD_RESULTS := $(TOP_BUILD)/results/asap7/aucilla_rib/hold
+TOP_HOLD_SETTINGS = ECO_TIMING=1 ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_REROUTE=every
+.PHONY: top-hold
+top-hold: top-eco
+	$(TOP_STAGE) $(TOP_STAMPS)/hold $(TOP_HOLD_RESULTS)/6_final.gds "$(TOP_DONT_USE) $(TOP_HOLD_SETTINGS)" \
+	  -- $(TOP_STAMPS)/eco $(TOP_SDC) flow/aucilla_rib/hold_eco.sdc flow/common/eco_timing.tcl flow/aucilla_rib/route.mk \
+	     flow/aucilla_rib/final_layer_rc.tcl $(TOP_TILE_GDS) \
+	  -- "mkdir -p $(TOP_HOLD_RESULTS) && cp $(TOP_ECO_RESULTS)/clock_period.txt $(TOP_HOLD_RESULTS)/ && \
+	     SIGNOFF_MODE=func SIGNOFF_CORNER=fast $(TOP_ORFS) FLOW_VARIANT=hold CORNERS=fast DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	       run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=eco_hold \
+	       ECO_SOURCE=$(TOP_ECO_RESULTS) ECO_SDC=$(CURDIR)/flow/aucilla_rib/hold_eco.sdc $(TOP_HOLD_SETTINGS) && \
+	     $(TOP_ORFS) FLOW_VARIANT=hold DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_TILE_GDS=$(TOP_TILE_GDS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds"
+	$(TOP_STAGE) $(TOP_STAMPS)/hold_picture $(TOP_BUILD)/aucilla_rib_hold.png "" \
+	  -- $(TOP_STAMPS)/hold flow/common/layout_image.py \
+	  -- "$(PYTHON) flow/common/layout_image.py --odb $(TOP_HOLD_RESULTS)/6_final.odb --png $(TOP_BUILD)/aucilla_rib_hold.png --width 500"
+	$(call top_status,hold ECO)
+
+# The routed top (base), its slew ECO (eco, the final top from run top-e3), or the hold ECO on that
+# (hold, the final top from run top-h1).
+TOP_FINAL_VARIANT ?= hold
+TOP_FINAL_STAGE = $(if $(filter eco hold capped,$(TOP_FINAL_VARIANT)),$(TOP_FINAL_VARIANT),final)
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/aucilla_rib/$(TOP_FINAL_VARIANT)
 
 # HAND-OFF VIEWS
