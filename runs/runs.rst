@@ -671,6 +671,50 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - not read
      - not recorded
      - `tile route <tile_route.rst>`_
+   * - tile-r10, tile-e6, tile-v8, tile-s8
+     - rib_tile
+     - 4
+     - release build of commit b157c6c (element inputs carry the top's share); GDS, timing ECO, Vt swap; SIGNOFF PASS
+     - +16.9 (sign-off)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 4674.5
+     - `tile route <tile_route.rst>`_
+   * - top-r13, top-q3
+     - aucilla_rib
+     - 4
+     - release build: GDS (base) from synthesis on tile-v8's views; sign-off slack check only
+     - +12.6 (sign-off)
+     - 0
+     - -0.22 (sign-off, FF, one scan link)
+     - 0
+     - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - top-e5, top-q4, top-x1
+     - aucilla_rib
+     - 4
+     - slew ECO (2 resizes); slack check, then a partial sign-off run (every check but routing, design, bench, coverage, mutants): 22 passed, slack failed
+     - +12.6 (sign-off)
+     - 0
+     - -0.22 (sign-off, FF)
+     - 0
+     - DRC 0 judged (sign-off)
+     - 3305.2 (top cells)
+     - `top route <top_route.rst>`_
+   * - top-h1, top-q5
+     - aucilla_rib
+     - 4
+     - hold ECO on top-e5 (one hold buffer, every net routed again); sign-off slack check only; the final top, not signed off
+     - +9.0 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.
