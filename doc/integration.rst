@@ -285,19 +285,19 @@ What the views leave out
 Status
 ------
 
-The tile's receive port changed after the last sign-off of both levels (commit 8e02391), because
-a new one-tile bench found that a tag error on one beat reached the other beats of its line. The
-layouts were built again, and the state is:
+Both levels were built again from synthesis in a release build of commit b157c6c, in which the
+tile's element inputs carry the top's share of their path (61 ps at SS; the specification's tile
+port budgets give the derivation), and the top gained a hold ECO stage (commit fc112a0). The state is:
 
-* The tile with the fix passed its full sign-off run (tile-s6, SIGNOFF PASS rib_tile, setup +0.8
-  ps at SS, hold +5.4 ps at FF, 16.56 mW on the busiest copy's activity), but that tile was one
-  site narrower than the outline in the limits. On the frozen outline (60.210 x 144.720 um) the
-  tile misses setup by 7.2 ps on 14 ring inputs (runs tile-v5 and tile-t4).
-* The top has not been built on the frozen-outline tile, and no top sign-off has run on the
-  fixed RTL. The last top sign-off, top-s8 on the RTL before the fix, passed.
+* The tile passed its full sign-off run (tile-s8, SIGNOFF PASS rib_tile, setup +16.9 ps at SS,
+  hold +5.3 ps at FF, 16.21 mW on one copy's activity at TT).
+* The top passed the sign-off slack check after its hold ECO (top-q5: setup +9.0 ps, hold +6.8 ps),
+  and a partial sign-off run on the slew-ECO top one hold buffer earlier (top-x1) passed 22 checks,
+  DRC, LVS, power, IR, clocks and levels among them. Its full sign-off run, about five hours with the
+  routing check, has not been made, so the block is not signed off.
 * The views, the hand-off set, the resolved SDC, the grid description and the per-instance power
   are made by ``make handoff`` from whatever the final databases are, and refuse a database that
-  its sign-off run did not judge.
+  its sign-off run did not judge; they have not been made from this build.
 
 The open items, with their figures, are in signoff/pending and in the README. The history of the
 signed-off state before the fix is in runs/history.rst.
