@@ -281,7 +281,7 @@ def instance_power(args, design, libs, copy, saif, folder):
     environment = dict(os.environ, POWER_LIBS=" ".join(libs), POWER_NETLIST=os.path.abspath(args.netlist),
                        POWER_TOP=design["top"], POWER_SPEF=os.path.abspath(args.spef), POWER_MODE=args.mode,
                        POWER_CORNER=args.corner, POWER_SDC=os.path.abspath(args.sdc), POWER_SCOPE=copy,
-                       POWER_SAIF=os.path.abspath(saif), POWER_UNANNOTATED=os.path.join(folder, f"{copy}.unannotated.txt"))
+                       POWER_SAIF=os.path.abspath(saif), POWER_UNANNOTATED=os.path.abspath(os.path.join(folder, f"{copy}.unannotated.txt")))
     log = os.path.join(folder, f"{copy}.log")
     code = run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", os.path.join(REPO, "scripts/instance_power.tcl")],
                log, STA_SECONDS, cwd=folder, environment=environment)
