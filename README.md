@@ -15,67 +15,68 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 
 ## Targets
 
-Figures are from the runs named, which [runs/runs.rst](runs/runs.rst) lists. Slack is the
-sign-off command's, on its own extraction, at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup
-uncertainty, and hold at every corner with 8 ps. The tile on the frozen outline and the top have
-not been signed off on the current RTL, so their rows give the last figure measured.
+Figures are from the runs named, which [runs/runs.rst](runs/runs.rst) lists; the tile's and the
+top's come from the release build of commit b157c6c (flow and constraints), with the top's hold
+ECO from commit fc112a0, made from a fresh clone with an empty build folder. Slack is the sign-off command's, on its own extraction, at SS
+(0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at every corner with 8 ps. The
+tile is signed off; the top has passed every check of a partial sign-off run but slack, and its
+full run has not been made (see Status).
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| ring clock, setup | 943 ps, WNS >= 0 at SS | tile -7.2 ps on 14 ring inputs (frozen outline); +0.8 ps on the tile one site narrower; top -6.6 ps before its ECO | tile-t4, tile-s6, hsdc-b1 |
-| hold | WNS >= 0 at SS, TT and FF | tile +3.9 ps (frozen outline), +5.4 ps (tile-s6); top +1.1 ps at TT | tile-t4, tile-s6, hsdc-b1 |
-| outline | tile 8,714 um2, block 97,795 um2 | tile frozen at 60.210 x 144.720 um (8,713.6 um2); the signed-off tile-s6 was 60.156 um wide (8,705.8 um2) | tile-r8, tile-s6 |
-| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench run workload |
-| nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest, tile-s6 |
-| delivered bytes per cycle | 160 | 119.0 (eight 128-bit ports and one grant per cycle allow at most 128) | bench run nearest, tile-s6 |
-| command reflection | at most 8 cycles | 6 | bench run cmd_latency, tile-s6 |
-| power per tile copy (TT) | reported | 16.48 to 16.56 mW (u_tile_2 the highest), 20.70 mW at 1.25 times | power-i2, tile-s6 |
-| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | tile 0.497% (VSS, u_tile_2); top and total not measured on the current RTL | tile-s6, power-i2 |
-| SLVT share | at most 32% | not measured on the current RTL (3.41% before the tag fix, flat-t6) | flat-t6 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | not measured on the current RTL (580.0 ps and 66.6 ps before the tag fix) | flat-t6 |
-| sizes | tile about 24,000, top 16,000, 208,000 placed | tile 27,391 (21,344 synthesized), top 24,101 routed (14,649 synthesized); corrected estimates in the specification | tile-s6, top-r11 |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 15 of 15, gate simulation 24 of 24; 100% / 100%; tile 29 of 30 and 20 of 20 | tile-s6 |
-| ECC on consecutive beats | errors corrected and counted per the specification | pass on all four ring inputs after the tag fix | ecc-c2 |
-| routing, DRC, LVS | clean | tile 0 router violations, DRC 0 on 36 of 105 windows, LVS 7 of 7 | tile-s6 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS on the narrower tile only; top not run on the current RTL | tile-s6 |
+| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +16.9 ps; top +9.0 ps after its hold ECO (+12.6 ps before it); flat, every copy with its SPEF, +8.8 ps. The element inputs, -12.6 ps on the tile built without their top share, bind no more | tile-s8, top-q5, flat-t8 |
+| hold | WNS >= 0 at SS, TT and FF | tile +5.3 ps at FF; top +6.8 ps after its hold ECO (-0.22 ps at FF on one scan link before it); flat +3.8 ps at FF | tile-s8, top-x1, top-q5, flat-t8 |
+| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2) | tile-s8, top-x1 |
+| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench run workload, tile-s8 |
+| nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest, tile-s8 |
+| delivered bytes per cycle | 160 | 119.0 (eight 128-bit ports and one grant per cycle allow at most 128) | bench run nearest, tile-s8 |
+| command reflection | at most 8 cycles | 6 | bench run cmd_latency, tile-s8 |
+| power | reported | tile 16.21 mW at TT on one copy's activity; block 139.8 mW (each tile at that figure); per copy from its own activity: not measured on this build (power-i2, on an earlier tile: 16.48 to 16.56 mW) | tile-s8, top-x1, power-i2 |
+| static IR drop | 3% per rail at 1.25 x power (tile 0.625%, top 2.375%) | sign-off at 1 x: tile VDD 0.377%, VSS 0.366%; top VDD 1.28%, VSS 1.77%; at 1.25 x per copy: not measured on this build (the IR limits at 1 x passed) | tile-s8, top-x1 |
+| SLVT share | at most 32% | 3.66% of 238,810 cells (tile 3.58%, top 4.32%) | flat-t8 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 558.2 ps and 60.4 ps over 54,899 flops; element-port flops at 526.8 ps mean | flat-t8 |
+| sizes | tile about 24,000, top 16,000, 208,000 placed | tile 21,344 synthesized, 26,792 final (taps and fillers aside); top 14,649 synthesized, 24,473 final; 238,810 in all; the specification's breakdown by cause is from the runs before this build | tile-s8, top-x1 |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 15 of 15, gate simulation 24 of 24 (tile and top); 100% / 100%; tile 29 of 30 and 20 of 20; top mutants not run on this build | tile-s8, top-x1 |
+| ECC on consecutive beats | errors corrected and counted per the specification | pass on all four ring inputs | ecc-c2 |
+| routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers in 36 of 105 windows, LVS 7 of 7; top: router 0 violations, DRC 0 judged markers in 205 of 1,023 windows, LVS 7 of 7, the sign-off routing check not run | tile-s8, top-x1 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top not signed off (slack check and a partial run only; its full run not made) | tile-s8, top-x1, top-q5 |
 
 ## Status
 
-The RTL changed once after its freeze at 1c4e04d: the tile's receive port now holds beat 0's
-corrected tag for the whole line (commit 8e02391). The reason is the one-tile bench
-tb/tile_ecc_tb.sv, which drives errors on consecutive beats at the four ring inputs and found that
-a tag error on one beat reached the other beats of its line (runs/ecc_beats.rst). Both levels
-were built again from synthesis, and the block is **not signed off** on this RTL:
+- **rib_tile is signed off**: `SIGNOFF PASS rib_tile: 26 passed` (run tile-s8, release build of
+  commit b157c6c). The tile now carries the top's share of its element inputs (61 ps at SS,
+  constraints/rib_tile.sdc): the tile signed off without it (tile-s7, commit 356f701) left the top
+  12.6 ps short at `elem_rx_ready` (top-q2, runs/tile_route.rst).
+- **aucilla_rib is not signed off.** Built on that tile, its partial sign-off run (top-x1, every
+  check but routing, design, bench, coverage and mutants; the goals check had no bench figures)
+  passed 22 checks, among them DRC, LVS, power, IR, clocks, electrical, sdc and levels, and failed
+  only slack: one scan link, `u_axi_regs.s_axi_rdata[4]` to `u_ring_reset_west.stage_q[0]/SI`,
+  0.22 ps short of hold at FF. The new hold ECO stage (`make top-hold`, run top-h1) inserted one
+  hold buffer, and the slack check on the result passed (top-q5: setup +9.0 ps, hold +6.8 ps), as
+  did flat timing of the block with every copy's SPEF (flat-t8). The full run, about five hours with its routing check, has not been
+  made.
+- Open, each with its figure in [signoff/pending](signoff/pending): `workload_peak_transfers`
+  (10.29 held transfers on average and 11 at peak against 12), `delivered_bytes_per_cycle` and
+  `nearest_neighbor_target` (119.0 of 160 bytes per cycle; 10.23 transfers where the requirement
+  expects about twelve at four buffers), `handoff_sdc_per_mode` (the resolved SDC is one file per
+  mode and corner, because the port offsets scale by corner).
+- The sign-off command's mutant check still counts top survivor 29, which the k-induction proof
+  shows cannot change an output; the proof rests on the specification's rule for line arrival
+  (runs/rule_checks.rst).
+- The flat timing, clock tree and SLVT figures above are from the final top (variant hold, with the
+  slack check's extraction); the power, IR and per-copy figures from the slew-ECO top (variant eco),
+  one hold buffer short of it. The hand-off set, the resolved SDC, the scan shift simulation and the
+  top's own views have not been made from this build.
 
-- The tile with the fix passed its full sign-off run (tile-s6, `SIGNOFF PASS rib_tile: 27
-  passed`) after the timing ECO and the SLVT swap, but that tile was one site narrower than the
-  outline in the limits. On the frozen outline the same steps end 7.2 ps short on 14 ring inputs
-  (runs/tile_route.rst).
-- The top has not been built on the frozen-outline tile, and no top sign-off has run on the
-  fixed RTL. Before the fix both levels were signed off (tile-s5, top-s8; runs/history.rst).
+## Release 1.0
 
-Done on this RTL and carried by `make`: the workload at the arbiter's limit, each tile copy's power
-from its own activity, IR maps per rail (runs/ir_*.png), the top's views with OCV losses on their
-inputs (within 0.5 ps of flat timing at the two ports compared, runs/top_views.rst), the hand-off
-set with its grid description and resolved SDC, the k-induction proof that mutant survivor 29
-cannot act (runs/rule_checks.rst), and the size count by cause.
-
-Open, each with its figure in [signoff/pending](signoff/pending):
-
-- `rib_tile:slack`: -7.2 ps at SS on the frozen-outline tile's ring inputs.
-- `aucilla_rib:slack` and `aucilla_rib:levels`: the top is not closed or signed off on the fixed
-  RTL (-6.6 ps at SS on its routed base, top-r11).
-- `workload_peak_transfers`: 10.29 held transfers on average and 11 at peak against 12.
-- `delivered_bytes_per_cycle` and `nearest_neighbor_target`: 119.0 of 160 bytes per cycle, and
-  10.23 transfers where the requirement expects about twelve at four buffers.
-- `handoff_sdc_per_mode`: the resolved SDC is one file per mode and corner, because the port
-  offsets scale by corner.
-- The sign-off command's mutant check still counts top survivor 29, which the proof shows cannot
-  change an output; the proof rests on the specification's rule for line arrival.
-- The release 1.0 run (`make signoff` from a clean build, then `signoff run --release`) has not
-  been made.
-
-The figures come from the RTL of commit 8e02391, the testbench of commit 68260de and the runs named.
+Not made. The release build (a fresh clone of commit b157c6c with an empty build folder) has built
+both levels to GDS, signed off the tile (tile-s8) and taken the top through its hold ECO. What
+remains is `make signoff` in that build, which resumes at the top's full sign-off run (about five
+hours, so it must start early in a session), the top's views, `make checks`, `make handoff-sdc` and
+`make handoff` (SHA256SUMS), and then `signoff run --release` at each level in its own output
+folder. The figures above name the commit they come from; no release commit or checksums file
+exists yet.
 
 ## Tools
 
