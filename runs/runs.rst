@@ -715,6 +715,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 router violations
      - not recorded
      - `top route <top_route.rst>`_
+   * - flat-t7, flat-t8
+     - block, flat
+     - 4
+     - flat timing of top-e5 (FAIL, -0.2 ps hold at FF) and of top-h1 (PASS), every copy with tile-s8's SPEF; clock tree and SLVT share PASS
+     - +8.8 (flat, top-h1)
+     - 0
+     - +3.8 (flat, FF)
+     - n/a
+     - n/a
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.
