@@ -102,7 +102,7 @@ that a rebuild repeats them exactly.
 |---|---|
 | `make signoff` | both levels to GDS, the sign-off command on the tile and then on the top, the top's views and `make checks` (hours; use `make -k`, and it resumes from the stages already built) |
 | `make tile-final`, `tile-eco`, `tile-vt`, `tile-views` | the tile's flow to GDS, its timing ECO, the SLVT swap on the ECO's result (the final tile), and its LEF and Liberty (SS, TT, FF, one session each, inputs carrying the tile's OCV losses) |
-| `make top-final`, `top-eco`, `top-views` | the same for the top, with the tile as a macro; `top-eco` is the slew ECO on the routed top (the final top) |
+| `make top-final`, `top-eco`, `top-hold`, `top-views` | the same for the top, with the tile as a macro; `top-eco` is the slew ECO on the routed top, `top-hold` the hold ECO on that (the final top) |
 | `make checks` | the project's own checks on the sign-off runs: flat timing, insertion and skew, IR per tile instance at 1.25 times the workload power, SLVT share; `make checks-fail` their bad inputs |
 | `make instance-power` | each tile instance's power from its own activity in the workload run |
 | `make scan-shift` | the shift simulation through every chain of the final tile and of the top through its tiles |
