@@ -31,8 +31,8 @@ full run has not been made (see Status).
 | nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest, tile-s8 |
 | delivered bytes per cycle | 160 | 119.0 (eight 128-bit ports and one grant per cycle allow at most 128) | bench run nearest, tile-s8 |
 | command reflection | at most 8 cycles | 6 | bench run cmd_latency, tile-s8 |
-| power | reported | tile 16.21 mW at TT on one copy's activity; block 139.8 mW (each tile at that figure); per copy from its own activity: not measured on this build (power-i2, on an earlier tile: 16.48 to 16.56 mW) | tile-s8, top-x1, power-i2 |
-| static IR drop | 3% per rail at 1.25 x power (tile 0.625%, top 2.375%) | sign-off at 1 x: tile VDD 0.377%, VSS 0.366%; top VDD 1.28%, VSS 1.77%; at 1.25 x per copy: not measured on this build (the IR limits at 1 x passed) | tile-s8, top-x1 |
+| power | reported | tile 16.21 mW at TT on one copy's activity; block 139.8 mW (each tile at that figure); per copy from its own activity 16.13 to 16.21 mW (u_tile_2 the highest), 20.26 mW at 1.25 times | tile-s8, top-x1, power-i3 |
+| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | tile 0.472% (VDD, u_tile_2); top VDD 1.600%, VSS 2.207%; worst tile and top 2.679% together | ir-i3 on tile-s8 and top-x1 |
 | SLVT share | at most 32% | 3.66% of 238,810 cells (tile 3.58%, top 4.32%) | flat-t8 |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 558.2 ps and 60.4 ps over 54,899 flops; element-port flops at 526.8 ps mean | flat-t8 |
 | sizes | tile about 24,000, top 16,000, 208,000 placed | tile 21,344 synthesized, 26,792 final (taps and fillers aside); top 14,649 synthesized, 24,473 final; 238,810 in all; the specification's breakdown by cause is from the runs before this build | tile-s8, top-x1 |
@@ -64,8 +64,8 @@ full run has not been made (see Status).
   shows cannot change an output; the proof rests on the specification's rule for line arrival
   (runs/rule_checks.rst).
 - The flat timing, clock tree and SLVT figures above are from the final top (variant hold, with the
-  slack check's extraction); the power, IR and per-copy figures from the slew-ECO top (variant eco),
-  one hold buffer short of it. The hand-off set, the resolved SDC, the scan shift simulation and the
+  slack check's extraction); the power and IR figures from the slew-ECO top (variant eco), one hold
+  buffer short of it, with each tile copy's power from its own activity (power-i3). The hand-off set, the resolved SDC, the scan shift simulation and the
   top's own views have not been made from this build.
 
 ## Release 1.0
