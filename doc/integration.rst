@@ -94,10 +94,11 @@ which also splits it into internal, switching and leakage power). Each copy's
 figure comes from its own activity in the workload bench run, which holds 10.29
 transfers on average and 11 at its peak against the 12 that the arbiter allows
 (the specification derives why), so these figures sit about 14% below the
-arbiter-limited peak. The table is run power-i2 (``make instance-power``) on the
-tile of run tile-v4, which passed sign-off (tile-s6) but is one site narrower
-than the frozen outline; the tile on the frozen outline is not yet closed, and
-the table will be taken again from it.
+arbiter-limited peak. The table below is run power-i2 on an earlier tile
+(tile-v4). On the signed-off tile of the release build (tile-s8) the same
+command (run power-i3, runs/top_route.rst) gives 16.128 to 16.206 mW per copy at
+TT, u_tile_2 the highest, and 20.258 mW at 1.25 times; the hand-off file will
+carry those figures once ``make handoff`` is made from that build.
 
 .. list-table:: Power per tile instance at the workload, TT (run power-i2)
    :header-rows: 1

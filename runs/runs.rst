@@ -726,6 +726,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - n/a
      - not recorded
      - `top route <top_route.rst>`_
+   * - tile-s9, power-i3, ir-i3
+     - rib_tile, block
+     - 4
+     - repeat of tile-s8's sign-off run with its lock check (SIGNOFF PASS, 27 passed, same figures); per-copy power and IR at 1.25 times on it and top-x1 (IR PASS, 2.679% of 3%)
+     - +16.9 (sign-off)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 4674.5
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.
