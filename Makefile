@@ -7,7 +7,10 @@ PYTHON ?= python3
 
 export BUILD THREADS
 
-include $(wildcard mk/*.mk)
+# The level flows come first: the other files name their final stages in prerequisites,
+# which make expands as it reads them.
+include mk/tile.mk mk/top.mk
+include $(filter-out mk/tile.mk mk/top.mk,$(sort $(wildcard mk/*.mk)))
 
 .PHONY: help
 help:
