@@ -94,42 +94,42 @@ which also splits it into internal, switching and leakage power). Each copy's
 figure comes from its own activity in the workload bench run, which holds 10.29
 transfers on average and 11 at its peak against the 12 that the arbiter allows
 (the specification derives why), so these figures sit about 14% below the
-arbiter-limited peak. The table below is run power-i2 on an earlier tile
-(tile-v4). On the signed-off tile of the release build (tile-s8) the same
-command (run power-i3, runs/top_route.rst) gives 16.128 to 16.206 mW per copy at
-TT, u_tile_2 the highest, and 20.258 mW at 1.25 times; the hand-off file will
-carry those figures once ``make handoff`` is made from that build.
+arbiter-limited peak. The table is run power-i3 (``make instance-power``) on the
+signed-off tile of the release build (tile-s8): the workload's activity of each
+copy on the final tile's netlist and SPEF at TT, the corner of the IR analysis.
+The end stops u_tile_0 and u_tile_7 do not stand out; u_tile_2 is the highest,
+and its activity is the one that the tile's own IR run takes.
 
-.. list-table:: Power per tile instance at the workload, TT (run power-i2)
+.. list-table:: Power per tile instance at the workload, TT (run power-i3)
    :header-rows: 1
 
    * - Instance
      - Power (mW)
      - At 1.25 times (mW)
    * - ``u_tile_0``
-     - 16.512
-     - 20.640
+     - 16.158
+     - 20.198
    * - ``u_tile_1``
-     - 16.488
-     - 20.610
+     - 16.133
+     - 20.166
    * - ``u_tile_2``
-     - 16.559
-     - 20.698
+     - 16.206
+     - 20.258
    * - ``u_tile_3``
-     - 16.492
-     - 20.615
+     - 16.137
+     - 20.171
    * - ``u_tile_4``
-     - 16.508
-     - 20.635
+     - 16.154
+     - 20.192
    * - ``u_tile_5``
-     - 16.495
-     - 20.619
+     - 16.138
+     - 20.173
    * - ``u_tile_6``
-     - 16.510
-     - 20.637
+     - 16.155
+     - 20.194
    * - ``u_tile_7``
-     - 16.482
-     - 20.602
+     - 16.128
+     - 20.160
 
 Resets
 ~~~~~~
@@ -183,7 +183,7 @@ the source of every file and the final database with its SHA-256. ``build/handof
 every file of both levels with its size, checksum and source, and each level's sign-off verdict.
 
 The hand-off writes only the grid descriptions (``make grid-description``). Every other view must
-already exist: ``make signoff`` builds both levels through their final variants (tile vt, top eco),
+already exist: ``make signoff`` builds both levels through their final variants (tile vt, top hold),
 the tile's and the top's views, the sign-off runs and the project's checks, and ``make handoff-sdc``
 writes the constraints. A level is refused, and nothing of it is copied, when any of its files is
 missing or older than its final database, because such a file was written from an earlier one, and

@@ -962,8 +962,8 @@ seven without a grant. Power and IR drop at this workload therefore sit about
 Size and threshold voltage
 --------------------------
 
-The estimates are 24,000 cells per tile, 16,000 in the top and 208,000 placed
-in all. ``LINE_BUFFERS`` was set from trial synthesis of the tile at 2, 3 and
+The estimates were 24,000 cells per tile, 16,000 in the top and 208,000 placed
+in all; the measured sizes that replace them follow the trial synthesis below. ``LINE_BUFFERS`` was set from trial synthesis of the tile at 2, 3 and
 4 buffers, taking the count nearest 24,000 cells.
 
 .. list-table::
@@ -993,45 +993,79 @@ own cells, with the tile as a black box and the ORFS abc script, are about
 13,230 cells, 3,891 flops and 33 clock gates.
 
 The estimates were counts of synthesized cells, while the requirement's
-placed total counts what the flow adds too. On the routed tile of run tile-v4
-(sign-off run tile-s6) the flow grew the tile from 21,344 synthesized cells to
-27,391 placed, without taps, fill and decap (``make sizes``, which names each
-added cell by the name its tool gives it):
+placed total counts what the flow adds too. The planned sizes are therefore
+corrected to the measured ones below, from the release build (tile run tile-v8
+signed off as tile-s8; top run top-r13 with its ECOs top-e5 and top-h1), counted
+by ``make sizes`` without taps, fill and decap. The script names each added cell
+by the name that its tool gives it, and the top's count leaves the tiles out.
 
-.. list-table::
+.. list-table:: Planned and measured cells per level
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Synthesized
+     - Final
+     - Growth
+   * - ``rib_tile`` (one copy)
+     - 24,000
+     - 21,344
+     - 26,792
+     - +5,448 (+25.5%)
+   * - ``aucilla_rib`` (the top's own cells)
+     - 16,000
+     - 14,649
+     - 24,474
+     - +9,825 (+67.1%)
+   * - block (eight tiles and the top)
+     - 208,000
+     - 185,401
+     - 238,810
+     - +53,409 (+28.8%)
+
+.. list-table:: Growth from synthesis to the final netlist, by cause
    :header-rows: 1
 
    * - Cause
-     - Cells
-   * - synthesized
-     - 21,344
-   * - hold buffers (1,524 after ring and other inputs, 423 before outputs,
-       304 on scan links, the rest inside)
-     - +2,649
+     - ``rib_tile``
+     - ``aucilla_rib``
+   * - hold buffers in the flow's repair
+     - +2,142
+     - +5,684
    * - port buffers
      - +1,804
+     - +3,495
    * - repeaters, resizer clones and repair buffers
-     - +1,928
+     - +1,938
+     - +696
    * - clock tree and root delay stages
-     - +1,385
+     - +1,395
+     - +766
    * - scan link buffers and lockup latches
      - +12
+     - +4
+   * - tie cells
+     - 0
+     - +29
    * - synthesis buffers removed by the flow
      - -1,889
-   * - timing ECO (hold buffers)
-     - +158
-   * - placed
-     - 27,391
+     - -850
+   * - hold buffers of the timing ECO (tile) and of the hold ECO (top)
+     - +46
+     - +1
+   * - final
+     - 26,792
+     - 24,474
 
-The top's own cells grew from 14,649 synthesized to 24,101 on the routed top of
-run top-r11 (before its slew ECO, on the views of the tile of tile-v4):
-hold buffers +5,321 (3,635 of them on scan links and 1,027 after inputs),
-port buffers +3,494, clock tree +769, repeaters +685, tie cells +29, and 850
-synthesis buffers removed. The eco top of the RTL before the tag fix had
-25,304 (run flat-t5). The corrected estimates are therefore about 27,400 cells
-per tile, 24,000 to 25,300 in the top and 243,000 to 244,500 placed in all
-(8 x 27,391 plus the top), until both levels are built again on the frozen
-outline.
+Of the hold buffers in the final netlists, the tile has 889 after input ports
+(mostly the ring inputs, whose hold budget is the whole ring link), 419 before
+output ports, 294 on scan links and 586 on other paths; the top has 3,920 on
+scan links (its chains 32 and 33 and the links between tile chains), 58 after
+input ports and 1,707 on other paths. Hold buffers (tile 2,188, top 5,685) are
+the largest cause at both levels, then port buffers and, on the tile, repeaters.
+The corrected sizes are thus about 26,800 cells per tile, 24,500 in the top and
+238,800 placed in all, which replace the planned 24,000, 16,000 and 208,000. The
+function is unchanged: no logic was added or removed to meet a size.
 
 LVT is the main flavour, SLVT is used on critical paths up to 32% of cells,
 and RVT may be used for hold buffers and leakage.
