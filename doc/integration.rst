@@ -271,6 +271,11 @@ What the views leave out
   so the outputs keep their arcs without derate, and their losses (up to about 32 ps at SS on the
   tile's ring outputs) are listed only. Timing across the levels is signed off flat (``make
   flat-timing``), with every level's netlist and SPEF and the derates on every cell.
+* On the final top, the top's views agree with flat timing within 1.3 ps on the element input
+  elem_rx_ready[7] and within 0.2 ps on the AXI input s_axi_wdata[18] at SS and FF, but over all
+  1,672 element inputs they are up to 4.6 ps optimistic in setup and 8.5 ps in hold at SS (7.8 ps
+  at FF), run view-f2 (runs/release.rst). The chip should keep that margin at the element inputs
+  when it times the block through its views, or time that boundary flat.
 * The netlists leave out the physical-only cells (taps and fillers) and the supply connections.
 * The top's SPEF holds the top's own nets, with each tile by its pins. The tile's SPEF serves all
   eight instances. ASAP7 has one set of extraction rules, so a level's SS, TT and FF files hold the
@@ -286,19 +291,20 @@ What the views leave out
 Status
 ------
 
-Both levels were built again from synthesis in a release build of commit b157c6c, in which the
-tile's element inputs carry the top's share of their path (61 ps at SS; the specification's tile
-port budgets give the derivation), and the top gained a hold ECO stage (commit fc112a0). The state is:
+Both levels were built from synthesis in one release build (a fresh clone with an empty build
+folder; the commits and runs are in runs/release.rst and in the README's Release 1.0 section):
 
-* The tile passed its full sign-off run (tile-s8, SIGNOFF PASS rib_tile, setup +16.9 ps at SS,
-  hold +5.3 ps at FF, 16.21 mW on one copy's activity at TT).
-* The top passed the sign-off slack check after its hold ECO (top-q5: setup +9.0 ps, hold +6.8 ps),
-  and a partial sign-off run on the slew-ECO top one hold buffer earlier (top-x1) passed 22 checks,
-  DRC, LVS, power, IR, clocks and levels among them. Its full sign-off run, about five hours with the
-  routing check, has not been made, so the block is not signed off.
-* The views, the hand-off set, the resolved SDC, the grid description and the per-instance power
-  are made by ``make handoff`` from whatever the final databases are, and refuse a database that
-  its sign-off run did not judge; they have not been made from this build.
+* ``rib_tile`` is signed off: run tile-s8, SIGNOFF PASS rib_tile (setup +16.9 ps at SS, hold
+  +5.3 ps at FF, 16.21 mW on one copy's activity at TT), and its release bars pass (tile-rel1).
+* ``aucilla_rib`` is signed off: run top-s9, SIGNOFF PASS aucilla_rib with 29 checks (setup +9.0 ps
+  at SS, hold +6.8 ps at FF, routing 0 violations, DRC 0 judged markers, LVS 7 of 7, IR VDD 1.28%
+  and VSS 1.77% at the workload's power, 139.8 mW at TT). Flat timing of the block with every
+  copy's SPEF passes (flat-t9: +8.8 ps setup, +3.8 ps hold), as do the clock tree (558.2 ps
+  insertion, 60.4 ps skew) and the SLVT share (3.66%).
+* ``make handoff`` wrote the hand-off set of both levels from these databases and sign-off runs
+  (run handoff-h1, MANIFEST "written 2026-12-23 06:46 UTC from checkout 426d6bb"), with the
+  resolved SDC of every mode and corner within 0.01 ps of the sign-off WNS (hsdc-t5, hsdc-a1). The
+  checksums of the set are in runs/handoff.sha256.
 
 The open items, with their figures, are in signoff/pending and in the README. The history of the
-signed-off state before the fix is in runs/history.rst.
+signed-off state before the tag fix is in runs/history.rst.

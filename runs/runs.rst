@@ -737,6 +737,72 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 (sign-off)
      - 4674.5
      - `top route <top_route.rst>`_
+   * - tile-rel1
+     - rib_tile
+     - 4
+     - release bars (``signoff run --release``) on the tile of tile-s8: SIGNOFF PASS rib_tile, 28 passed
+     - +16.9 (sign-off)
+     - 0
+     - +5.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 4674.5
+     - `release <release.rst>`_
+   * - top-v2, view-f2
+     - aucilla_rib
+     - 4
+     - the top's Liberty views from the final top (variant hold) with OCV losses; one element and one AXI input against flat timing (within 1.3 ps; up to 4.6 / 8.5 ps optimistic over all element inputs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - `release <release.rst>`_
+   * - scan-r1
+     - rib_tile, aucilla_rib
+     - 4
+     - scan shift simulation on the final databases: SCAN SHIFT PASS, tile 4 chains, block 34 chains (55,012 flops)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - `release <release.rst>`_
+   * - hsdc-t5, hsdc-a1
+     - rib_tile, aucilla_rib
+     - 4
+     - resolved hand-off SDC per mode and corner on tile-s9 and top-s9: HANDOFF SDC PASS at both levels, every file within 0.01 ps of its run's WNS
+     - +16.9 / +9.0 (resolved)
+     - 0
+     - +5.3 / +6.8 (resolved, FF)
+     - n/a
+     - n/a
+     - not recorded
+     - `release <release.rst>`_
+   * - top-s9
+     - aucilla_rib
+     - 4
+     - full sign-off run on top-h1 holding the tile of tile-s8 (``make signoff``): SIGNOFF PASS aucilla_rib, 29 passed
+     - +9.0 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0
+     - 0 routing violations, DRC 0 judged (sign-off)
+     - 3305.3 (top cells)
+     - `release <release.rst>`_
+   * - flat-t9, power-i4, ir-i4, size-r1
+     - block, flat
+     - 4
+     - ``make checks`` on tile-s9 and top-s9: flat timing, clock tree, per-copy power, IR at 1.25 times (2.679% of 3%) and SLVT share PASS; ``make sizes``: 238,810 cells
+     - +8.8 (flat)
+     - 0
+     - +3.8 (flat, FF)
+     - n/a
+     - n/a
+     - not recorded
+     - `release <release.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

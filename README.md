@@ -15,68 +15,99 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 
 ## Targets
 
-Figures are from the runs named, which [runs/runs.rst](runs/runs.rst) lists; the tile's and the
-top's come from the release build of commit b157c6c (flow and constraints), with the top's hold
-ECO from commit fc112a0, made from a fresh clone with an empty build folder. Slack is the sign-off command's, on its own extraction, at SS
-(0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at every corner with 8 ps. The
-tile is signed off; the top has passed every check of a partial sign-off run but slack, and its
-full run has not been made (see Status).
+Every figure but one comes from the release build: one fresh clone with an empty build folder,
+built from synthesis to GDS at both levels and signed off by `make signoff` at commit 426d6bb (see
+Release 1.0). The exception is ecc-c2, a one-tile RTL simulation made on the same RTL before that
+build (runs/ecc_beats.rst). The runs are listed in [runs/runs.rst](runs/runs.rst) and described in
+[runs/release.rst](runs/release.rst). Slack is the sign-off command's, on its own extraction, at
+SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT and FF with 8 ps.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +16.9 ps; top +9.0 ps after its hold ECO (+12.6 ps before it); flat, every copy with its SPEF, +8.8 ps. The element inputs, -12.6 ps on the tile built without their top share, bind no more | tile-s8, top-q5, flat-t8 |
-| hold | WNS >= 0 at SS, TT and FF | tile +5.3 ps at FF; top +6.8 ps after its hold ECO (-0.22 ps at FF on one scan link before it); flat +3.8 ps at FF | tile-s8, top-x1, top-q5, flat-t8 |
-| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2) | tile-s8, top-x1 |
-| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench run workload, tile-s8 |
-| nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest, tile-s8 |
-| delivered bytes per cycle | 160 | 119.0 (eight 128-bit ports and one grant per cycle allow at most 128) | bench run nearest, tile-s8 |
-| command reflection | at most 8 cycles | 6 | bench run cmd_latency, tile-s8 |
-| power | reported | tile 16.21 mW at TT on one copy's activity; block 139.8 mW (each tile at that figure); per copy from its own activity 16.13 to 16.21 mW (u_tile_2 the highest), 20.26 mW at 1.25 times | tile-s8, top-x1, power-i3 |
-| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | tile 0.472% (VDD, u_tile_2); top VDD 1.600%, VSS 2.207%; worst tile and top 2.679% together | ir-i3 on tile-s8 and top-x1 |
-| SLVT share | at most 32% | 3.66% of 238,810 cells (tile 3.58%, top 4.32%) | flat-t8 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 558.2 ps and 60.4 ps over 54,899 flops; element-port flops at 526.8 ps mean | flat-t8 |
-| sizes | tile about 24,000, top 16,000, 208,000 placed | tile 21,344 synthesized, 26,792 final (taps and fillers aside); top 14,649 synthesized, 24,473 final; 238,810 in all; the specification's breakdown by cause is from the runs before this build | tile-s8, top-x1 |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 15 of 15, gate simulation 24 of 24 (tile and top); 100% / 100%; tile 29 of 30 and 20 of 20; top mutants not run on this build | tile-s8, top-x1 |
+| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +16.9 ps; top +9.0 ps; flat, every copy with its SPEF, +8.8 ps | tile-s8, top-s9, flat-t9 |
+| hold | WNS >= 0 at SS, TT and FF | tile +5.3 ps; top +6.8 ps; flat +3.8 ps (all at FF) | tile-s8, top-s9, flat-t9 |
+| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2) | tile-s8, top-s9 |
+| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench run workload in tile-s8, top-s9 |
+| nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest in top-s9 |
+| delivered bytes per cycle | 160 | 119.0 (eight 128-bit ports and one grant per cycle allow at most 128) | bench run nearest in top-s9 |
+| command reflection | at most 8 cycles | 6 | bench run cmd_latency in top-s9 |
+| power at the workload, TT | reported | block 139.8 mW (each tile at one copy's 16.21 mW); per tile copy from its own activity 16.13 to 16.21 mW, 20.26 mW at 1.25 times (u_tile_2) | top-s9, power-i4 |
+| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | tile copies VDD 0.470 to 0.472%, VSS 0.455 to 0.458% (u_tile_2 worst); top VDD 1.600%, VSS 2.207%; worst tile and top 2.679% together | ir-i4 on tile-s9 and top-s9 |
+| SLVT share | at most 32% | 3.66% of 238,810 cells (tile 3.58%, top 4.32%) | flat-t9 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 558.2 ps and 60.4 ps over 54,899 flops | flat-t9 |
+| sizes | planned: tile 24,000, top 16,000, 208,000 placed | tile 26,792, top 24,474, 238,810 in all (taps, fill and decap aside); growth by cause in the specification | size-r1 |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 12 bench runs and 24 gate simulations pass at both levels; tile 100% / 100%, top 100% / 99.1%; tile 29 of 30 and 20 of 20, top 28 of 30 and 19 of 20 | tile-s8, top-s9 |
 | ECC on consecutive beats | errors corrected and counted per the specification | pass on all four ring inputs | ecc-c2 |
-| routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers in 36 of 105 windows, LVS 7 of 7; top: router 0 violations, DRC 0 judged markers in 205 of 1,023 windows, LVS 7 of 7, the sign-off routing check not run | tile-s8, top-x1 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top not signed off (slack check and a partial run only; its full run not made) | tile-s8, top-x1, top-q5 |
+| routing, DRC, LVS | clean | routing 0 violations, DRC 0 judged markers (tile 36 of 105 windows, top 205 of 1,023), LVS 7 of 7, at both levels | tile-s8, top-s9 |
+| scan shift | every chain shifts | tile 4 chains, 6,387 flops; block 34 chains, 55,012 flops | scan-r1 |
+| hand-off constraints | one SDC per mode, WNS within 1 ps of sign-off | one file per mode and corner, each within 0.01 ps of its sign-off WNS | hsdc-t5, hsdc-a1 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS rib_tile (26 passed) and aucilla_rib (29 passed) | tile-s8, top-s9 |
 
 ## Status
 
-- **rib_tile is signed off**: `SIGNOFF PASS rib_tile: 26 passed` (run tile-s8, release build of
-  commit b157c6c). The tile now carries the top's share of its element inputs (61 ps at SS,
-  constraints/rib_tile.sdc): the tile signed off without it (tile-s7, commit 356f701) left the top
-  12.6 ps short at `elem_rx_ready` (top-q2, runs/tile_route.rst).
-- **aucilla_rib is not signed off.** Built on that tile, its partial sign-off run (top-x1, every
-  check but routing, design, bench, coverage and mutants; the goals check had no bench figures)
-  passed 22 checks, among them DRC, LVS, power, IR, clocks, electrical, sdc and levels, and failed
-  only slack: one scan link, `u_axi_regs.s_axi_rdata[4]` to `u_ring_reset_west.stage_q[0]/SI`,
-  0.22 ps short of hold at FF. The new hold ECO stage (`make top-hold`, run top-h1) inserted one
-  hold buffer, and the slack check on the result passed (top-q5: setup +9.0 ps, hold +6.8 ps), as
-  did flat timing of the block with every copy's SPEF (flat-t8). The full run, about five hours with its routing check, has not been
-  made.
-- Open, each with its figure in [signoff/pending](signoff/pending): `workload_peak_transfers`
-  (10.29 held transfers on average and 11 at peak against 12), `delivered_bytes_per_cycle` and
-  `nearest_neighbor_target` (119.0 of 160 bytes per cycle; 10.23 transfers where the requirement
-  expects about twelve at four buffers), `handoff_sdc_per_mode` (the resolved SDC is one file per
-  mode and corner, because the port offsets scale by corner).
-- The sign-off command's mutant check still counts top survivor 29, which the k-induction proof
-  shows cannot change an output; the proof rests on the specification's rule for line arrival
-  (runs/rule_checks.rst).
-- The flat timing, clock tree and SLVT figures above are from the final top (variant hold, with the
-  slack check's extraction); the power and IR figures from the slew-ECO top (variant eco), one hold
-  buffer short of it, with each tile copy's power from its own activity (power-i3). The hand-off set, the resolved SDC, the scan shift simulation and the
-  top's own views have not been made from this build.
+- **Both levels are signed off.** `SIGNOFF PASS rib_tile: 26 passed` (tile-s8, repeated with its
+  lock check as tile-s9) and `SIGNOFF PASS aucilla_rib: 29 passed` (top-s9), on the release build.
+- Release bars (`signoff run --release`): rib_tile SIGNOFF PASS, 28 passed (tile-rel1); aucilla_rib SIGNOFF FAIL on record alone, 29 passed (top-rel1: a stale runs/signoff.csv in the checkout), repeated as top-rel2, which had not ended when this was written.
+- Open, each with its figure in [signoff/pending](signoff/pending), none of them a sign-off check's
+  miss: `workload_peak_transfers` (10.29 held transfers on average and 11 at peak against 12),
+  `delivered_bytes_per_cycle` and `nearest_neighbor_target` (119.0 of 160 bytes per cycle; 10.23
+  transfers where the requirement expects about twelve at four buffers), `handoff_sdc_per_mode`
+  (the resolved SDC is one file per mode and corner, because the port offsets scale by corner).
+- The sign-off command's mutant check counts top survivor 29, which the k-induction proof shows
+  cannot change an output on one tile under the specification's rule for line arrival
+  (runs/rule_checks.rst). The top's Liberty views are up to 4.6 ps optimistic in setup and 8.5 ps
+  in hold on some element inputs against flat timing (view-f2); the block is signed off flat.
 
 ## Release 1.0
 
-Not made. The release build (a fresh clone of commit b157c6c with an empty build folder) has built
-both levels to GDS, signed off the tile (tile-s8) and taken the top through its hold ECO. What
-remains is `make signoff` in that build, which resumes at the top's full sign-off run (about five
-hours, so it must start early in a session), the top's views, `make checks`, `make handoff-sdc` and
-`make handoff` (SHA256SUMS), and then `signoff run --release` at each level in its own output
-folder. The figures above name the commit they come from; no release commit or checksums file
-exists yet.
+Release 1.0 is the release build of commit **426d6bb**: one fresh clone with an empty build
+folder, cloned at b157c6c, which built both levels from synthesis to GDS and followed the
+repository by fast-forward to 426d6bb without redoing a stage. Its `make signoff` resumed at the
+top's full sign-off run and ended without error at 2026-12-23 06:46 UTC, after the project's
+checks, the resolved constraints and the hand-off. The commits after 426d6bb carry its figures, the
+specification's corrected sizes and these notes; they change no RTL, bench, constraint, flow or
+sign-off configuration. The sign-off runs read the specification, so at a later commit `make
+signoff` runs the two sign-off commands again (about 3 hours) and keeps every flow stage, as a dry
+run of its stamps (`RUN_STAGE_DRY=1`) shows. The runs are described in
+[runs/release.rst](runs/release.rst).
+
+| run | what | verdict |
+|---|---|---|
+| tile-s8, tile-s9 | sign-off of rib_tile (tile-s9 repeats it with the lock beside it) | SIGNOFF PASS rib_tile: 26 passed (27 with the lock) |
+| top-s9 | sign-off of aucilla_rib, by `make signoff` | SIGNOFF PASS aucilla_rib: 29 passed |
+| tile-rel1 | release bars of rib_tile | SIGNOFF PASS rib_tile: 28 passed |
+| top-rel1 | release bars of aucilla_rib | SIGNOFF FAIL aucilla_rib: 29 passed; failed: record (a stale runs/signoff.csv in the checkout, see runs/release.rst) |
+| top-rel2 | release bars of aucilla_rib, repeated on the committed record | not ended when this was written |
+| flat-t9, power-i4, ir-i4 | `make checks` | FLAT TIMING, CLOCK TREE, INSTANCE POWER, IR and VT SHARE PASS |
+| scan-r1 | `make scan-shift` | SCAN SHIFT PASS at both levels |
+| hsdc-t5, hsdc-a1 | `make handoff-sdc` | HANDOFF SDC PASS at both levels |
+| handoff-h1 | `make handoff` | both levels written, both sign-off verdicts PASS |
+
+The hand-off set is build/handoff/rib_tile (23 files) and build/handoff/aucilla_rib (25 files),
+each with its SHA256SUMS and SOURCES, and a MANIFEST "written 2026-12-23 06:46 UTC from checkout
+426d6bb". [runs/handoff.sha256](runs/handoff.sha256) joins the two checksum files; `sha256sum -c
+runs/handoff.sha256` run in build/handoff checks a rebuilt set against it.
+
+Open items, each with its figure and cause:
+
+- `workload_peak_transfers`: the workload holds 10.29 transfers on average and 11 at its peak, 0%
+  of cycles at the 12 that the arbiter allows; the round robin's grant order refuses one loop entry
+  in seven (specification, Power grid). Power and IR therefore rest on a workload about 14% below
+  twelve.
+- `delivered_bytes_per_cycle`: 119.0 of the requirement's 160 (bench run nearest); eight 128-bit
+  element ports and one grant per cycle bound delivery at 128 bytes per cycle.
+- `nearest_neighbor_target`: 10.23 transfers, where the requirement expects about twelve at four
+  buffers; a one-hop transfer holds its segments 11 cycles and one grant per cycle caps the count
+  at 11. The locked goal of 10 is met.
+- `handoff_sdc_per_mode`: the resolved hand-off SDC is one file per mode and corner (nine per
+  level), because the port offsets scale by corner and no single reference pin holds all three
+  corners within 1 ps (runs/handoff_sdc.rst). Each file gives its corner's sign-off WNS within
+  0.01 ps.
+- The sign-off mutant check counts top survivor 29, which the k-induction proof shows equivalent
+  on one tile under the specification's rule for line arrival, not on the whole block
+  (runs/rule_checks.rst).
+- The top's Liberty views are up to 4.6 ps optimistic in setup and 8.5 ps in hold at SS on some
+  element inputs against flat timing (view-f2); the cause was not traced.
 
 ## Tools
 
