@@ -305,6 +305,8 @@ folder; the commits and runs are in runs/release.rst and in the README's Release
   (run handoff-h1, MANIFEST "written 2026-12-23 06:46 UTC from checkout 426d6bb"), with the
   resolved SDC of every mode and corner within 0.01 ps of the sign-off WNS (hsdc-t5, hsdc-a1). The
   checksums of the set are in runs/handoff.sha256.
+* The release bars (``signoff run --release``) pass at both levels: SIGNOFF PASS rib_tile with 28
+  checks (tile-rel1) and SIGNOFF PASS aucilla_rib with 30 (top-rel2).
 
 The open items, with their figures, are in signoff/pending and in the README. The history of the
 signed-off state before the tag fix is in runs/history.rst.

@@ -269,5 +269,15 @@ design. The figures of top-s9 were committed (50af1e6), the clone brought to tha
 release run repeated in full as top-rel2 (``-j 14``, ``--out build/signoff/aucilla_rib-release2``,
 from 07:00 UTC):
 
-Run top-rel2 had not ended when this page was written.
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1498 s
+   PASS  routing      6 of 6 items passed, 7422 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS aucilla_rib: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It ended at 09:04 UTC (2 hours 4 minutes). Every check passed under the release bars, record
+among them, with the same figures as top-s9.
 

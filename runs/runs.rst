@@ -803,6 +803,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - n/a
      - not recorded
      - `release <release.rst>`_
+   * - top-rel1, top-rel2
+     - aucilla_rib
+     - 4
+     - release bars (``signoff run --release``) on the final top: top-rel1 every check passed but record (a stale runs/signoff.csv in the checkout); top-rel2 repeated on the committed record: SIGNOFF PASS aucilla_rib, 30 passed
+     - +9.0 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0
+     - 0 routing violations (sign-off)
+     - 3305.3 (top cells)
+     - `release <release.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

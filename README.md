@@ -47,7 +47,7 @@ SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT a
 
 - **Both levels are signed off.** `SIGNOFF PASS rib_tile: 26 passed` (tile-s8, repeated with its
   lock check as tile-s9) and `SIGNOFF PASS aucilla_rib: 29 passed` (top-s9), on the release build.
-- Release bars (`signoff run --release`): rib_tile SIGNOFF PASS, 28 passed (tile-rel1); aucilla_rib SIGNOFF FAIL on record alone, 29 passed (top-rel1: a stale runs/signoff.csv in the checkout), repeated as top-rel2, which had not ended when this was written.
+- Release bars (`signoff run --release`): both pass: `SIGNOFF PASS rib_tile: 28 passed` (tile-rel1) and `SIGNOFF PASS aucilla_rib: 30 passed` (top-rel2, at commit 50af1e6 on the release build's databases; its first run top-rel1 failed only record, against a stale runs/signoff.csv in the checkout).
 - Open, each with its figure in [signoff/pending](signoff/pending), none of them a sign-off check's
   miss: `workload_peak_transfers` (10.29 held transfers on average and 11 at peak against 12),
   `delivered_bytes_per_cycle` and `nearest_neighbor_target` (119.0 of 160 bytes per cycle; 10.23
@@ -77,7 +77,7 @@ run of its stamps (`RUN_STAGE_DRY=1`) shows. The runs are described in
 | top-s9 | sign-off of aucilla_rib, by `make signoff` | SIGNOFF PASS aucilla_rib: 29 passed |
 | tile-rel1 | release bars of rib_tile | SIGNOFF PASS rib_tile: 28 passed |
 | top-rel1 | release bars of aucilla_rib | SIGNOFF FAIL aucilla_rib: 29 passed; failed: record (a stale runs/signoff.csv in the checkout, see runs/release.rst) |
-| top-rel2 | release bars of aucilla_rib, repeated on the committed record | not ended when this was written |
+| top-rel2 | release bars of aucilla_rib, repeated on the committed record (commit 50af1e6) | SIGNOFF PASS aucilla_rib: 30 passed |
 | flat-t9, power-i4, ir-i4 | `make checks` | FLAT TIMING, CLOCK TREE, INSTANCE POWER, IR and VT SHARE PASS |
 | scan-r1 | `make scan-shift` | SCAN SHIFT PASS at both levels |
 | hsdc-t5, hsdc-a1 | `make handoff-sdc` | HANDOFF SDC PASS at both levels |
