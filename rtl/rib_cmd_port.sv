@@ -40,6 +40,7 @@ module rib_cmd_port
   logic refl_valid;
   logic [DEST_W-1:0] refl_src;
   logic [CMD_W-1:0] refl_data;
+  logic outputs_live;
 
   // COMMAND INPUT REGISTER
   assign accept = elem_cmd_valid & elem_cmd_ready;
@@ -84,8 +85,11 @@ module rib_cmd_port
   end
 
   // SNOOP ANSWER
+  // Answers are taken only in cycles in which the registered outputs are out of reset, which is
+  // one cycle behind output_rst_n.
   always_ff @(posedge clk) begin
-    spine_snoop_valid <= output_rst_n & elem_snoop_valid;
+    outputs_live <= output_rst_n;
+    spine_snoop_valid <= outputs_live & elem_snoop_valid;
     spine_snoop_resp <= elem_snoop_resp;
   end
 

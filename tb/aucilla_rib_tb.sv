@@ -298,6 +298,7 @@ module aucilla_rib_tb;
   bit design_ready = 1'b0;
   bit axi_kick = 1'b0;                     // rst_n release, so the AXI master drives while axi_clk is stopped
   int release_cycle = 0;
+  int stray_answer_offset = -1;          // negedges after the release that carry stray answers
   int expected_corrected[STOPS] = '{default: 0};
   int expected_uncorrected[STOPS] = '{default: 0};
 
@@ -837,6 +838,13 @@ module aucilla_rib_tb;
       transmit_step(stop);
       command_step(stop);
       snoop_step(stop);
+    end
+
+    // answers to a reflection from before the reset, which the block must ignore
+    if (stray_answer_offset >= 0 && rst_n && cycle == release_cycle + stray_answer_offset) begin
+      elem_snoop_valid = '1;
+      elem_snoop_resp = 16'($urandom);
+      stray_answer_offset = -1;
     end
 
     if (cycle >= cycle_limit && !finished) begin
@@ -1646,7 +1654,7 @@ module aucilla_rib_tb;
   endtask
 
   task automatic run_snoop();
-    cycle_limit = 6000;
+    cycle_limit = 8000;
     for (int stop = 0; stop < STOPS; stop++) begin
       snoop_delay_max[stop] = 10;
       cmd_auto[stop] = stop != 4;
@@ -1666,6 +1674,52 @@ module aucilla_rib_tb;
     $display("snoop: %0d reflections, at most %0d outstanding", reflections, worst_outstanding);
     if (worst_outstanding < SNOOP_TABLE) begin
       check_failed($sformatf("the slow element left at most %0d reflections outstanding", worst_outstanding));
+    end
+    stray_answer_case();
+  endtask
+
+  // One reflection waits for its answers across a two-cycle ring reset, and every element answers
+  // it in cycle E4, inside the window in which the element outputs are still held low. Each command
+  // after the reset must then complete once, with the OR of its own answers.
+  task automatic stray_answer_case();
+    int dones_before;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      snoop_delay_max[stop] = 4000;
+      cmd_auto[stop] = stop == 0;
+      cmd_left[stop] = 1;
+    end
+    while (cmd_expected[0].size() > 0 || cmd_left[0] != 0 || cmd_busy[0]) begin
+      @(negedge clk);
+    end
+    wait_cycles(6);
+    stray_answer_offset = 5;
+    ring_reset_cycles = 2;
+    while (rst_n) begin
+      @(negedge clk);
+    end
+    while (!rst_n) begin
+      @(negedge clk);
+    end
+    for (int stop = 0; stop < STOPS; stop++) begin
+      snoop_delay_max[stop] = 0;
+    end
+    wait_cycles(9);
+    dones_before = dones;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      cmd_auto[stop] = 1'b1;
+      cmd_left[stop] = 3;
+    end
+    for (int stop = 0; stop < STOPS; stop++) begin
+      while (cmd_left[stop] != 0 || cmd_busy[stop]) begin
+        @(negedge clk);
+      end
+    end
+    drain(3000);
+    $display("snoop: %0d of %0d commands done after answers in cycle E4 of a ring reset", dones - dones_before,
+             3 * STOPS);
+    if (dones - dones_before != 3 * STOPS) begin
+      check_failed($sformatf("%0d elem_done pulses for %0d commands after the ring reset", dones - dones_before,
+                             3 * STOPS));
     end
   endtask
 
