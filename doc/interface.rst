@@ -240,7 +240,8 @@ tile output without a flop.
      - out
      - 1
      - level, an injection is armed in this tile (from the cycle after the
-       arm to the cycle after the flipped beat is loaded)
+       arm through the cycle in which the flipped beat is read into its
+       inject register)
    * - ``spine_grant_valid``
      - in
      - 1
@@ -323,7 +324,7 @@ The block gives these guarantees.
 * A reflection is presented at every stop in the same cycle, and the order of
   reflections is the same at every stop.
 * ``elem_done`` reaches a stop once per command, in that stop's command order,
-  three cycles after the last answer to that command left its tile.
+  four cycles after the last answer to that command left its tile.
 * With no other command queued, ``elem_refl_valid`` is high 6 cycles after the
   command handshake, at every stop.
 
@@ -478,15 +479,16 @@ from A.
   run = 1 at A makes A+2 the first counting edge, and a write of run = 0 at A
   makes A+1 the last.
 * At every clk edge at which run_q is 1, CYCLE_COUNT adds 1, GRANT_COUNT adds 1
-  if the loop granted in the previous cycle, and OCCUPANCY_SUM adds the number
-  of transfers that held segments in the previous cycle (that cycle's grant
+  if the loop granted in the cycle two before that edge, and OCCUPANCY_SUM
+  adds the number of transfers that held segments in that cycle (its grant
   included). The three counters are 32 bits wide and wrap, and they cover
   exactly the same edges, so OCCUPANCY_SUM / CYCLE_COUNT is the mean number of
   transfers holding segments.
 * A clear (COUNTER_CTRL[1], or a write to ECC_COUNT_n) acts at clk edge A+2
   and keeps the increment of that same edge.
-* An ECC pulse leaving a tile in cycle X is counted at clk edge X+2. The ECC
-  counts are 16 bits and saturate at 0xFFFF.
+* An ECC pulse leaves the tile in the cycle X after its beat moves on
+  ``elem_rx`` and is counted at clk edge X+2. The ECC counts are 16 bits and
+  saturate at 0xFFFF.
 * An INJECT write raises ``spine_inject_arm`` at the chosen stop only, for the
   one cycle after clk edge A+2.
 
@@ -551,7 +553,7 @@ Where requests meet
        the order is free.
    * - Counter clear strobe and a counted edge
      - The clear keeps that edge's increment, so CYCLE_COUNT holds 1 and
-       OCCUPANCY_SUM that edge's occupancy.
+       OCCUPANCY_SUM the occupancy of the cycle two before that edge.
    * - ECC_COUNT_n write and an error pulse counted at the same edge
      - The clear applies and the pulse counts, so that field holds 1.
    * - Change of run and a counted event

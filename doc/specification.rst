@@ -319,12 +319,13 @@ word that finds no credited buffer is dropped with its line, which cannot
 happen with a correct arbiter.
 
 Lines are drained to ``elem_rx`` whole, beats 0 to 7 as the element's ready
-allows, in the order in which their first beats arrived, lower ring first on
-a tie. A line's drain can start once its beat 0 is in. A receive buffer is
-held from the credit until beat 7 has been loaded into the output register,
-whatever the element's ready does, and it is free in the next cycle. Receive
-rows are never reused beat by beat, because a stalled element would otherwise
-have undrained beats overwritten.
+allows, in the order in which their first beats arrived, lower ring first on a
+tie. A line's drain can start once its beat 0 is in. When the next line's
+beat 0 is already in, it follows beat 7 in the next cycle, as the beats of one
+line do. A receive buffer is held from the credit until beat 7 has been loaded into
+the output register, whatever the element's ready does, and it is free in the
+next cycle. Receive rows are never reused beat by beat, because a stalled
+element would otherwise have undrained beats overwritten.
 
 The checker is split. As each word is written into a receive buffer, the
 syndrome is computed from the received word itself (data, check, tag, dest,
@@ -341,13 +342,14 @@ are those of a check at the drain.
 Error injection
 ~~~~~~~~~~~~~~~
 
-A write to the INJECT register arms one tile. An arm strobe in cycle x sets
-``spine_inject_pending`` from x+1. The flip applies to the next beat loaded
-into any inject register of that stop, on the lowest ring if several load in
-one cycle, and pending falls in the cycle after that load. The chosen bit, or
-both chosen bits, of word bits [136:0] are inverted after encoding. Bit indices
-above 136 flip nothing. The flip mask is the OR of the two one-hot masks, so
-equal indices with double set flip one bit.
+A write to the INJECT register arms one tile. The flip applies to the next
+beat loaded into any inject register of that stop, on the lowest ring if
+several load in one cycle. ``spine_inject_pending`` is 1 from the cycle after
+the arm strobe through the cycle in which the flipped beat is read into its
+inject register. The chosen bit, or both chosen bits, of word bits [136:0] are
+inverted after encoding. Bit indices above 136 flip nothing. The flip mask is
+the OR of the two one-hot masks, so equal indices with double set flip one
+bit.
 
 The bit settings are driven from the AXI register from the write onwards and
 captured in the tile with the arm. Re-arming while armed overwrites the
@@ -419,9 +421,10 @@ slow element holds back reflections but never overflows the table.
 When the oldest entry has all eight answers it retires, and its source stop
 receives ``elem_done`` with the OR of the eight responses. If the last answer
 to a command leaves its tile on the spine in cycle m, ``elem_done_valid`` is
-high at the source stop in m+3 (a done on the spine in cycle x is on
+high at the source stop in m+4 (a done on the spine in cycle x is on
 ``elem_done`` in x+1). Done responses reach each stop in its own command
-order.
+order. With 16 reflections outstanding and a command queued, the next
+reflection is presented seven cycles after the last answer to the oldest one.
 
 
 SEC-DED code
@@ -585,6 +588,10 @@ Line buffer rows are clock gated per row, and the gates' test enable is
 ``scan_en``, so capture still tests the enables. The flow SDC leaves
 ``scan_en`` and ``test_mode`` free, and sign-off holds them by case analysis
 per mode.
+
+The clk-edge figures that the interface gives for the registers (Counters and
+strobes) hold with axi_clk at clk/2. In the test modes the register port's
+timing is free.
 
 
 Floorplan

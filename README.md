@@ -85,8 +85,13 @@ run of its stamps (`RUN_STAGE_DRY=1`) shows. The runs are described in
 
 The hand-off set is build/handoff/rib_tile (23 files) and build/handoff/aucilla_rib (25 files),
 each with its SHA256SUMS and SOURCES, and a MANIFEST "written 2026-12-23 06:46 UTC from checkout
-426d6bb". [runs/handoff.sha256](runs/handoff.sha256) joins the two checksum files; `sha256sum -c
-runs/handoff.sha256` run in build/handoff checks a rebuilt set against it.
+426d6bb". [runs/handoff.sha256](runs/handoff.sha256) joins the two checksum files, so
+`sha256sum -c runs/handoff.sha256` run in build/handoff checks the set as the release build wrote
+it. A rebuild of the same commit fails that check on some files, because the GDS and SPEF carry
+their write times, and SOURCES and the two grid descriptions hold absolute paths in the build
+folder. The other files (netlists, LEF, Liberty, OCV loss files, resolved SDC, instance_power.csv
+and ir_instances.txt) hold neither, so a rebuild with the pinned thread counts repeats them byte
+for byte. This follows from their generators, and no rebuilt set has been compared.
 
 Open items, each with its figure and cause:
 
