@@ -79,7 +79,7 @@ run is ``make xcheck``.
        4 are not reachable on this schedule, because a nearest-neighbour
        transfer holds its segments 11 cycles and the buffers set the grant
        rate.
-     - Model table (5.68, 6.81 and 9.43 at 2, 3 and 4 buffers). Bench run
+     - Model table (5.68, 5.18 and 9.43 at 2, 3 and 4 buffers). Bench run
        nearest at 4 buffers measures 10.23, so the locked goal of at least 10
        is met there. Ten at 3 buffers and twelve at 4 are not reachable.
    * - DR-6

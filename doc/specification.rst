@@ -90,9 +90,19 @@ one row per beat. At any time a buffer is free, sending (claimed by the
 element, filling, waiting for its grant, or being read onto a ring) or
 receiving (set aside, filling from a ring, or draining to the element).
 
+A receiving buffer that is set aside and has no line yet is credited. The
+element claims a buffer before it writes a line into it. A buffer given to
+the element is claimed at once, whether or not the element has a line to
+write, and stays claimed until beat 0 of a line has been written into it, when
+it becomes filling. The element therefore holds at most one claimed buffer.
+While it is not writing it holds that one buffer, or none until one is given.
+While it writes a line it holds the line's buffer, and the buffer for its
+next line can be given to it from the second cycle after beat 0 is accepted.
+
 The tile keeps these invariants from the first cycle after reset:
 
 * at least one and at most ``LINE_BUFFERS - 1`` buffers are receiving,
+* at most ``max(1, LINE_BUFFERS - 2)`` buffers are credited,
 * at most ``LINE_BUFFERS - 1`` buffers are sending,
 * at most one buffer is set aside per cycle, so there is at most one
   ``spine_credit`` pulse per cycle,
@@ -114,24 +124,34 @@ registered, in this order:
 
 #. If no buffer is receiving, set it aside.
 #. If the buffer last carried an outgoing line, a line has arrived at this
-   stop within the last 32 cycles, and fewer than ``min(2, LINE_BUFFERS - 1)``
-   buffers are receiving, set it aside. A granted send buffer is then not
-   refilled, and is set aside once its beat 7 has been read.
-#. If the element has no buffer for its current or next line, fewer than
-   ``LINE_BUFFERS - 1`` buffers are sending, and either the buffer last
-   carried an outgoing line or at least ``LINE_BUFFERS - 2`` buffers are
-   receiving, give it to the element. For a granted send buffer this is the
-   refill of its rows.
-#. If fewer than ``LINE_BUFFERS - 1`` buffers are receiving, and a line has
-   arrived within the last 32 cycles or the buffer last received a line, set
-   it aside.
-#. If the element has no buffer for its current or next line, give it to the
-   element. Otherwise the buffer stays free.
+   stop within the last 32 cycles, fewer than ``min(2, LINE_BUFFERS - 1)``
+   buffers are receiving, and fewer than ``max(1, LINE_BUFFERS - 2)`` are
+   credited, set it aside. A granted send buffer is then not refilled, and is
+   set aside once its beat 7 has been read.
+#. If the element holds no claimed buffer, fewer than ``LINE_BUFFERS - 1``
+   buffers are sending, and either the buffer last carried an outgoing line or
+   at least ``LINE_BUFFERS - 2`` buffers are receiving, give it to the
+   element. For a granted send buffer this is the refill of its rows.
+#. If fewer than ``LINE_BUFFERS - 1`` buffers are receiving, fewer than
+   ``max(1, LINE_BUFFERS - 2)`` are credited, and a line has arrived within the
+   last 32 cycles or the buffer last received a line, set it aside.
+#. If the element holds no claimed buffer, give it to the element. Otherwise
+   the buffer stays free.
 
-At most one buffer is set aside and one given to the element per cycle. The
-32-cycle arrival window keeps a stop that only sends from holding credits that
-nobody uses. A buffer freed in a cycle can be set aside or given to the
-element at the same clock edge.
+At most one buffer is set aside and one given to the element per cycle. A
+buffer freed in a cycle can be set aside or given to the element at the same
+clock edge. The credited count is taken at the start of the cycle, so a
+buffer that takes a first beat in that cycle still counts as credited.
+
+The 32-cycle arrival window keeps a stop that only sends from holding credits
+that nobody uses. Because a credit is never withdrawn, the credited limit in
+rules 2 and 4 is what brings such a stop back to full rate after a line has
+arrived. Once the window has passed and the received lines have drained, at
+most ``max(1, LINE_BUFFERS - 2)`` buffers are receiving. At three or four
+buffers this leaves two for the element, one filling while the other waits for
+its grant and is read out, so the stop writes a line every eight cycles, as it
+did before the arrival. At two buffers the element has one buffer before and
+after an arrival.
 
 Send side
 ~~~~~~~~~
@@ -221,7 +241,7 @@ refusal count from 0 to 7 for each stop.
 
 A request passed over by the room filters is not refused, so it does not
 count. The reference model's starvation case (``model/README.rst``, Review
-cases) gives a worst wait of 73 cycles at four buffers with this rule.
+cases) gives a worst wait of 70 cycles at four buffers with this rule.
 
 Direction and distance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1117,12 +1137,12 @@ Command: ``python3 model/rib_model.py --table --starts 5``
      - 5.50 to 5.68
      - 66.1
    * - 3
-     - 6.81
-     - 6.67 to 7.04
-     - 79.3
+     - 5.18
+     - 4.89 to 5.18
+     - 60.2
    * - 4
      - 9.43
-     - 9.43 to 9.71
+     - 9.43 to 10.35
      - 109.7
 
 The requirement expects about eight transfers at 2 buffers, ten at 3 and

@@ -52,6 +52,7 @@ module rib_pool_properties
 );
 
   localparam int WINDOW = 32;
+  localparam int IDLE_CREDITS = (LINE_BUFFERS > 3) ? 2 : 1;
 
   function automatic int count(logic [LINE_BUFFERS-1:0] bits);
     int total;
@@ -163,6 +164,7 @@ module rib_pool_properties
       if (started) begin
         assert (receive_total >= 1 && receive_total <= LINE_BUFFERS - 1);
         assert (send_total <= LINE_BUFFERS - 1);
+        assert (count(credited) <= IDLE_CREDITS);
         assert ((credit_held & ~credited) == '0);
       end
     end
@@ -172,8 +174,8 @@ module rib_pool_properties
   // pool_keep makes the give decision of the stay allocation ignore 'from_send or at least two
   // receiving'. Its offer differs from the pool's at the first free buffer of the pass that the
   // pool does not give, while no give or refill is taken before it, the element's slot is open,
-  // the buffer did not last send, the window is open or it last received, and exactly one buffer
-  // is receiving when the pass reaches it.
+  // the buffer did not last send, the window is open or it last received, fewer than IDLE_CREDITS
+  // buffers are credited, and exactly one buffer is receiving when the pass reaches it.
   logic [LINE_BUFFERS-1:0] send_after;
   logic [LINE_BUFFERS-1:0] free_stay;
   logic [LINE_BUFFERS-1:0] keep_differs;
@@ -195,6 +197,7 @@ module rib_pool_properties
     assign give_before = |(offer_stay & free_stay & LOWER);
     assign keep_differs[buffer] = free_stay[buffer] & slot_open & ~refill_taken & ~give_before
                                 & ~origin_send[buffer] & (receiving | origin_receive[buffer])
+                                & (count(credited) < IDLE_CREDITS)
                                 & (count(receive_state) + int'(aside_before) == 1);
   end
 

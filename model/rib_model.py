@@ -149,11 +149,12 @@ def choose_free(policy, view):
         return "recv"
     if policy == "swap":
         origin = view["origin"]
-        if origin == "send" and view["receiving"] and recv < min(2, lb - 1):
+        spare = view["credited_before"] < max(1, lb - 2)
+        if spare and origin == "send" and view["receiving"] and recv < min(2, lb - 1):
             return "recv"
         if open_slot and (origin == "send" or recv >= lb - 2):
             return "send"
-        if recv < lb - 1 and (view["receiving"] or origin == "recv"):
+        if spare and recv < lb - 1 and (view["receiving"] or origin == "recv"):
             return "recv"
         return "send" if open_slot else None
     if policy == "reserve2" and recv < min(2, lb - 1):
@@ -197,6 +198,7 @@ class Tile:
         self.tx_ready = False
         self.current_buffer = None                  # buffer of the line being accepted
         self.next_buffer = None                     # buffer allocated for the following line
+        self.claim_held = False                     # a buffer given and its beat 0 not yet written
         self.accepted = 0                           # beats of the current line accepted so far
         self.input_reg = None
         self.requested = collections.deque()
@@ -244,6 +246,7 @@ class Tile:
         return False
 
     def assign_element(self, buffer):
+        self.claim_held = True
         if self.current_buffer is None:
             self.current_buffer = buffer
         else:
@@ -256,7 +259,8 @@ class Tile:
         lb = system.buffers
         needs = self.element_needs()
         known_accepted = self.accepted
-        open_slot = self.element_slot() is not None
+        open_slot = not self.claim_held
+        credited_before = sum(1 for phase in self.recv_phase if phase == "credit")
         set_aside = None
         give = None
         refill_candidates = []
@@ -372,6 +376,8 @@ class Tile:
                 raise ModelError(f"stop {self.stop}: row {word.beat} of buffer {buffer} rewritten before read")
             self.rows[buffer][word.beat] = word
             self.unread[buffer][word.beat] = True
+            if word.beat == 0:
+                self.claim_held = False
             if word.beat == LINE_BEATS - 1:
                 self.requested.append(word.line)
                 word.line.request_cycle = cycle + 1
@@ -406,6 +412,7 @@ class Tile:
         send, recv, idle, waiting = self.counts()
         view = {"buffers": lb, "send": send, "recv": recv, "idle_credits": idle,
                 "waiting": waiting, "needs": needs, "open_slot": open_slot,
+                "credited_before": credited_before,
                 "receiving": cycle - self.last_arrival <= RECEIVING_WINDOW}
         for buffer in refill_candidates:
             trial = dict(view, send=view["send"] - 1, origin="send")

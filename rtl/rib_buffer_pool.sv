@@ -266,6 +266,7 @@ module rib_buffer_pool
   // ALLOCATION
   localparam int RECEIVE_WINDOW = 32;                             // cycles since the last arrival
   localparam int SWAP_RECEIVE = (LINE_BUFFERS > 2) ? 2 : 1;       // receive limit for a buffer back from sending
+  localparam int IDLE_CREDITS = (LINE_BUFFERS > 3) ? 2 : 1;       // credited buffers left for a stop that only sends
 
   logic [LINE_BUFFERS-1:0] claimed;
   logic [LINE_BUFFERS-1:0] send_state;
@@ -279,6 +280,7 @@ module rib_buffer_pool
   logic [LINE_BUFFERS-1:0] role_receive;                          // last held an incoming line
   logic [5:0] arrival_age;
   logic receiving;                                                // a line arrived in the last 32 cycles
+  logic spare;                                                    // fewer than IDLE_CREDITS buffers credited
   logic [LINE_BUFFERS-1:0] set_aside;
   logic [LINE_BUFFERS-1:0] set_aside_stay;
   logic [LINE_BUFFERS-1:0] set_aside_drain;
@@ -322,25 +324,37 @@ module rib_buffer_pool
     end
   end
 
+  // A credit is never withdrawn, so beyond the first receive buffer a free buffer is set aside only
+  // while fewer than IDLE_CREDITS credited buffers wait for a line. The count is taken from the
+  // register before this cycle's arrivals, to keep the ring words out of the allocation path.
+  always_comb begin
+    int credited_count;
+    credited_count = 0;
+    for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
+      credited_count += int'(credited[buffer]);
+    end
+    spare = credited_count < IDLE_CREDITS;
+  end
+
   // Free buffer decisions: receive_count and slot_open as seen by this buffer.
   function automatic logic takes_receive(int receive_count, logic slot_open, logic from_send,
-                                         logic from_receive, logic recent);
+                                         logic from_receive, logic recent, logic spare);
     logic swap;
     logic keep;
-    swap = from_send & recent & (receive_count < SWAP_RECEIVE);
+    swap = spare & from_send & recent & (receive_count < SWAP_RECEIVE);
     keep = slot_open & (from_send | (receive_count >= LINE_BUFFERS - 2));
     return (receive_count < 1) | swap
-         | (~keep & (receive_count < LINE_BUFFERS - 1) & (recent | from_receive));
+         | (~keep & (receive_count < LINE_BUFFERS - 1) & spare & (recent | from_receive));
   endfunction
 
   function automatic logic takes_send(int receive_count, logic slot_open, logic from_send,
-                                      logic from_receive, logic recent);
+                                      logic from_receive, logic recent, logic spare);
     logic swap;
     logic keep;
-    swap = from_send & recent & (receive_count < SWAP_RECEIVE);
+    swap = spare & from_send & recent & (receive_count < SWAP_RECEIVE);
     keep = from_send | (receive_count >= LINE_BUFFERS - 2);
     return slot_open & (receive_count >= 1) & ~swap
-         & (keep | ~((receive_count < LINE_BUFFERS - 1) & (recent | from_receive)));
+         & (keep | ~((receive_count < LINE_BUFFERS - 1) & spare & (recent | from_receive)));
   endfunction
 
   // At most one buffer is set aside and one given to the element per cycle. Free buffers are
@@ -353,7 +367,8 @@ module rib_buffer_pool
                                                          logic [LINE_BUFFERS-1:0] from_send,
                                                          logic [LINE_BUFFERS-1:0] from_receive,
                                                          logic slot_open,
-                                                         logic recent);
+                                                         logic recent,
+                                                         logic spare);
     logic [LINE_BUFFERS-1:0] aside;
     logic [LINE_BUFFERS-1:0] give;
     logic [LINE_BUFFERS-1:0] free_after;
@@ -380,17 +395,20 @@ module rib_buffer_pool
 
     // Refill
     give = '0;
-    if (slot_open & (receive_count >= 1) & ~(recent & (receive_count < SWAP_RECEIVE))) begin
+    if (slot_open & (receive_count >= 1) & ~(spare & recent & (receive_count < SWAP_RECEIVE))) begin
       give = lowest(refill_from);
     end
     refill_taken = |give;
 
     // Decisions
     for (int buffer = 0; buffer < LINE_BUFFERS; buffer++) begin
-      receive_open[buffer] = takes_receive(receive_count, open, from_send[buffer], from_receive[buffer], recent);
-      receive_closed[buffer] = takes_receive(receive_count, 1'b0, from_send[buffer], from_receive[buffer], recent);
-      send_open[buffer] = takes_send(receive_count, open, from_send[buffer], from_receive[buffer], recent);
-      send_counted[buffer] = takes_send(receive_count + 1, open, from_send[buffer], from_receive[buffer], recent);
+      receive_open[buffer] = takes_receive(receive_count, open, from_send[buffer], from_receive[buffer], recent,
+                                           spare);
+      receive_closed[buffer] = takes_receive(receive_count, 1'b0, from_send[buffer], from_receive[buffer], recent,
+                                             spare);
+      send_open[buffer] = takes_send(receive_count, open, from_send[buffer], from_receive[buffer], recent, spare);
+      send_counted[buffer] = takes_send(receive_count + 1, open, from_send[buffer], from_receive[buffer], recent,
+                                        spare);
     end
 
     // Pass in index order
@@ -411,10 +429,10 @@ module rib_buffer_pool
 
   // Both outcomes of the drain are prepared, because drain_load follows elem_rx_ready late in the cycle.
   assign {set_aside_stay, offer_stay} = allocate(send_state & ~send_freed, receive_state, refill_candidate,
-                                                origin_send, origin_receive, ~claim_valid, receiving);
+                                                origin_send, origin_receive, ~claim_valid, receiving, spare);
   assign {set_aside_drain, offer_drain} = allocate(send_state & ~send_freed, receive_state & ~head_last,
                                                   refill_candidate, origin_send, origin_receive, ~claim_valid,
-                                                  receiving);
+                                                  receiving, spare);
   assign set_aside = drain_load ? set_aside_drain : set_aside_stay;
   assign offer = drain_load ? offer_drain : offer_stay;
   assign offer_valid = |offer;

@@ -1408,6 +1408,45 @@ module aucilla_rib_tb;
     end
   endtask
 
+  // A stop that only sends writes back-to-back lines at full rate. After one line has arrived
+  // and drained, and the arrival window has passed, it must do so again.
+  task automatic stream_lines(input int source, output int length);
+    int first;
+    for (int line = 0; line < 8; line++) begin
+      send_lines(source, line % 2 == 0 ? (source + 1) % STOPS : (source + STOPS - 1) % STOPS, 1);
+    end
+    while (!tx_busy[source]) begin
+      @(negedge clk);
+    end
+    first = cycle;
+    while (tx_list[source].size() > 0 || tx_busy[source]) begin
+      @(negedge clk);
+    end
+    length = last_sent_cycle[source] - first + 1;
+  endtask
+
+  task automatic idle_send_rate(input int source, input int sender, input int idle);
+    int fresh;
+    int later;
+    int expected;
+    drain(1000);
+    ring_reset(20);
+    stream_lines(source, fresh);
+    drain(500);
+    expected = lines_delivered + 1;
+    send_lines(sender, source, 1);
+    wait_delivered(expected, 300);
+    wait_cycles(idle);
+    stream_lines(source, later);
+    $display("back_to_back: stop %0d wrote 8 lines in %0d cycles after a ring reset, in %0d cycles %0d cycles after one arrival",
+             source, fresh, later, idle);
+    if (fresh > 8 * 8 + FULL_RATE_SLACK || later > fresh + FULL_RATE_SLACK) begin
+      check_failed($sformatf("stop %0d wrote 8 lines in %0d cycles after an arrival and %0d idle cycles, %0d before it",
+                             source, later, idle, fresh));
+    end
+    drain(500);
+  endtask
+
   // RUNS
   task automatic run_workload();
     real average;
@@ -1582,14 +1621,14 @@ module aucilla_rib_tb;
     end
     drain(3000);
 
-    // An idle stop holds LINE_BUFFERS - 1 credits, so with two or more, two lines sent to it
-    // together are granted at once and drain without a gap.
+    // An idle stop that has received holds max(1, LINE_BUFFERS - 2) credits, so with two or more,
+    // two lines sent to it together are granted at once and drain without a gap.
     for (int dest = 0; dest < STOPS; dest++) begin
       expected = lines_delivered + 2;
       send_lines((dest + 1) % STOPS, dest, 1);
       send_lines((dest + STOPS - 1) % STOPS, dest, 1);
       wait_delivered(expected, 300);
-      if (rib_pkg::LINE_BUFFERS > 2 && rx_line_start[dest] != rx_previous_end[dest] + 1) begin
+      if (rib_pkg::LINE_BUFFERS > 3 && rx_line_start[dest] != rx_previous_end[dest] + 1) begin
         check_failed($sformatf("two lines to the idle stop %0d drained with a gap of %0d cycles", dest,
                                rx_line_start[dest] - rx_previous_end[dest] - 1));
       end
@@ -1628,6 +1667,9 @@ module aucilla_rib_tb;
       partial_drain(dest, '{(dest + 1) % STOPS, (dest + 7) % STOPS, (dest + 2) % STOPS, (dest + 6) % STOPS,
                             (dest + 3) % STOPS});
     end
+
+    // full rate after an arrival at a stop that only sends
+    idle_send_rate(5, 1, 300);
   endtask
 
   task automatic run_cmd_latency();

@@ -36,6 +36,7 @@ module rib_pool_rule_check
 
   localparam int WINDOW = 32;
   localparam int SWAP_LIMIT = (LINE_BUFFERS - 1 < 2) ? LINE_BUFFERS - 1 : 2;   // min(2, LINE_BUFFERS - 1)
+  localparam int IDLE_LIMIT = (LINE_BUFFERS - 2 > 1) ? LINE_BUFFERS - 2 : 1;   // max(1, LINE_BUFFERS - 2)
 
   typedef enum logic [1:0] {NONE, OUTGOING, INCOMING} side_t;
 
@@ -73,6 +74,7 @@ module rib_pool_rule_check
     logic [LINE_BUFFERS-1:0] receiving_after;
     logic [LINE_BUFFERS-1:0] refill_candidates;
     logic recent;
+    logic spare;
     logic slot;
     logic aside_done;
     logic give_done;
@@ -89,6 +91,9 @@ module rib_pool_rule_check
     sending_count = count(sending_after);
     recent = (cycles_since_arrival >= 1) && (cycles_since_arrival <= WINDOW);
 
+    // Credited buffers waiting for a line, counted before this cycle's arrivals.
+    spare = count(credited) < IDLE_LIMIT;
+
     // The element has no buffer for its current or next line while it holds no claim.
     slot = ~claim_valid;
 
@@ -100,7 +105,7 @@ module rib_pool_rule_check
     expect_refill = 1'b0;
     for (int r = 1; r <= 5; r++) applied[r] = 0;
     open_asides = 0;
-    if (slot && receiving_count >= 1 && !(recent && receiving_count < SWAP_LIMIT)) begin
+    if (slot && receiving_count >= 1 && !(spare && recent && receiving_count < SWAP_LIMIT)) begin
       for (int b = 0; b < LINE_BUFFERS; b++) begin
         if (refill_candidates[b] && !expect_refill) begin
           expect_give[b] = 1'b1;
@@ -123,9 +128,9 @@ module rib_pool_rule_check
         from_send = (sending_side[b] || (!receiving_side[b] && last_side[b] == OUTGOING));
         from_receive = (receiving_side[b] || (!sending_side[b] && last_side[b] == INCOMING));
         if (receiving_count < 1) rule = 1;
-        else if (from_send && recent && receiving_count < SWAP_LIMIT) rule = 2;
+        else if (spare && from_send && recent && receiving_count < SWAP_LIMIT) rule = 2;
         else if (slot && (from_send || receiving_count >= LINE_BUFFERS - 2)) rule = 3;
-        else if (receiving_count < LINE_BUFFERS - 1 && (recent || from_receive)) rule = 4;
+        else if (spare && receiving_count < LINE_BUFFERS - 1 && (recent || from_receive)) rule = 4;
         else if (slot) rule = 5;
         else rule = 0;
         if ((rule == 1 || rule == 2 || rule == 4) && !aside_done) begin
