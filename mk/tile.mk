@@ -3,7 +3,10 @@ TILE_RESULTS := $(TILE_BUILD)/results/asap7/rib_tile/base
 TILE_STAMPS := $(TILE_BUILD)/stamps
 TILE_CONFIG := $(CURDIR)/flow/rib_tile/config.mk
 TILE_SDC := constraints/rib_tile.sdc
-TILE_RTL := $(sort $(wildcard rtl/*.sv))
+# Only the tile's own modules, so that a change to the top's RTL keeps every tile stage.
+TILE_RTL := rtl/rib_pkg.sv rtl/rib_tile.sv rtl/rib_tx_port.sv rtl/rib_rx_port.sv rtl/rib_cmd_port.sv \
+	rtl/rib_ring_stop.sv rtl/rib_buffer_pool.sv rtl/rib_line_buffer.sv rtl/rib_clock_gate.sv \
+	rtl/rib_secded_encoder.sv rtl/rib_secded_checker.sv
 TILE_STAGE := flow/common/run_stage.sh
 IMAGE_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 
@@ -20,7 +23,7 @@ TILE_THREADS ?= 8
 TILE_VT_THREADS ?= 3
 # MAKE_TRACKS goes on the command line, because the platform's settings overwrite the design's.
 TILE_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_BUILD) NUM_CORES=$(TILE_THREADS) \
-	MAKE_TRACKS=$(CURDIR)/flow/common/tracks.tcl
+	MAKE_TRACKS=$(CURDIR)/flow/common/tracks.tcl TILE_RTL='$(TILE_RTL)'
 
 define tile_status
 	@{ echo "stage: $(1)"; date -u +"updated: %Y-%m-%d %H:%M UTC"; \
