@@ -455,19 +455,23 @@ The register block holds one write address, one write data and one read
 address. Edges in this section are rising edges of ``axi_clk``, each of which
 is also a clk edge.
 
-* A write commits at the first axi_clk edge at which AW and W are both held,
-  no B response is pending and ``ring_ready`` is 1, and ``s_axi_bvalid`` rises
-  at that edge. AW and W can arrive in either order or together.
-* AR is accepted only when no read is held or pending, so one read is in
+* A write commits at the first axi_clk edge after the edges at which its AW
+  and W were accepted and after the previous write's B handshake, at which
+  ``ring_ready`` is 1. ``s_axi_bvalid`` rises at that edge. AW and W can
+  arrive in either order or together.
+* Outside an AXI reset, ``s_axi_awready`` is high whenever no write address
+  is held, ``s_axi_wready`` whenever no write data is held, and
+  ``s_axi_arready`` whenever no read is held or pending, so one read is in
   flight at a time. The read data is registered one edge after the AR
   handshake, and ``s_axi_rvalid`` rises with it.
 * A read whose data is registered at the edge A of a write's commit returns
   the old value. A read whose AR handshake follows the write's B handshake
   always returns the written value, including its effect on the clk-domain
   counters.
-* ``ring_ready`` is 0 during a ring reset and for 3 cycles after the spine
-  logic leaves it. While it is 0 a write waits uncommitted and run is
-  ignored.
+* ``ring_ready`` is 0 from the cycle after R+2, the edge at which axi_clk's
+  divider is first held in reset, and 1 again from the cycle after E7, so
+  that with run kept at 1 counting resumes at edge E9. While it is 0 a write
+  waits uncommitted and run is ignored.
 
 Counters and strobes
 ~~~~~~~~~~~~~~~~~~~~
@@ -492,9 +496,9 @@ from A.
 * An INJECT write raises ``spine_inject_arm`` at the chosen stop only, for the
   one cycle after clk edge A+2.
 
-A read of a counter while it counts returns its value at one clk edge, and
-separate reads see different edges, so a consistent set is read with run at
-0.
+A read whose data is registered at axi_clk edge E returns the counter's
+value after clk edge E-1. Separate reads see different edges, so a
+consistent set is read with run at 0.
 
 ``INJECT[31]`` follows the tiles' pending flags. A read just after the write
 response can still return 0, and a beat can be sent and the flag clear again
@@ -545,8 +549,9 @@ Where requests meet
    * - A snoop answer in the cycle of its reflection
      - Accepted.
    * - AW before W, W before AW, or both together
-     - Any order. The write commits once both are held, and the response is
-       given at that edge.
+     - Any order. The write commits at the first axi_clk edge after both
+       handshakes and after the previous write's B handshake at which
+       ``ring_ready`` is 1, and the response is given at that edge.
    * - A read and a write to one register in flight together
      - A read registered at the commit edge returns the old value, and a read
        whose AR follows the B handshake returns the new value. Between these
@@ -592,20 +597,21 @@ tile's own terms) begins at E3.
      - ``elem_tx_ready``, ``elem_cmd_ready``, ``elem_rx_valid``,
        ``elem_refl_valid``, ``elem_done_valid`` and the ring valid bits are
        low from the cycle after edge R+4 through the cycle after E4.
-       ``elem_tx_ready``, ``elem_cmd_ready`` and the credit pulses can first
-       be high in the cycle after E5. Lines, commands and reflections in
-       flight are lost.
+       ``elem_tx_ready`` and ``elem_cmd_ready`` rise in the cycle after E5,
+       and the credit pulses can first be high then. Lines, commands and
+       reflections in flight are lost.
      - ``axi_clk_out`` stops low at most 2 clk edges after R and rises
        again at E3, E5, E7 and so on. Register values are kept, and the clk
        counters and ECC counts read 0 afterwards. The earliest write commit
        is at E9.
    * - ``s_axi_aresetn`` asserted
      - Traffic goes on.
-     - From the third axi_clk edge that samples it low, ``s_axi_awready``,
-       ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-       ``s_axi_rvalid`` are 0, held requests and pending responses are
-       dropped, and COUNTER_CTRL and the INJECT setting are 0. The readies
-       rise at the third edge that samples it high.
+     - From the third axi_clk edge counted from the first that samples it
+       low (one low sample is enough), ``s_axi_awready``, ``s_axi_wready``,
+       ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0, held
+       requests and pending responses are dropped, and COUNTER_CTRL and the
+       INJECT setting are 0. The readies rise at the third edge counted from
+       the first that samples it high.
 
 An offer made in the first cycle after a reset ends is held by the element
 until ready rises, and it is then accepted like any other. ``rst_n`` must be

@@ -519,7 +519,8 @@ Both resets are synchronous and active low. ``rst_n`` passes two flops at the
 west edge, one spine flop and then one flop per tile, and each tile registers
 it once more, so tile logic sees it five flops after the pin. The spine logic
 also sees it after five flops, so the spine and all tiles leave reset in the
-same cycle. The divider's ``toggle`` is reset from the second west flop.
+same cycle. The divider's ``toggle`` and ``ring_ready`` are reset from the
+second west flop.
 ``rst_n`` must be held low for at least 2 clk cycles.
 
 A ring reset alone clears the request queues, the loop register, the ring
@@ -536,8 +537,11 @@ rising edge is at most 2 clk edges after the first clk edge that samples
 the ring reset because that is the only reset of its domain, so it never runs
 at the ring rate in func mode and cannot start unknown.
 
-``ring_ready`` is a clk register in the spine. It is 0 during a ring reset and
-rises 3 cycles after the spine logic leaves reset. While it is 0, no AXI write
+``ring_ready`` is a clk register in the spine. It goes to 0 at the edge at
+which the divider's ``toggle`` is first held, so E3, E5 and E7 sample it at 0
+after a ring reset of any length, power-on included. The spine logic reset
+then holds it at 0, and it is 1 from the cycle after E7, so with run kept at 1
+counting resumes at edge E9. While it is 0, no AXI write
 commits (the write waits) and COUNTER_CTRL.run is ignored. The earliest write
 commit after a ring reset is at E9. This holds writes off until the AXI domain,
 which may still hold power-on state, has seen axi_clk edges.
@@ -546,21 +550,23 @@ AXI reset
 ~~~~~~~~~
 
 ``s_axi_aresetn`` is registered by two axi_clk flops at the west edge. An AXI
-reset alone acts from the third axi_clk edge that samples ``s_axi_aresetn``
-low. From then on ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
-``s_axi_bvalid`` and ``s_axi_rvalid`` are 0. A held AW, W or AR and a pending B
-or R are dropped, and COUNTER_CTRL.run, the INJECT setting and the strobe
-pulses go to 0. After the release the readies rise at the third edge that
-samples ``s_axi_aresetn`` high. Ring traffic goes on, and the counters (stopped,
-since run is 0), the ECC counts and an injection already armed in a tile are
-kept.
+reset alone acts at the third axi_clk edge counted from the first that samples
+``s_axi_aresetn`` low, and one low sample is enough. From then on
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are 0. A held AW, W or AR and a pending B or R are dropped,
+and COUNTER_CTRL.run, the INJECT setting and the strobe pulses go to 0. After
+the release the readies rise at the third edge counted from the first that
+samples ``s_axi_aresetn`` high. Ring traffic goes on, and the counters
+(stopped, since run is 0), the ECC counts and an injection already armed in a
+tile are kept.
 
 Power-on
 ~~~~~~~~
 
 Because axi_clk stops during a ring reset, the AXI reset must see axi_clk
-edges after ``rst_n`` is released. It needs only to be sampled low at E3, the
-first axi_clk edge after the release. The power-on order is:
+edges after ``rst_n`` is released. One low sample at E3, the first axi_clk
+edge after the release, is enough, and the reset then acts at E7, the third
+axi_clk edge counted from E3. The power-on order is:
 
 #. Assert both resets with clk running.
 #. Release ``rst_n``. axi_clk starts at clk/2.

@@ -703,6 +703,7 @@ module aucilla_rib
   rib_ring_counters u_counters (
     .clk                   (clk),
     .rst_n                 (ring_rst_logic_n),
+    .axi_clock_rst_n       (ring_rst_west_n),
     .counter_run           (counter_run),
     .counter_clear_pulse   (counter_clear_pulse),
     .inject_arm_pulse      (inject_arm_pulse),

@@ -4,6 +4,7 @@ module rib_ring_counters
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    axi_clock_rst_n,        // reset of the axi_clk divider
   input  logic                    counter_run,            // axi_clk domain level
   input  logic                    counter_clear_pulse,    // axi_clk domain pulses
   input  logic                    inject_arm_pulse,
@@ -35,10 +36,12 @@ module rib_ring_counters
   // AXI SIDE READY
   // After a ring reset the AXI domain can still hold power-up state until its own reset has
   // seen axi_clk edges, so AXI writes and the run level are held off for three more cycles.
+  // The divider's reset clears the count as well, so it is 0 before axi_clk stops. After a
+  // two-cycle ring reset axi_clk restarts at the edge at which rst_n reaches this block.
   assign ring_ready = (ready_count_q == 2'd3);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !axi_clock_rst_n) begin
       ready_count_q <= 2'd0;
     end else if (!ring_ready) begin
       ready_count_q <= ready_count_q + 2'd1;

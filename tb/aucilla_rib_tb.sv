@@ -856,6 +856,7 @@ module aucilla_rib_tb;
   // AXI CLOCK MONITOR
   realtime last_axi_rise = 0.0;
   int axi_rises = 0;
+  int axi_edges = 0;                       // every rising edge, power-on included
 
   always @(negedge axi_clk_out) begin
     if (design_ready && axi_rises > 0 && reset_age == 0) begin
@@ -875,12 +876,16 @@ module aucilla_rib_tb;
       end
       axi_rises++;
     end
+    axi_edges++;
     last_axi_rise = $realtime;
   end
 
   // AXI MASTER
   // Channels are driven on the falling edge of axi_clk_out and sampled one clk period later, just
   // before the next rising edge, so a ready that follows valid within the cycle is also seen.
+  // The release of a two-cycle ring reset can fall between a sample and the last rising edge
+  // before axi_clk stops, so results are taken whenever an edge has passed since the sample, and
+  // the drive at the release is sampled at once.
   logic [11:0] aw_queue[$];
   logic [35:0] w_queue[$];
   logic [11:0] ar_queue[$];
@@ -909,6 +914,7 @@ module aucilla_rib_tb;
     logic [1:0] b_word;
     logic [33:0] r_word;
     bit clock_edge;
+    int sampled_edges;
     aw_fire = 1'b0;
     w_fire = 1'b0;
     ar_fire = 1'b0;
@@ -918,9 +924,10 @@ module aucilla_rib_tb;
     r_waiting = 1'b0;
     b_word = '0;
     r_word = '0;
+    sampled_edges = 0;
     forever begin
       @(negedge axi_clk_out or posedge axi_kick);
-      clock_edge = !axi_kick;
+      clock_edge = axi_edges != sampled_edges;
 
       // results of the rising edge just passed
       if (clock_edge) begin
@@ -972,7 +979,10 @@ module aucilla_rib_tb;
       s_axi_rready = s_axi_aresetn && $urandom_range(99) < rready_percent;
 
       // sample just before the next rising edge
-      @(negedge clk);
+      if (!axi_kick) begin
+        @(negedge clk);
+      end
+      sampled_edges = axi_edges;
       if (design_ready && axi_reset_age >= AXI_RESET_SETTLE) begin
         if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
           check_failed($sformatf("AXI port active %0d axi_clk cycles into an AXI reset", axi_reset_age));
@@ -2079,6 +2089,94 @@ module aucilla_rib_tb;
     full_rate_check("after a ring reset");
   endtask
 
+  // A write held behind a B response across a two-cycle ring reset. The held B is taken at the
+  // last axi_clk edge before the clock stops, R+1 or R+2 as last_edge says, so the held write
+  // could commit at the first axi_clk edge after the release.
+  task automatic write_across_ring_reset(input int last_edge);
+    logic [31:0] setup;
+    logic [31:0] data;
+    int start;
+    int taken_before;
+    int taken_edge;
+    int commit_edge;
+    setup = inject_word(last_edge, 200, 201, 1'b0);
+    bready_percent = 0;
+    aw_queue.push_back(ADDR_ECC_COUNT + 12'(4 * last_edge));
+    w_queue.push_back({4'hF, 32'h0});
+    start = cycle;
+    while (!s_axi_bvalid) begin
+      @(negedge clk);
+      if (cycle - start > 100) begin
+        check_failed("write to ECC_COUNT did not commit");
+        finish_run();
+      end
+    end
+    aw_queue.push_back(ADDR_INJECT);
+    w_queue.push_back({4'hF, setup});
+    while (aw_queue.size() > 0 || w_queue.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > 200) begin
+        check_failed("write to INJECT not accepted behind a held B response");
+        finish_run();
+      end
+    end
+    wait_cycles(6);
+    if (!s_axi_bvalid || s_axi_awready || s_axi_wready) begin
+      check_failed("write to INJECT not held behind the ECC_COUNT response");
+    end
+
+    // two-cycle ring reset, bready rising for the last axi_clk edge only
+    @(posedge axi_clk_out);
+    if (last_edge == 2) begin
+      @(posedge clk);
+    end
+    ring_reset_cycles = 2;
+    if (last_edge == 2) begin
+      @(posedge clk);
+    end
+    bready_percent = 100;
+    taken_before = b_received;
+    while (rst_n) begin
+      @(posedge clk);
+    end
+
+    // clk edges counted from R, with E0 = R+2, and bvalid read in the second half of each cycle
+    taken_edge = -1;
+    commit_edge = -1;
+    for (int edge_index = 0; edge_index < 48 && commit_edge < 0; edge_index++) begin
+      if (edge_index > 0) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      if (taken_edge < 0 && !s_axi_bvalid) begin
+        taken_edge = edge_index;
+      end else if (taken_edge >= 0 && s_axi_bvalid) begin
+        commit_edge = edge_index - 2;
+      end
+    end
+    if (taken_edge != last_edge) begin
+      check_failed($sformatf("held B taken at R+%0d, not at R+%0d", taken_edge, last_edge));
+    end
+    if (commit_edge < 0) begin
+      check_failed("write held across a two-cycle ring reset never committed");
+      finish_run();
+    end
+    $display("axi_reset: B taken at R+%0d, write held across a two-cycle ring reset commits at E%0d",
+             taken_edge, commit_edge);
+    if (commit_edge < 9) begin
+      check_failed($sformatf("write held across a two-cycle ring reset commits at E%0d, before E9", commit_edge));
+    end
+    wait_cycles(8);
+    if (b_received != taken_before + 2) begin
+      check_failed($sformatf("%0d write responses taken around the ring reset, expected 2", b_received - taken_before));
+    end
+    b_queue.delete();
+    axi_read(ADDR_INJECT, data);
+    if (data[30:0] != setup[30:0]) begin
+      check_failed($sformatf("INJECT reads %08h after the ring reset, expected %08h", data, setup));
+    end
+  endtask
+
   task automatic run_axi_reset();
     logic [31:0] first;
     logic [31:0] second;
@@ -2151,6 +2249,10 @@ module aucilla_rib_tb;
       check_failed("CYCLE_COUNT does not count after run is set again");
     end
     drain(2000);
+
+    // write held across a two-cycle ring reset
+    write_across_ring_reset(1);
+    write_across_ring_reset(2);
   endtask
 
   task automatic run_axi_regs();
