@@ -80,8 +80,8 @@ run is ``make xcheck``.
        transfer holds its segments 11 cycles and the buffers set the grant
        rate.
      - Model table (5.68, 5.18 and 9.43 at 2, 3 and 4 buffers). Bench run
-       nearest at 4 buffers measures 10.23, so the locked goal of at least 10
-       is met there. Ten at 3 buffers and twelve at 4 are not reachable.
+       nearest at 4 buffers measures 9.89 to 10.27 over 17 start sets, so the
+       locked goal of at least 10 is missed at 2 of them. Ten at 3 buffers and twelve at 4 are not reachable.
    * - DR-6
      - H
      - The divider flop is in the ring domain. With ``rst_n`` alone asserted
@@ -176,7 +176,7 @@ run is ``make xcheck``.
      - The eighth refusal in a row makes the stop urgent. The pre-select then
        considers only it and the loop refuses every other entry until it is
        granted.
-     - Review case "Starvation by two streams" (worst wait 73 cycles at 4
+     - Review case "Starvation by two streams" (worst wait 70 cycles at 4
        buffers). Bench run starvation, which checks the wait of stop 0's lines
        against a bound.
    * - R-4

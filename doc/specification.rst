@@ -182,8 +182,10 @@ only when it is granted.
 The arbiter grants at most one transfer per cycle in two register stages.
 
 * Pre-select (outside the loop). One eligible stop is chosen round-robin,
-  starting from the stop after the last pick. The segment mask, direction,
-  hold time and destination of its head entry are registered in the loop
+  the first at or after the pointer in stop order. The pointer is stop 0
+  after a ring reset. It moves to the stop after the pick, and on by one stop
+  in a cycle without a pick. The segment mask, direction, hold time and
+  destination of the chosen stop's head entry are registered in the loop
   register.
 * Grant loop (one cycle, from registers). For the two rings of the entry's
   direction, a ring is free when its busy mask does not overlap the entry's
@@ -199,18 +201,20 @@ A stop is eligible for the pre-select when all of these hold:
 * its queue is not empty,
 * it is not the stop whose entry is in the loop register,
 * no request is urgent, or it is the urgent stop,
-* its direction's two rings have room next cycle, counting the loop entry if
-  it has the same direction, where a slot in its last held cycle counts as
-  free,
+* its direction's two rings together have a slot free next cycle beyond the
+  one that the loop entry takes if it has the same direction, where a slot in
+  its last held cycle counts as free,
 * its destination has credit, that is credit plus incoming credit is above 1
   if the loop entry has the same destination, and above 0 otherwise.
 
 The last two conditions are room filters. They pass over a request that the
 loop would refuse, which raises throughput, and they never let anything
-through that the loop itself would refuse. The skip of the stop in the loop
-is required: its entry is still the queue head until the loop pops it, so
-taking it again would grant one line twice, and taking the second entry
-instead could grant it ahead of the first.
+through that the loop itself would refuse. A head that a room filter passes
+over while the pointer moves past its stop has lost its turn, which counts as
+a refusal (see Urgency). The skip of the stop in the loop is required: its
+entry is still the queue head until the loop pops it, so taking it again would
+grant one line twice, and taking the second entry instead could grant it ahead
+of the first.
 
 A refused entry is dropped from the loop register and stays at the head of its
 queue, to be pre-selected again later. Grants to one stop follow its request
@@ -227,21 +231,51 @@ Urgency
 
 A multi-hop request can be refused for ever while periodic streams keep
 taking its segments. For example, stop 0 wants stop 3 on cw while stop 7 sends
-to stop 1 and stop 2 to stop 4 on both cw rings. The arbiter therefore keeps a
-refusal count from 0 to 7 for each stop.
+to stop 1 and stop 2 to stop 4 on both cw rings. A request that a room filter
+passes over can also wait for ever, because the round robin moves past it
+whenever another stop is picked. For example, stops 1, 2 and 7 send to stop
+0 while stop 0 sends to stop 6. Whenever stop 0 has no credit, stop 0's own
+request is the only eligible one, and after its pick the pointer stands at
+stop 1, which takes the next credit. The arbiter therefore keeps a refusal
+count from 0 to 7 for each stop.
 
 * A grant to the stop sets its count to 0.
-* Each refusal of its loop entry adds 1, up to 7.
+* Each refusal of its loop entry adds 1, up to 7, in the cycle in which the
+  loop refuses it.
+* A lost turn also adds 1. The turn is lost in a cycle in which no stop is
+  urgent, the stop's head is passed over by a room filter and the pointer
+  moves past the stop, and it counts as a refusal in the next cycle.
 * A refusal at 7 (the eighth in a row) makes the stop urgent if no stop is
-  urgent.
+  urgent. It is urgent from the cycle after that refusal, for the pre-select
+  and the loop alike. If several stops reach their eighth refusal in one
+  cycle, the loop entry becomes urgent, or else the lowest-numbered stop.
 * While a stop is urgent, the pre-select considers only that stop and the loop
   refuses any other entry, so its segments and destination credit are held
-  for it.
+  for it. No turn is lost while a stop is urgent.
 * Urgency clears when the urgent stop is granted.
 
-A request passed over by the room filters is not refused, so it does not
-count. The reference model's starvation case (``model/README.rst``, Review
-cases) gives a worst wait of 70 cycles at four buffers with this rule.
+This bounds the wait of every request, refused or passed over:
+
+* While no stop is urgent, the pointer moves by at least one stop per cycle,
+  so a waiting head is picked or passed over at least once in any eight
+  cycles. Each pick ends in a refusal or a grant in the next cycle. A request
+  is therefore urgent at most 65 cycles after it reaches the head of its
+  queue, not counting cycles in which another stop is urgent.
+* An urgent stop is granted at most 14 cycles after it becomes urgent if its
+  destination has a credit. The loop grants no other entry, every transfer
+  granted before can be granted over again 13 cycles later, and the stop is
+  in the loop at most two cycles after its room is back.
+* A stop at 7 becomes urgent at most 10 cycles after the urgent stop ahead of
+  it is granted, unless another stop becomes urgent first.
+
+A request is therefore granted at most 79 cycles after it reaches the head of
+its queue, plus up to 24 cycles for each urgent period of another stop and any
+cycles in which an urgent stop waits for a credit. The reference model's
+starvation case (``model/README.rst``, Review cases) gives a worst wait of 70
+cycles at four buffers with this rule. In the testbench's shared destination
+case (stop 0 to stop 6, stops 1, 2 and 7 to stop 0, every element ready), the
+worst wait at the queue head is 60 cycles, and stops 1, 2 and 7 deliver 97, 97
+and 190 lines in 3,000 cycles.
 
 Direction and distance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -423,8 +457,10 @@ decrements the count for each command it forwards and increments it for each
 ``spine_cmd_credit``.
 
 At most one command is reflected per cycle, chosen round-robin among the
-non-empty queues. The broadcast makes the global order of reflections the same
-at every stop, and each stop's commands keep their own order.
+non-empty queues, starting from the stop after the last one reflected, and
+from stop 0 after a ring reset. The broadcast makes the global order of
+reflections the same at every stop, and each stop's commands keep their own
+order.
 
 Snoop window and combining
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1165,10 +1201,15 @@ twelve at 4. Ten at 3 and twelve at 4 are not reachable on this schedule:
 
 The design itself does better than the model at 4 buffers. Its pre-select
 passes over requests whose direction or destination has no room, and the
-buffer pool counts an arrival from the cycle after it, so the bench's
-nearest run measures 10.23 transfers holding segments and 119.0 bytes per
-cycle (``make bench``, run nearest, checked against OCCUPANCY_SUM over
-CYCLE_COUNT within 3%). The goal of at least 10 is met there with a margin of
-2%. We have not found a model rule that reproduces the design's figure, so the
-model's 9.43 stands as the lower estimate. The 160 bytes per cycle is not
-reachable with any buffer count.
+buffer pool counts an arrival from the cycle after it. The bench's nearest
+run starts the traffic after a ring reset with each stop's first line offered
+at its own cycle within the first 16, and measures 17 such start sets over
+4,000 counted cycles each (``make bench``, run nearest, each checked against
+OCCUPANCY_SUM over CYCLE_COUNT within 3%). The design holds 9.89 to 10.27
+transfers and delivers 115.1 to 119.5 bytes per cycle. The goal of at least
+10 is missed at 2 of the 17 start sets (9.89 and 9.90), where the loop
+grants 0.899 lines per cycle against 0.933 at the best set. The pattern that
+the grant order settles into at those starts has not been traced. We have not found a
+model rule that reproduces the design's figure, so the model's 9.43 stands as
+the lower estimate. The 160 bytes per cycle is not reachable with any buffer
+count.

@@ -36,6 +36,30 @@ def starvation(buffers, mode, phase, cycles=4000):
     }
 
 
+# SHARED DESTINATION
+
+class SharedDestination(model.Traffic):
+    """Stop 0 streams to 6, stops 1, 2 and 7 stream to 0."""
+
+    def next_dest(self, stop, count):
+        return {0: 6, 1: 0, 2: 0, 7: 0}.get(stop)
+
+
+def shared_destination(buffers, credit_filter, cycles=3000):
+    system = model.System(buffers=buffers, traffic=SharedDestination(), credit_filter=credit_filter,
+                          anti_starvation="stall")
+    system.run(cycles)
+    waits = []
+    for stop in (1, 2, 7):
+        waits += system.grant_waits[stop]
+        waits += [cycles - line.request_cycle for line in system.tiles[stop].requested]
+    return {
+        "lines": {stop: len(system.grant_waits[stop]) for stop in (1, 2, 7)},
+        "worst_wait": max(waits),
+        "urgent": system.arbiter.urgent_events,
+    }
+
+
 # QUIET PERIOD, THEN EVERY STOP SENDS
 
 class QuietThenBurst(model.Traffic):
@@ -111,6 +135,7 @@ def main():
             rate = min(min(result["stream_rate"]) for result in results)
             print(f"{buffers:>7} {mode:>8} {starved:>12}/16 {worst:>11} {granted:>13} {rate:>19.2f}")
 
+
     print()
     print("(b) quiet 300 cycles, then 40 lines from every stop")
     for buffers in (2, 3, 4):
@@ -132,6 +157,14 @@ def main():
                 result = back_to_back(buffers, preselect, slow)
                 print(f"  LINE_BUFFERS={buffers} pre-select {preselect:<6} {'slow' if slow else 'fast'}: "
                       f"{result['result']}")
+    print()
+    print("(d) stops 1, 2 and 7 to stop 0 while stop 0 sends to 6, 3000 cycles")
+    for buffers in (2, 3, 4):
+        for credit_filter in (False, True):
+            result = shared_destination(buffers, credit_filter)
+            lines = ", ".join(f"{stop}: {count}" for stop, count in result["lines"].items())
+            print(f"  LINE_BUFFERS={buffers} credit filter {'on ' if credit_filter else 'off'}: lines {lines}, "
+                  f"worst wait {result['worst_wait']}, urgent {result['urgent']} times")
 
 
 if __name__ == "__main__":

@@ -508,6 +508,7 @@ class Arbiter:
         self.ring_slots = [[] for _ in range(RINGS)]   # (mask, last held cycle)
         self.grant_out = [None] * STOPS
         self.refusals = [0] * STOPS
+        self.passed = []                                # passed over by the credit filter last cycle
         self.urgent = None                              # (stop, dest, direction)
         self.urgent_events = 0
         self.grants = 0
@@ -553,11 +554,11 @@ class Arbiter:
                 if self.urgent is not None and self.urgent[0] == stop:
                     self.urgent = None
             else:
-                self.refusals[stop] += 1
-                if self.system.anti_starvation != "none" and self.urgent is None \
-                        and self.refusals[stop] >= URGENT_AFTER:
-                    self.urgent = (stop, dest, direction)
-                    self.urgent_events += 1
+                self.refuse(stop, dest, direction)
+        # A turn lost to the credit filter counts as a refusal one cycle later, after the loop's own.
+        for stop in sorted(self.passed):
+            dest = queues[stop][0][0]
+            self.refuse(stop, dest, route(stop, dest)[0])
         for stop in range(STOPS):
             if credit_after[stop] < 0:
                 raise ModelError(f"credit count of stop {stop} below zero")
@@ -568,6 +569,8 @@ class Arbiter:
         # pre-select for the next cycle
         loop_stop = self.loop_reg[0] if self.loop_reg is not None else None
         selected = None
+        filtered = []
+        self.passed = []
         if self.urgent is not None and self.urgent[0] != loop_stop:
             selected = (self.urgent[0], 0)
         elif self.urgent is not None and self.system.anti_starvation == "stall":
@@ -578,7 +581,8 @@ class Arbiter:
                 if not queues[stop]:
                     continue
                 if self.system.credit_filter and stop != loop_stop and not self.credit_likely(queues[stop][0][0]):
-                    self.refusals[stop] += 1
+                    if self.urgent is None:
+                        filtered.append(stop)
                     continue
                 if stop == loop_stop:
                     mode = self.system.preselect
@@ -596,9 +600,14 @@ class Arbiter:
             dest, ident = queues[stop][position]
             direction, hops = route(stop, dest)
             self.loop_reg = (stop, ident, dest, direction, hops, segment_mask(stop, direction, hops))
+            sweep = (stop - self.round_robin) % STOPS
+            self.passed = [other for other in filtered if (other - self.round_robin) % STOPS < sweep]
             self.round_robin = (stop + 1) % STOPS
         else:
+            # With no pick the pointer steps on by one, so it sweeps every stop within eight cycles.
             self.loop_reg = None
+            self.passed = [other for other in filtered if other == self.round_robin]
+            self.round_robin = (self.round_robin + 1) % STOPS
 
         # request queues and input registers
         for stop in range(STOPS):
@@ -609,6 +618,13 @@ class Arbiter:
         self.req_in = list(req_outs)
         self.credit_in = list(credit_outs)
         self.grant_out = grant_next
+
+    def refuse(self, stop, dest, direction):
+        self.refusals[stop] += 1
+        if self.system.anti_starvation != "none" and self.urgent is None \
+                and self.refusals[stop] >= URGENT_AFTER:
+            self.urgent = (stop, dest, direction)
+            self.urgent_events += 1
 
     def credit_likely(self, dest):
         # Registered credit count and incoming pulse only, less one if the loop entry

@@ -120,6 +120,11 @@ class TrafficTest(unittest.TestCase):
         self.assertIn("oldest requested", review_cases.back_to_back(3, "second", slow=True)["result"])
         self.assertIn("empty request queue", review_cases.back_to_back(4, "noskip", slow=False)["result"])
 
+    def test_shared_destination(self):
+        result = review_cases.shared_destination(4, credit_filter=True)
+        self.assertGreater(min(result["lines"].values()), 20)
+        self.assertLess(result["worst_wait"], 300)
+
     def test_unloaded_command(self):
         path = CommandPath(random.Random(1), offer=lambda stop, cycle: stop == 3 and cycle == 10)
         for cycle in range(40):

@@ -27,6 +27,7 @@ module rib_arbiter
   logic [3:0] loop_hold;
   logic [1:0] direction_room;
   logic [STOPS-1:0] credit_room;
+  logic [STOPS-1:0] passed;
 
   // SPINE INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -70,7 +71,8 @@ module rib_arbiter
     .loop_dest      (loop_dest),
     .loop_ccw       (loop_ccw),
     .loop_mask      (loop_mask),
-    .loop_hold      (loop_hold)
+    .loop_hold      (loop_hold),
+    .passed         (passed)
   );
 
   // GRANT LOOP
@@ -84,6 +86,7 @@ module rib_arbiter
     .loop_mask      (loop_mask),
     .loop_hold      (loop_hold),
     .credit_in      (credit_in_q),
+    .passed         (passed),
     .pop            (pop),
     .urgent         (urgent),
     .grant_valid    (spine_grant_valid),

@@ -67,7 +67,8 @@ module rib_cmd_concentrator
     .rst_n      (rst_n),
     .request    (eligible),
     .pick       (pick),
-    .pick_index (pick_index)
+    .pick_index (pick_index),
+    .swept      ()
   );
 
   always_comb begin

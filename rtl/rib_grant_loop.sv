@@ -11,6 +11,7 @@ module rib_grant_loop
   input  logic [STOPS-1:0]        loop_mask,
   input  logic [3:0]              loop_hold,
   input  logic [STOPS-1:0]        credit_in,        // registered credit pulses
+  input  logic [STOPS-1:0]        passed,           // heads passed over by a room filter, counted as refused
   output logic [STOPS-1:0]        pop,
   output logic [STOPS-1:0]        urgent,           // one-hot, zero when no request is urgent
   output logic [STOPS-1:0]        grant_valid,
@@ -34,6 +35,8 @@ module rib_grant_loop
   logic [RINGS-1:0][MAX_PER_RING-1:0] free_slot;
   logic [STOPS-1:0] credit_available;
   logic [STOPS-1:0] refusal_at_limit;
+  logic [STOPS-1:0] passed_at_limit;
+  logic [STOPS-1:0] passed_urgent;
   logic first_free;
   logic second_free;
   logic credit_ok;
@@ -151,19 +154,24 @@ module rib_grant_loop
         refusal_q[stop] <= '0;
       end else if (grant && loop_source[stop]) begin
         refusal_q[stop] <= '0;
-      end else if (refused && loop_source[stop] && !refusal_at_limit[stop]) begin
+      end else if (((refused && loop_source[stop]) || passed[stop]) && !refusal_at_limit[stop]) begin
         refusal_q[stop] <= refusal_q[stop] + 3'd1;
       end
     end
   end
 
+  // A stop passed over at its limit becomes urgent like a refused one, after the loop entry and
+  // then by lowest number. It can take over in the cycle in which the urgent stop is granted.
+  assign passed_at_limit = passed & refusal_at_limit;
+  assign passed_urgent = passed_at_limit & (~passed_at_limit + STOPS'(1));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       urgent <= '0;
-    end else if (grant) begin
-      urgent <= '0;
     end else if (refused && (urgent == '0) && ((refusal_at_limit & loop_source) != '0)) begin
       urgent <= loop_source;
+    end else if (grant || (urgent == '0)) begin
+      urgent <= passed_urgent;
     end
   end
 

@@ -14,11 +14,13 @@ module rib_preselect
   output logic [STOPS-1:0]             loop_dest,     // one-hot
   output logic                         loop_ccw,
   output logic [STOPS-1:0]             loop_mask,     // segments held
-  output logic [3:0]                   loop_hold      // cycles held after the grant cycle
+  output logic [3:0]                   loop_hold,     // cycles held after the grant cycle
+  output logic [STOPS-1:0]             passed         // heads passed over by a room filter in the previous cycle
 );
 
   logic [STOPS-1:0] eligible;
   logic [STOPS-1:0] pick;
+  logic [STOPS-1:0] swept;
   logic [DEST_W-1:0] pick_index;
   logic [STOPS-1:0] path_ccw;
   logic [STOPS-1:0][STOPS-1:0] path_mask;
@@ -61,15 +63,18 @@ module rib_preselect
   // Heads whose direction or destination is expected to be full are passed over this cycle.
   assign eligible = head_valid & path_room & ~loop_source & ((urgent == '0) ? {STOPS{1'b1}} : urgent);
 
+  // The pointer also steps on a cycle without a pick, so it sweeps every stop within eight cycles.
   rib_round_robin #(
-    .WIDTH   (STOPS),
-    .INDEX_W (DEST_W)
+    .WIDTH     (STOPS),
+    .INDEX_W   (DEST_W),
+    .STEP_IDLE (1'b1)
   ) u_round_robin (
     .clk        (clk),
     .rst_n      (rst_n),
     .request    (eligible),
     .pick       (pick),
-    .pick_index (pick_index)
+    .pick_index (pick_index),
+    .swept      (swept)
   );
 
   // LOOP REGISTER
@@ -80,6 +85,17 @@ module rib_preselect
     end else begin
       loop_valid <= (eligible != '0);
       loop_source <= pick;
+    end
+  end
+
+  // PASSED OVER
+  // A head that the pointer sweeps while a room filter holds it back loses its turn, and the
+  // loop counts that as a refusal one cycle later. Nothing is counted while a stop is urgent.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed <= '0;
+    end else begin
+      passed <= (urgent == '0) ? (swept & head_valid & ~loop_source & ~path_room) : '0;
     end
   end
 

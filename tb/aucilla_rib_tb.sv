@@ -5,7 +5,7 @@ module aucilla_rib_tb;
 
   // SIZES AND LIMITS
   localparam int STOPS = 8;
-  localparam int MAX_CYCLES = 40000;
+  localparam int MAX_CYCLES = 400000;
   localparam int RESET_SETTLE = 10;        // cycles for a reset to reach every port
   localparam int AXI_RESET_SETTLE = 3;     // axi_clk cycles, likewise
   localparam int RX_OFFSET = 5;            // grant to elem_rx beat 0 is RX_OFFSET + hops cycles when the port is free
@@ -15,10 +15,14 @@ module aucilla_rib_tb;
   localparam int REFUSAL_LIMIT = 8;
   localparam int URGENT_BOUND = 120;       // 8 refusals of 8 stops, a 14-cycle release, the schedule and 8 beats
   localparam int REQUEST_TO_GRANT = 5;     // last beat accepted to the earliest grant
+  localparam int GRANT_BOUND = 151;        // queue head to grant: 79, and one urgent period of 24 per other sender
+  localparam int SHARED_CYCLES = 3000;
   localparam int ROUND_ROBIN_SLACK = 4;    // cycles lost to one other eligible stop
   localparam real SHARE_TOLERANCE = 0.03;  // bench against design counters, relative
   localparam int FULL_RATE_SLACK = 2;      // cycles
   localparam int PEAK_TRANSFERS = 12;      // three per ring
+  localparam int START_SPREAD = 16;        // nearest run: first lines offered within this many cycles
+  localparam int NEAREST_WARMUP = 1000;    // cycles from the first offer to the counter start
 
   // REGISTER MAP
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -1178,6 +1182,9 @@ module aucilla_rib_tb;
   // WINDOWED FIGURES
   int window_start = 0;
   int window_end = 0;
+  logic [31:0] counted_cycles = '0;        // design counters of the last window
+  logic [31:0] counted_occupancy = '0;
+  logic [31:0] counted_grants = '0;
 
   task automatic counters_start();
     axi_write(ADDR_COUNTER_CTRL, 32'h3);
@@ -1217,6 +1224,9 @@ module aucilla_rib_tb;
     bench_average = real'(occupancy_sum) / real'(length);
     bytes_per_cycle = 16.0 * real'(beat_sum) / real'(length);
     design_average = design_cycles == 0 ? 0.0 : real'(design_occupancy) / real'(design_cycles);
+    counted_cycles = design_cycles;
+    counted_occupancy = design_occupancy;
+    counted_grants = design_grants;
     $display("window cycles %0d to %0d: bench %0d cycles, %0d grants, occupancy sum %0d, average %0.3f, peak %0d",
              window_start, window_end, length, grant_sum, occupancy_sum, bench_average, bench_peak);
     $display("design counters: CYCLE_COUNT %0d, GRANT_COUNT %0d, OCCUPANCY_SUM %0d, average %0.3f",
@@ -1521,20 +1531,95 @@ module aucilla_rib_tb;
     $display("FIGURE workload_window_end_ns %0.1f", real'(window_end) * period_ns);
   endtask
 
-  task automatic run_nearest();
-    real average;
+  // One start set after a ring reset: stop n offers its first line offsets[first + n] cycles after
+  // the traffic starts, and lines alternate between n+1 and n-1, beginning with n+1.
+  task automatic nearest_start_set(input int offsets[$], input int first, input int window, output real transfers,
+                                   output real grants, output real bytes_per_cycle);
+    real bench_average;
     int peak;
-    real bytes_per_cycle;
-    cycle_limit = 6000;
+    ring_reset(16);
     all_traffic(PATTERN_NEAREST, READY_ALWAYS, 1'b0);
-    wait_cycles(200);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      tx_auto[stop] = 1'b0;
+      tx_toggle[stop] = 1'b0;
+    end
+    for (int delay = 0; delay < START_SPREAD; delay++) begin
+      for (int stop = 0; stop < STOPS; stop++) begin
+        if (offsets[first + stop] == delay) begin
+          tx_auto[stop] = 1'b1;
+        end
+      end
+      @(negedge clk);
+    end
+    wait_cycles(NEAREST_WARMUP - START_SPREAD);
     counters_start();
-    wait_cycles(2000);
+    wait_cycles(window);
     counters_stop();
     drain(1000);
-    compare_counters(average, peak, bytes_per_cycle);
-    $display("FIGURE nearest_neighbor_transfers %0.2f", average);
-    $display("FIGURE delivered_bytes_per_cycle %0.1f", bytes_per_cycle);
+    compare_counters(bench_average, peak, bytes_per_cycle);
+    transfers = counted_cycles == 0 ? 0.0 : real'(counted_occupancy) / real'(counted_cycles);
+    grants = counted_cycles == 0 ? 0.0 : real'(counted_grants) / real'(counted_cycles);
+  endtask
+
+  // The goal is the lowest figure over the start sets. The first set is fixed, and the others are
+  // drawn before any traffic so that they depend on the seed alone.
+  task automatic run_nearest();
+    int offsets[$] = {3, 13, 0, 12, 5, 6, 11, 0};
+    int window = 4000;
+    int sets = 17;
+    real transfers;
+    real grants;
+    real bytes_per_cycle;
+    real lowest;
+    real highest;
+    real lowest_bytes;
+    real highest_bytes;
+    int lowest_set;
+    int highest_set;
+    string text;
+    if ($value$plusargs("nearest_window=%d", window)) begin
+    end
+    if ($value$plusargs("nearest_sets=%d", sets)) begin
+    end
+    cycle_limit = cycle + sets * (NEAREST_WARMUP + window + 1500);
+    if (cycle_limit > MAX_CYCLES) begin
+      check_failed($sformatf("nearest: %0d start sets of %0d cycles do not fit in %0d cycles", sets, window,
+                             MAX_CYCLES));
+      finish_run();
+    end
+    for (int index = STOPS; index < sets * STOPS; index++) begin
+      offsets.push_back($urandom_range(START_SPREAD - 1));
+    end
+
+    lowest = 1.0e9;
+    highest = 0.0;
+    lowest_bytes = 1.0e9;
+    highest_bytes = 0.0;
+    lowest_set = 0;
+    highest_set = 0;
+    for (int set = 0; set < sets; set++) begin
+      nearest_start_set(offsets, set * STOPS, window, transfers, grants, bytes_per_cycle);
+      text = "";
+      for (int stop = 0; stop < STOPS; stop++) begin
+        text = {text, $sformatf(" %0d", offsets[set * STOPS + stop])};
+      end
+      $display("nearest start set %0d, first lines at%s: %0.3f transfers, %0.3f grants per cycle, %0.1f bytes per cycle",
+               set, text, transfers, grants, bytes_per_cycle);
+      if (transfers < lowest) begin
+        lowest = transfers;
+        lowest_set = set;
+      end
+      if (transfers > highest) begin
+        highest = transfers;
+        highest_set = set;
+      end
+      lowest_bytes = bytes_per_cycle < lowest_bytes ? bytes_per_cycle : lowest_bytes;
+      highest_bytes = bytes_per_cycle > highest_bytes ? bytes_per_cycle : highest_bytes;
+    end
+    $display("nearest over %0d start sets of %0d counted cycles: transfers %0.3f (set %0d) to %0.3f (set %0d), %0.1f to %0.1f bytes per cycle",
+             sets, window, lowest, lowest_set, highest, highest_set, lowest_bytes, highest_bytes);
+    $display("FIGURE nearest_neighbor_transfers %0.2f", lowest);
+    $display("FIGURE delivered_bytes_per_cycle %0.1f", lowest_bytes);
   endtask
 
   task automatic run_stalls();
@@ -2545,9 +2630,99 @@ module aucilla_rib_tb;
     end
   endtask
 
+  // After a ring reset, stop 0 streams lines to stop 6 while stops 1, 2 and 7 stream lines to
+  // stop 0, so they contend for its credits and are passed over by the credit filter. Grants are
+  // estimated from elem_rx, so a line that waits for the port is counted as waiting longer.
+  task automatic shared_destination();
+    int sources[4] = '{0, 1, 2, 7};
+    int requests[STOPS][$];
+    int grants_seen[STOPS] = '{default: 0};
+    int previous_sent[STOPS] = '{default: 0};
+    int previous_grant[STOPS] = '{default: -100};
+    int worst_wait[STOPS] = '{default: 0};
+    int delivered_before[STOPS];
+    int start;
+    int source;
+    int head;
+    int delivered;
+    bit counting;
+    ring_reset(20);
+    for (int index = 0; index < 4; index++) begin
+      source = sources[index];
+      fixed_dest[source] = source == 0 ? 6 : 0;
+      tx_lines_left[source] = -1;
+      grant_log[source].delete();
+      previous_sent[source] = last_sent_cycle[source];
+      delivered_before[source] = pair_delivered[source * STOPS + fixed_dest[source]];
+    end
+    pattern = PATTERN_FIXED;
+    for (int index = 0; index < 4; index++) begin
+      tx_auto[sources[index]] = 1'b1;
+    end
+    start = cycle;
+    counting = 1'b1;
+    while (counting || !data_idle()) begin
+      @(negedge clk);
+      if (counting && cycle - start >= SHARED_CYCLES) begin
+        counting = 1'b0;
+        stop_traffic();
+      end
+      if (cycle - start > SHARED_CYCLES + 1000) begin
+        check_failed("lines to and from stop 0 did not drain");
+        break;
+      end
+      for (int index = 0; index < 4; index++) begin
+        source = sources[index];
+        if (last_sent_cycle[source] != previous_sent[source]) begin
+          previous_sent[source] = last_sent_cycle[source];
+          requests[source].push_back(last_sent_cycle[source]);
+        end
+        while (grants_seen[source] < grant_log[source].size() && requests[source].size() > 0) begin
+          head = requests[source].pop_front() + REQUEST_TO_GRANT;
+          if (previous_grant[source] + 2 > head) begin
+            head = previous_grant[source] + 2;
+          end
+          previous_grant[source] = grant_log[source][grants_seen[source]];
+          grants_seen[source]++;
+          if (previous_grant[source] - head > worst_wait[source]) begin
+            worst_wait[source] = previous_grant[source] - head;
+          end
+        end
+        if (requests[source].size() > 0) begin
+          head = requests[source][0] + REQUEST_TO_GRANT;
+          if (previous_grant[source] + 2 > head) begin
+            head = previous_grant[source] + 2;
+          end
+          if (cycle - head > worst_wait[source]) begin
+            worst_wait[source] = cycle - head;
+          end
+        end
+      end
+    end
+    for (int index = 0; index < 4; index++) begin
+      source = sources[index];
+      delivered = pair_delivered[source * STOPS + fixed_dest[source]] - delivered_before[source];
+      $display("starvation: stop %0d delivered %0d lines to stop %0d in %0d cycles, longest wait at the queue head %0d cycles",
+               source, delivered, fixed_dest[source], SHARED_CYCLES, worst_wait[source]);
+      if (worst_wait[source] > GRANT_BOUND) begin
+        check_failed($sformatf("a line from stop %0d to stop %0d waited %0d cycles at the head of its queue, bound %0d",
+                               source, fixed_dest[source], worst_wait[source], GRANT_BOUND));
+      end
+      if (source != 0 && delivered < SHARED_CYCLES / GRANT_BOUND) begin
+        check_failed($sformatf("stop %0d delivered %0d lines to stop 0 in %0d cycles, fewer than one per %0d cycles",
+                               source, delivered, SHARED_CYCLES, GRANT_BOUND));
+      end
+    end
+    for (int stop = 0; stop < STOPS; stop++) begin
+      fixed_dest[stop] = (stop + 1) % STOPS;
+    end
+    drain(1000);
+  endtask
+
   task automatic run_starvation();
     int start;
-    cycle_limit = 9000;
+    cycle_limit = 13000;
+    shared_destination();
     starved_line(0, 3);
     starved_line(6, 8);
     starved_line(3, 6);
