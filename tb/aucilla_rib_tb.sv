@@ -219,10 +219,10 @@ module aucilla_rib_tb;
   int watched_latency = -1;
 
   // Transfers holding segments, estimated per cycle from the rx ports and the schedule.
-  int occupancy[MAX_CYCLES] = '{default: 0};
-  int grants_estimated[MAX_CYCLES] = '{default: 0};
-  int held_cw[MAX_CYCLES] = '{default: 0};
-  int beats_delivered[MAX_CYCLES] = '{default: 0};
+  int occupancy[];
+  int grants_estimated[];
+  int held_cw[];
+  int beats_delivered[];
 
   // TRANSMIT MODELS
   int pattern = PATTERN_NONE;
@@ -289,9 +289,24 @@ module aucilla_rib_tb;
   int answer_queue[STOPS][$];
   int answer_time[STOPS][$];
   int done_queue[STOPS][$];
-  logic [15:0] answer_value[MAX_CYCLES] = '{default: '0};
-  logic [7:0] answer_given[MAX_CYCLES] = '{default: '0};
-  bit retired[MAX_CYCLES] = '{default: 1'b0};
+  logic [15:0] answer_value[];
+  logic [7:0] answer_given[];
+  bit retired[];
+
+  // Static arrays of this size with initial values take Verilator's C++ compiler many minutes.
+  initial begin
+    occupancy = new[MAX_CYCLES];
+    grants_estimated = new[MAX_CYCLES];
+    held_cw = new[MAX_CYCLES];
+    beats_delivered = new[MAX_CYCLES];
+    answer_value = new[MAX_CYCLES];
+    answer_given = new[MAX_CYCLES];
+    retired = new[MAX_CYCLES];
+    foreach (answer_value[index]) begin
+      answer_value[index] = '0;
+      answer_given[index] = '0;
+    end
+  end
   int oldest_open = 0;
   int outstanding = 0;
   int worst_outstanding = 0;
@@ -2775,6 +2790,11 @@ module aucilla_rib_tb;
     drain(1500);
   endtask
 
+  // Each run has a process of its own, because Verilator turns one process that calls every run
+  // into a single C++ function that takes the compiler many minutes.
+  bit run_go = 1'b0;
+  bit run_done = 1'b0;
+
   initial begin : sequencer
     for (int stop = 0; stop < STOPS; stop++) begin
       fixed_dest[stop] = (stop + 1) % STOPS;
@@ -2786,23 +2806,112 @@ module aucilla_rib_tb;
     @(negedge clk);
     power_on();
     case (test_name)
-      "workload": run_workload();
-      "nearest": run_nearest();
-      "stalls": run_stalls();
-      "hotspot": run_hotspot();
-      "back_to_back": run_back_to_back();
-      "cmd_latency": run_cmd_latency();
-      "snoop": run_snoop();
-      "ecc": run_ecc();
-      "ring_reset": run_ring_reset();
-      "axi_reset": run_axi_reset();
-      "axi_regs": run_axi_regs();
-      "starvation": run_starvation();
-      default: check_failed($sformatf("unknown run %s", test_name));
+      "workload", "nearest", "stalls", "hotspot", "back_to_back", "cmd_latency", "snoop", "ecc", "ring_reset", "axi_reset", "axi_regs", "starvation": run_go = 1'b1;
+      default: begin
+        check_failed($sformatf("unknown run %s", test_name));
+        run_done = 1'b1;
+      end
     endcase
+    wait (run_done);
     drain(3000);
     check_ecc_counts("at the end of the run");
     finish_run();
+  end
+
+  initial begin : workload_process
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : nearest_process
+    wait (run_go);
+    if (test_name == "nearest") begin
+      run_nearest();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : stalls_process
+    wait (run_go);
+    if (test_name == "stalls") begin
+      run_stalls();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : hotspot_process
+    wait (run_go);
+    if (test_name == "hotspot") begin
+      run_hotspot();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : back_to_back_process
+    wait (run_go);
+    if (test_name == "back_to_back") begin
+      run_back_to_back();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : cmd_latency_process
+    wait (run_go);
+    if (test_name == "cmd_latency") begin
+      run_cmd_latency();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : snoop_process
+    wait (run_go);
+    if (test_name == "snoop") begin
+      run_snoop();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : ecc_process
+    wait (run_go);
+    if (test_name == "ecc") begin
+      run_ecc();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : ring_reset_process
+    wait (run_go);
+    if (test_name == "ring_reset") begin
+      run_ring_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : axi_reset_process
+    wait (run_go);
+    if (test_name == "axi_reset") begin
+      run_axi_reset();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : axi_regs_process
+    wait (run_go);
+    if (test_name == "axi_regs") begin
+      run_axi_regs();
+      run_done = 1'b1;
+    end
+  end
+
+  initial begin : starvation_process
+    wait (run_go);
+    if (test_name == "starvation") begin
+      run_starvation();
+      run_done = 1'b1;
+    end
   end
 
 endmodule
