@@ -1,0 +1,99 @@
+RTL mends after release 1.0
+===========================
+
+Four defects were found in the RTL of release 1.0 (commit 426d6bb), and the nearest-neighbour goal
+was found to rest on a single start of the traffic. Each defect got a case in the testbench that
+fails on the old RTL and passes on the mended one. The old RTL was built beside the new bench in a
+separate folder for the "before" column. Runs are at seed 1 with ``+verilator+rand+reset+2``, as
+``make bench`` runs them (run bench-m1 for the "after" column, commit d5650c5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Defect and mend
+     - Bench case
+     - Before
+     - After
+   * - A snoop answer in cycle E4 of a ring reset was taken, because ``spine_snoop_valid`` was
+       gated by ``output_rst_n``, one cycle ahead of the registered outputs. The answer now waits
+       for a register of ``output_rst_n`` (``rib_cmd_port.sv``).
+     - run snoop: one reflection's answers held across a two-cycle ring reset, every stop answers
+       in cycle E4 only, then three commands per stop
+     - 9 ``elem_done_resp`` mismatches and 8 commands never done, BENCH FAIL
+     - 24 of 24 commands done, BENCH PASS
+   * - Stops contending for one destination's credits starved, because room filters passed them
+       over without counting. The pre-select pointer now also steps without a pick, and a head
+       passed over by a room filter counts as a refusal (``rib_round_robin.sv``,
+       ``rib_preselect.sv``, ``rib_grant_loop.sv``).
+     - run starvation: stop 0 writes to stop 6, stops 1, 2 and 7 write to stop 0, 3,000 cycles
+     - stops 1, 2, 7 deliver 375, 5, 4 lines, stop 2 waits 2,996 cycles at its queue head, BENCH FAIL
+     - 97, 97, 190 lines, worst wait 60 cycles (bench bound 151), BENCH PASS
+   * - After one arrival an idle stop set aside its free buffers for good. Rules 2 and 4 of the
+       free-buffer rule now set a buffer aside only while fewer than ``max(1, LINE_BUFFERS - 2)``
+       are credited (``rib_buffer_pool.sv``).
+     - run back_to_back: stop 5 writes eight lines, receives one, waits 300 cycles, writes eight
+     - 64 cycles before the arrival, 113 after, BENCH FAIL
+     - 64 and 64 cycles, BENCH PASS
+   * - A write held across a two-cycle ring reset committed at E3, because ``ring_ready`` was
+       reset three flops after the axi_clk divider. It is now reset with the divider
+       (``rib_ring_counters.sv``).
+     - run axi_reset: ECC_COUNT write with its B held, INJECT write held behind it, two-cycle
+       ring reset, B taken at R+1 and at R+2
+     - commits at E3 both times, BENCH FAIL
+     - commits at E9 both times, BENCH PASS
+
+The free-buffer mend is also checked by a new model test (``test_send_rate_after_arrival``: spacing
+15 cycles before, 8 after), a new invariant of the pool proof (at most ``max(1, LINE_BUFFERS - 2)``
+buffers credited; the bounded check on the old RTL fails at step 11, and the proof passes on the
+new RTL), and the rule checker bound into the RTL (``make rule-check``, 40 seeds, PASS). The power-on
+case of the fourth defect depends on the start-up register values, which the bench cannot set. A
+harness outside the project ran 400 start-up seeds with a two-cycle power-on reset: on the old RTL
+seed 57 commits at E3, on the new RTL no seed commits at E3 to E7, and on both seed 245 commits at
+E0 (R+2), before the reset reaches any flop. That last case is not covered by any test.
+
+Nearest-neighbour traffic over start sets
+-----------------------------------------
+
+Run nearest now starts the traffic after a ring reset with each stop's first line at its own cycle
+within the first 16 (17 start sets, the first fixed at 3, 13, 0, 12, 5, 6, 11, 0 cycles for stops 0
+to 7, sixteen drawn from the seed), waits 1,000 cycles, and counts 4,000 cycles through
+COUNTER_CTRL. On the RTL before the pre-select mend the fixed set gives the figures that showed the
+gap (20,000 counted cycles):
+
+.. code-block:: text
+
+   design counters: CYCLE_COUNT 20008, GRANT_COUNT 16559, OCCUPANCY_SUM 182142, average 9.103
+   nearest start set 0, first lines at 3 13 0 12 5 6 11 0: 9.103 transfers, 0.828 grants per cycle, 105.9 bytes per cycle
+
+At 4,000 counted cycles every set of that sweep was within 0.005 transfers of its 20,000-cycle
+figure, so the bench counts 4,000. Over the sweep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Lowest (set)
+     - Highest (set)
+     - Sets under 10
+     - Bytes per cycle
+   * - before the mends (bench-n1)
+     - 9.103 (0)
+     - 10.300 (5)
+     - 3 of 17 (9.103, 9.747, 9.878)
+     - 105.9 to 119.8
+   * - after the four mends (bench-m1)
+     - 9.891 (15)
+     - 10.268 (6)
+     - 2 of 17 (9.891, 9.901)
+     - 115.1 to 119.5
+
+The fixed set reads 10.266 after the pre-select mend. The goal of at least 10 is still missed at
+two start sets, where the loop grants 0.899 lines per cycle against 0.933 at the best set; the
+pattern that the grant order settles into there has not been traced. The miss stands in
+signoff/pending as ``bench_nearest_neighbor_transfers`` with these figures. The single-start figure
+of release 1.0 (10.23) came from all stops starting together after power-on.
+
+The bench takes longer: run nearest counts about 87,000 cycles (11.3 s), and the twelve runs take
+about 20 s in all. With the sweep in one process that called every run, Verilator made a single
+coroutine of 85,890 C++ lines that gcc had not compiled after 15 minutes. Each run now has a
+process of its own, and the bench builds in about 3 minutes.
