@@ -814,6 +814,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 routing violations (sign-off)
      - 3305.3 (top cells)
      - `release <release.rst>`_
+   * - tile-r11, tile-e7, tile-v9, tile-s10
+     - rib_tile
+     - 4
+     - mended RTL (commit d3d87b6) from synthesis on a new machine; GDS, timing ECO, Vt swap; SIGNOFF PASS
+     - +14.9 (sign-off)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 4701.5
+     - `tile route <tile_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

@@ -258,7 +258,7 @@ Placement read 51.6% utilization as in tile-r5, the detailed route went 14,929 /
 cells.
 
 The tile with the tag fix (runs tile-r7, tile-v3, tile-e2 and tile-v4)
------------------------------------------------------------------------
+----------------------------------------------------------------------
 
 The receive port's tag register changed (runs/ecc_beats.rst), so the tile was built again from
 synthesis with the same settings and thread counts. Synthesis gave 21,344 cells (21,547 before),
@@ -497,7 +497,7 @@ and FF) in constraints/rib_tile.sdc, and the tile and top were built again from 
 top and flat with the measured clocks.
 
 The tile with the element-input share (runs tile-r10, tile-e6, tile-v8; sign-off run tile-s8)
--------------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------------
 
 Commit b157c6c built from synthesis in a fresh clone with an empty build folder (the release build,
 eight threads, synthesis to views in about 65 minutes beside other runs). Figures from the flow's
@@ -531,3 +531,67 @@ signoff/ files. Slack by item at SS: output setup +16.9 ps (``u_cmd_port.spine_c
 +67.7 ps against its new 445.0 ps input delay (330 + 54.0 offset + 61 share), where tile-s7 read
 +47.7 ps against 368.2 ps: the flow, seeing the path as critical, made it about 97 ps faster (an
 estimate from the two slacks and budgets, whose reference registers differ).
+
+The tile with the four RTL mends (runs tile-r11, tile-e7, tile-v9; sign-off run tile-s10)
+-----------------------------------------------------------------------------------------
+
+The mends of runs/rtl_mends.rst change two tile modules (``rib_cmd_port.sv``, one flop;
+``rib_buffer_pool.sv``, the credited limit of the free-buffer rule). The tile was built from
+synthesis on a new machine with an empty build folder (commit d3d87b6, eight threads, synthesis to
+views in 104 minutes beside the bench builds). The tile flow now reads only the tile's own RTL
+files, so that later changes to the top's RTL keep its stages. Figures from the flow's logs:
+
+.. code-block:: text
+
+   synthesis (tile-r11)     21,498 cells (tile-r10: 21,344), 6,388 flops (6,387)
+   placement                setup +11.9 ps, 52.1% of the frozen core
+   clock tree               insertion 302.0 to 331.9 ps, skew 29.9 ps (SS); setup +0.7 ps, hold +5.8 ps
+   global route             setup -84.7 ps before the flow's repair, +19.9 ps after it (1,029 resizes,
+                            777 of them Vt, 45 buffers, 27 clones); hold 250 buffers, -15.9 ps left
+                            against the 6 ps margin; no overflow (51.6% usage)
+   detailed route           0 violations after the last pass, 0 antenna violations (1,774 s)
+   routed (tile-r11)        worst slack -36.86 ps setup, -1.08 ps hold, as the ECO read it
+   timing ECO (tile-e7)     33 setup endpoints, 75 resizes (36 Vt), 14 pin swaps, 1 clone, +10.8 ps;
+                            287 hold buffers, +6.0 ps; routed clean (2,249 s with the new route)
+   Vt swap (tile-v9)        0 cells, worst setup 14.73 ps, hold +4.52 ps (flow)
+
+The sign-off run (``make signoff-tile SIGNOFF_JOBS=4``, that is ``signoff run
+signoff/rib_tile.toml -D variant=vt --record -j 4``, run tile-s10, 3,230 s):
+
+.. code-block:: text
+
+   figures: die_area_um2=8713.6 cell_area_um2=4701.5 wire_length_um=3.2913e+05 power_mw=16.392
+            period_ns=0.943 setup_slack_ns=0.014881 hold_slack_ns=0.00542 timed_endpoints=41127
+   SIGNOFF PASS rib_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Slack by item at SS: output setup +14.9 ps (``g_ring[1].u_ring_stop.inject_dest_q[0]`` to
+``cw_out1[145]``), ring-input setup +15.0 ps (``ccw_in1[150]``), hold +6.8 ps; at FF hold +5.4 ps
+(``elem_tx_data[116]``) and output hold +10.2 ps. IR drop 0.372% on VDD and 0.371% on VSS at the
+tile's own workload power (16.39 mW at TT). Coverage 100% of 338 lines and 88 branches. Mutants:
+26 of 30 caught in the draw over all modules (the bar is 26) and 20 of 20 in control logic. The
+four survivors are all in the free-buffer logic that the mend touched
+(``rib_buffer_pool.sv`` lines 299, 344 and 347); the bench's checks do not yet catch them.
+The run took 54 minutes against 29 for tile-s8, most of it in bench, gatesim and mutants, which
+now run the nearest-neighbour sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tile-s8 (release 1.0)
+     - tile-s10 (mended RTL)
+   * - setup, SS
+     - +16.9 ps
+     - +14.9 ps
+   * - hold, FF
+     - +5.3 ps
+     - +5.4 ps
+   * - cell area
+     - 4,674.5 um2
+     - 4,701.5 um2
+   * - power, TT, workload
+     - 16.21 mW
+     - 16.39 mW
+   * - mutants, all / control
+     - 29 of 30 / 20 of 20
+     - 26 of 30 / 20 of 20
