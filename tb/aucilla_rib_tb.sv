@@ -17,6 +17,8 @@ module aucilla_rib_tb;
   localparam int REQUEST_TO_GRANT = 5;     // last beat accepted to the earliest grant
   localparam int GRANT_BOUND = 151;        // queue head to grant: 79, and one urgent period of 24 per other sender
   localparam int SHARED_CYCLES = 3000;
+  localparam int SHARED_DELIVERED[STOPS] = '{0, 97, 97, 0, 0, 0, 0, 190};   // at four line buffers
+  localparam int SHARED_WORST_WAIT = 60;
   localparam int ROUND_ROBIN_SLACK = 4;    // cycles lost to one other eligible stop
   localparam real SHARE_TOLERANCE = 0.03;  // bench against design counters, relative
   localparam int FULL_RATE_SLACK = 2;      // cycles
@@ -1482,6 +1484,96 @@ module aucilla_rib_tb;
     drain(500);
   endtask
 
+  // A held stop sends two lines while two arrive, so its own send buffer comes free within the
+  // arrival window and is set aside as the third receive buffer. A line from four hops away,
+  // sent while the element is still held, then drains right behind the first two.
+  task automatic held_after_sending(input int dest);
+    int target;
+    int next_stop;
+    int previous_stop;
+    next_stop = (dest + 1) % STOPS;
+    previous_stop = (dest + STOPS - 1) % STOPS;
+    drain(1000);
+    ring_reset(20);
+    ready_mode[dest] = READY_HELD;
+    drain_sources[dest].delete();
+    drain_starts[dest].delete();
+    target = lines_delivered + 5;
+    send_lines(dest, next_stop, 1);
+    send_lines(dest, previous_stop, 1);
+    send_lines(next_stop, dest, 1);
+    send_lines(previous_stop, dest, 1);
+    wait_cycles(60);
+    send_lines((dest + 4) % STOPS, dest, 1);
+    wait_cycles(60);
+    ready_mode[dest] = READY_ALWAYS;
+    wait_delivered(target, 300);
+    if (drain_starts[dest].size() != 3) begin
+      check_failed($sformatf("held after sending: stop %0d drained %0d lines, not 3", dest, drain_starts[dest].size()));
+    end else if (drain_starts[dest][2] != drain_starts[dest][0] + 16) begin
+      check_failed($sformatf("held after sending: third line at stop %0d drained %0d cycles after the first, not 16",
+                             dest, drain_starts[dest][2] - drain_starts[dest][0]));
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic wait_sent(input int source);
+    while (tx_list[source].size() > 0 || tx_busy[source]) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // A buffer that has received once is given to the element, and later carries the last line of a
+  // stream that a held stop writes beside one waiting line. It comes free after the arrival window
+  // with the element holding its next buffer, so it must stay free and be given back, and the
+  // element's next two lines go out at full rate.
+  task automatic send_rate_while_held(input int source);
+    int next_stop;
+    int previous_stop;
+    int first;
+    int length;
+    next_stop = (source + 1) % STOPS;
+    previous_stop = (source + STOPS - 1) % STOPS;
+    drain(1000);
+    ring_reset(20);
+
+    // receive into the buffer that the element held after the reset
+    send_lines(source, next_stop, 1);
+    wait_sent(source);
+    wait_cycles(30);
+    send_lines(next_stop, source, 1);
+    wait_cycles(40);
+    send_lines(next_stop, source, 1);
+    wait_cycles(40);
+    send_lines(source, next_stop, 1);
+    wait_sent(source);
+    wait_cycles(30);
+
+    // stream beside a held line
+    ready_mode[source] = READY_HELD;
+    for (int line = 0; line < 7; line++) begin
+      send_lines(source, line % 2 == 0 ? next_stop : previous_stop, 1);
+    end
+    send_lines(next_stop, source, 1);
+    wait_sent(source);
+    wait_cycles(30);
+
+    send_lines(source, next_stop, 1);
+    send_lines(source, previous_stop, 1);
+    while (!tx_busy[source]) begin
+      @(negedge clk);
+    end
+    first = cycle;
+    wait_sent(source);
+    length = last_sent_cycle[source] - first + 1;
+    if (length > 2 * 8 + FULL_RATE_SLACK) begin
+      check_failed($sformatf("held stop %0d wrote two lines in %0d cycles after a stream beside a waiting line",
+                             source, length));
+    end
+    ready_mode[source] = READY_ALWAYS;
+    drain(500);
+  endtask
+
   // RUNS
   task automatic run_workload();
     real average;
@@ -1780,6 +1872,12 @@ module aucilla_rib_tb;
 
     // full rate after an arrival at a stop that only sends
     idle_send_rate(5, 1, 300);
+
+    // third receive buffer from a send buffer freed while lines are held
+    held_after_sending(5);
+
+    // a send buffer that once received stays with the element after the arrival window
+    send_rate_while_held(5);
   endtask
 
   task automatic run_cmd_latency();
@@ -2660,6 +2758,7 @@ module aucilla_rib_tb;
     int source;
     int head;
     int delivered;
+    int longest;
     bit counting;
     ring_reset(20);
     for (int index = 0; index < 4; index++) begin
@@ -2714,6 +2813,7 @@ module aucilla_rib_tb;
         end
       end
     end
+    longest = 0;
     for (int index = 0; index < 4; index++) begin
       source = sources[index];
       delivered = pair_delivered[source * STOPS + fixed_dest[source]] - delivered_before[source];
@@ -2727,6 +2827,17 @@ module aucilla_rib_tb;
         check_failed($sformatf("stop %0d delivered %0d lines to stop 0 in %0d cycles, fewer than one per %0d cycles",
                                source, delivered, SHARED_CYCLES, GRANT_BOUND));
       end
+      longest = worst_wait[source] > longest ? worst_wait[source] : longest;
+
+      // The free-buffer rule and the arbiter fix every cycle of this case, so the counts are exact.
+      if (rib_pkg::LINE_BUFFERS == 4 && source != 0 && delivered != SHARED_DELIVERED[source]) begin
+        check_failed($sformatf("stop %0d delivered %0d lines to stop 0 in %0d cycles, the specification gives %0d",
+                               source, delivered, SHARED_CYCLES, SHARED_DELIVERED[source]));
+      end
+    end
+    if (rib_pkg::LINE_BUFFERS == 4 && longest != SHARED_WORST_WAIT) begin
+      check_failed($sformatf("shared destination: longest wait at the queue head %0d cycles, the specification gives %0d",
+                             longest, SHARED_WORST_WAIT));
     end
     for (int stop = 0; stop < STOPS; stop++) begin
       fixed_dest[stop] = (stop + 1) % STOPS;
