@@ -115,7 +115,7 @@ top-capped: top-grt
 
 # SLEW ECO
 # The last misses are repaired on the routed database with its own SPEF, by flow/common/eco_timing.tcl:
-# here slew and capacitance only (ECO_TIMING=0), with a 10% margin because the new nets' wires are
+# slew and capacitance with a 10% margin, because the new nets' wires are
 # estimated until they are routed. Unchanged cells stay where they are. Every net, clock nets too,
 # loses its wires and is routed again on the incremental global route's guides (ECO_REROUTE=every):
 # with only the changed cells' nets to route (runs top-e1 and top-e2), the fresh router stopped on
@@ -123,7 +123,12 @@ top-capped: top-grt
 # 0.359 ns at FF on the sign-off extraction (limit 0.32 ns) although it met 0.256 ns on the global
 # route's estimate, and one INVx2 driving a long wire reached 0.357 ns at SS.
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/aucilla_rib/eco
-TOP_ECO_SETTINGS = ECO_TIMING=0 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_REROUTE=every
+# Setup is repaired here too, with 10 ps of margin: on the routed top of run top-r14 the sign-off
+# slack check read -29.4 ps at SS from the command queues to u_concentrator.spine_refl_data, behind
+# an OA21x2 driving a 30 fF wire (run top-q6). Hold is repaired at no margin, because with both
+# corners loaded the fast corner sees axi_clk with the slow latency; the hold ECO then repairs it
+# with one corner.
+TOP_ECO_SETTINGS = ECO_TIMING=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=0 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_REROUTE=every
 .PHONY: top-eco
 top-eco: top-final
 	$(TOP_STAGE) $(TOP_STAMPS)/eco $(TOP_ECO_RESULTS)/6_final.gds "$(TOP_DONT_USE) $(TOP_ECO_SETTINGS)" \
