@@ -825,6 +825,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 (sign-off)
      - 4701.5
      - `tile route <tile_route.rst>`_
+   * - top-r14, top-q6
+     - aucilla_rib
+     - 4
+     - mended RTL from synthesis on tile-v9's views; GDS (base); sign-off slack check only: setup missed on the concentrator's reflect data
+     - -29.4 (sign-off)
+     - -61.9 (sign-off)
+     - +4.2 (sign-off)
+     - 0
+     - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

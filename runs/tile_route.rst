@@ -458,7 +458,7 @@ making now; the other figures (mutant survivor 22, coverage, DRC in 36 of 105 wi
 command's as printed in its report.
 
 The element input that the top then missed
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top was built from synthesis on tile-v7's views (run top-r12, fourteen threads). After its tree
 the flow read all eight ``u_tile_N/elem_rx_ready`` pins short, -7.4 to -13.6 ps at SS, and after its
