@@ -291,22 +291,19 @@ What the views leave out
 Status
 ------
 
-Both levels were built from synthesis in one release build (a fresh clone with an empty build
-folder; the commits and runs are in runs/release.rst and in the README's Release 1.0 section):
+The RTL carries four mends made after release 1.0 (runs/rtl_mends.rst). They change the tile's
+command port and buffer pool, and the top's pre-select, grant loop and ring counters. The ports,
+pins, outline and constraints are unchanged.
 
-* ``rib_tile`` is signed off: run tile-s8, SIGNOFF PASS rib_tile (setup +16.9 ps at SS, hold
-  +5.3 ps at FF, 16.21 mW on one copy's activity at TT), and its release bars pass (tile-rel1).
-* ``aucilla_rib`` is signed off: run top-s9, SIGNOFF PASS aucilla_rib with 29 checks (setup +9.0 ps
-  at SS, hold +6.8 ps at FF, routing 0 violations, DRC 0 judged markers, LVS 7 of 7, IR VDD 1.28%
-  and VSS 1.77% at the workload's power, 139.8 mW at TT). Flat timing of the block with every
-  copy's SPEF passes (flat-t9: +8.8 ps setup, +3.8 ps hold), as do the clock tree (558.2 ps
-  insertion, 60.4 ps skew) and the SLVT share (3.66%).
-* ``make handoff`` wrote the hand-off set of both levels from these databases and sign-off runs
-  (run handoff-h1, MANIFEST "written 2026-12-23 06:46 UTC from checkout 426d6bb"), with the
-  resolved SDC of every mode and corner within 0.01 ps of the sign-off WNS (hsdc-t5, hsdc-a1). The
-  checksums of the set are in runs/handoff.sha256.
-* The release bars (``signoff run --release``) pass at both levels: SIGNOFF PASS rib_tile with 28
-  checks (tile-rel1) and SIGNOFF PASS aucilla_rib with 30 (top-rel2).
+* ``rib_tile`` is signed off on the mended RTL: run tile-s10, SIGNOFF PASS rib_tile (setup
+  +14.9 ps at SS, hold +5.4 ps at FF, 16.39 mW on one copy's activity at TT).
+* ``aucilla_rib`` is not yet signed off on the mended RTL. It was built again from synthesis on
+  that tile and routed clean (top-r14), and its slew ECO now also repairs setup, which the routed
+  top missed by 29.4 ps at SS in the command concentrator (top-q6). Its hold ECO, sign-off run,
+  flat timing, power and IR per instance, and hand-off remain to be run.
+* Release 1.0 (commit 426d6bb) was signed off at both levels and its hand-off set was written
+  (runs/release.rst), but its RTL has the four defects. Its power per instance and IR figures
+  above are of that RTL.
 
 The open items, with their figures, are in signoff/pending and in the README. The history of the
 signed-off state before the tag fix is in runs/history.rst.

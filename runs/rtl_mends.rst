@@ -97,3 +97,21 @@ The bench takes longer: run nearest counts about 87,000 cycles (11.3 s), and the
 about 20 s in all. With the sweep in one process that called every run, Verilator made a single
 coroutine of 85,890 C++ lines that gcc had not compiled after 15 minutes. Each run now has a
 process of its own, and the bench builds in about 3 minutes.
+
+Checks on the mended RTL
+------------------------
+
+* ci-m1: in the main checkout on commit d5650c5, ``make test-function test-rules`` with its own
+  build folder. The sign-off command's lock, design, bench and coverage checks passed at both
+  levels, and the top's mutants passed with 29 of 30 and 19 of 20 caught (survivors 1, a row
+  gate's clock inverted, and 106, a grant ring index reloaded every cycle; both change no port
+  behaviour that the specification fixes). Top coverage 100% of 697 lines and 99.1% of 223
+  branches. The model test, the four-state check, the rule checks, the pool proof and the
+  refusal cases of the project's checks passed.
+* ci-c1: ``.ci/run`` in a fresh clone of commit 67355e5 with an empty HOME: ``make test: every
+  step passed`` in 1,911 s.
+* The tile's sign-off run tile-s10 left four mutants alive in the free-buffer logic. Checks added
+  to runs starvation and back_to_back (commit 3bbf13d) catch three of them, each shown failing on
+  a hand-made copy of the mutated RTL. Survivor 14 needs a rare coincidence of free buffers and an
+  arrival-free element beat, and no case reaches it yet. The sign-off command has not yet been run
+  with the new checks.

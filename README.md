@@ -15,61 +15,82 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 
 ## Targets
 
-Every figure but one comes from the release build: one fresh clone with an empty build folder,
-built from synthesis to GDS at both levels and signed off by `make signoff` at commit 426d6bb (see
-Release 1.0). The exception is ecc-c2, a one-tile RTL simulation made on the same RTL before that
-build (runs/ecc_beats.rst). The runs are listed in [runs/runs.rst](runs/runs.rst) and described in
-[runs/release.rst](runs/release.rst). Slack is the sign-off command's, on its own extraction, at
-SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT and FF with 8 ps.
+The RTL now carries four mends made after release 1.0 (see Status). The tile has been rebuilt from
+synthesis on the mended RTL and signed off (tile-s10). The top has been laid out again on it
+(top-r14, routed clean; its slew ECO with setup repair, top-e6, was being routed when this state was landed) but not yet signed off, so the top's sign-off figures below are those of release
+1.0 (top-s9 and the checks on it, RTL before the mends) and are marked so. Bench figures come from
+the mended RTL (bench-m1, runs/rtl_mends.rst, the same as tile-s10's bench). The runs are listed in
+[runs/runs.rst](runs/runs.rst). Slack is the sign-off command's, on its own extraction, at SS (0.63
+V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT and FF with 8 ps.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +16.9 ps; top +9.0 ps; flat, every copy with its SPEF, +8.8 ps | tile-s8, top-s9, flat-t9 |
-| hold | WNS >= 0 at SS, TT and FF | tile +5.3 ps; top +6.8 ps; flat +3.8 ps (all at FF) | tile-s8, top-s9, flat-t9 |
-| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2) | tile-s8, top-s9 |
-| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench run workload in tile-s8, top-s9 |
-| nearest-neighbour concurrency | at least 10 transfers | 10.23 | bench run nearest in top-s9 |
-| delivered bytes per cycle | 160 | 119.0 (eight 128-bit ports and one grant per cycle allow at most 128) | bench run nearest in top-s9 |
-| command reflection | at most 8 cycles | 6 | bench run cmd_latency in top-s9 |
-| power at the workload, TT | reported | block 139.8 mW (each tile at one copy's 16.21 mW); per tile copy from its own activity 16.13 to 16.21 mW, 20.26 mW at 1.25 times (u_tile_2) | top-s9, power-i4 |
-| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | tile copies VDD 0.470 to 0.472%, VSS 0.455 to 0.458% (u_tile_2 worst); top VDD 1.600%, VSS 2.207%; worst tile and top 2.679% together | ir-i4 on tile-s9 and top-s9 |
-| SLVT share | at most 32% | 3.66% of 238,810 cells (tile 3.58%, top 4.32%) | flat-t9 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 558.2 ps and 60.4 ps over 54,899 flops | flat-t9 |
-| sizes | planned: tile 24,000, top 16,000, 208,000 placed | tile 26,792, top 24,474, 238,810 in all (taps, fill and decap aside); growth by cause in the specification | size-r1 |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | 12 bench runs and 24 gate simulations pass at both levels; tile 100% / 100%, top 100% / 99.1%; tile 29 of 30 and 20 of 20, top 28 of 30 and 19 of 20 | tile-s8, top-s9 |
+| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +14.9 ps (mended RTL); routed top on the mended RTL -29.4 ps before its ECO (9 endpoints in the command concentrator); release 1.0: top +9.0 ps, flat +8.8 ps | tile-s10, top-q6; top-s9, flat-t9 (release 1.0) |
+| hold | WNS >= 0 at SS, TT and FF | tile +5.4 ps at FF (mended RTL); routed top on the mended RTL +4.2 ps before its ECOs; release 1.0: top +6.8 ps, flat +3.8 ps | tile-s10, top-q6; top-s9, flat-t9 (release 1.0) |
+| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2) | tile-s10, top-s9 |
+| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench-m1, tile-s10 |
+| nearest-neighbour concurrency | at least 10 transfers | **missed**: 9.89 to 10.27 over 17 start sets, under 10 at 2 of them | bench-m1, tile-s10 |
+| delivered bytes per cycle | 160 | 115.1 to 119.5 over the same start sets (eight 128-bit ports and one grant per cycle allow at most 128) | bench-m1 |
+| command reflection | at most 8 cycles | 6 | bench-m1, tile-s10 |
+| power at the workload, TT | reported | tile 16.39 mW on one copy's activity (mended RTL); block 139.8 mW and per tile copy 16.13 to 16.21 mW in release 1.0 | tile-s10; top-s9, power-i4 (release 1.0) |
+| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | release 1.0: tile copies VDD up to 0.472%, VSS up to 0.458%; top VDD 1.600%, VSS 2.207%; 2.679% together. Tile alone on the mended RTL at 1 x: VDD 0.372%, VSS 0.371% | ir-i4 (release 1.0); tile-s10 |
+| SLVT share | at most 32% | release 1.0: 3.66% of 238,810 cells | flat-t9 (release 1.0) |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | release 1.0: 558.2 ps and 60.4 ps over 54,899 flops; tile alone on the mended RTL 302.0 to 331.9 ps, 29.9 ps skew (flow) | flat-t9 (release 1.0); tile-r11 |
+| sizes | planned: tile 24,000, top 16,000, 208,000 placed | release 1.0: tile 26,792, top 24,474, 238,810 in all; the mended tile synthesizes to 21,498 cells (21,344 before) | size-r1 (release 1.0); tile-r11 |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | tile: 12 bench runs and 24 gate simulations pass, coverage 100% / 100%, mutants 26 of 30 and 20 of 20; top on RTL: coverage 100% / 99.1%, mutants 29 of 30 and 19 of 20 | tile-s10; ci-m1 |
 | ECC on consecutive beats | errors corrected and counted per the specification | pass on all four ring inputs | ecc-c2 |
-| routing, DRC, LVS | clean | routing 0 violations, DRC 0 judged markers (tile 36 of 105 windows, top 205 of 1,023), LVS 7 of 7, at both levels | tile-s8, top-s9 |
-| scan shift | every chain shifts | tile 4 chains, 6,387 flops; block 34 chains, 55,012 flops | scan-r1 |
-| hand-off constraints | one SDC per mode, WNS within 1 ps of sign-off | one file per mode and corner, each within 0.01 ps of its sign-off WNS | hsdc-t5, hsdc-a1 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS rib_tile (26 passed) and aucilla_rib (29 passed) | tile-s8, top-s9 |
+| routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers (36 of 105 windows), LVS 7 of 7; top in release 1.0 likewise (205 of 1,023 windows) | tile-s10; top-s9 (release 1.0) |
+| scan shift | every chain shifts | release 1.0: tile 4 chains, 6,387 flops; block 34 chains, 55,012 flops | scan-r1 (release 1.0) |
+| hand-off constraints | one SDC per mode, WNS within 1 ps of sign-off | release 1.0: one file per mode and corner, each within 0.01 ps of its sign-off WNS | hsdc-t5, hsdc-a1 (release 1.0) |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS rib_tile (27 passed) on the mended RTL; aucilla_rib not yet signed off on it (SIGNOFF PASS, 29 passed, in release 1.0) | tile-s10; top-s9 (release 1.0) |
 
 ## Status
 
-- **Both levels are signed off.** `SIGNOFF PASS rib_tile: 26 passed` (tile-s8, repeated with its
-  lock check as tile-s9) and `SIGNOFF PASS aucilla_rib: 29 passed` (top-s9), on the release build.
-- Release bars (`signoff run --release`): both pass: `SIGNOFF PASS rib_tile: 28 passed` (tile-rel1) and `SIGNOFF PASS aucilla_rib: 30 passed` (top-rel2, at commit 50af1e6 on the release build's databases; its first run top-rel1 failed only record, against a stale runs/signoff.csv in the checkout).
-- Open, each with its figure in [signoff/pending](signoff/pending), none of them a sign-off check's
-  miss: `workload_peak_transfers` (10.29 held transfers on average and 11 at peak against 12),
-  `delivered_bytes_per_cycle` and `nearest_neighbor_target` (119.0 of 160 bytes per cycle; 10.23
-  transfers where the requirement expects about twelve at four buffers), `handoff_sdc_per_mode`
-  (the resolved SDC is one file per mode and corner, because the port offsets scale by corner).
-- The sign-off command's mutant check counts top survivor 29, which the k-induction proof shows
-  cannot change an output on one tile under the specification's rule for line arrival
-  (runs/rule_checks.rst). The top's Liberty views are up to 4.6 ps optimistic in setup and 8.5 ps
-  in hold on some element inputs against flat timing (view-f2); the block is signed off flat.
+- **The tile is signed off on the mended RTL; the block is not.** `SIGNOFF PASS rib_tile: 27
+  passed` (tile-s10). The top was built again from synthesis on that tile
+  (top-r14) and routed with no violation, but the sign-off command's slack check on it missed setup
+  by 29.4 ps at SS in the command concentrator (top-q6). The slew ECO now repairs setup as well
+  (10 ps margin), and its run on top-r14 (top-e6) had made 18 Vt swaps that clear the path in the
+  ECO's own timing and was routing when this state was landed. The hold ECO, the top's sign-off
+  run, the checks on it and the hand-off have not been run on the mended RTL.
+- The mends, each with a bench case that fails on the old RTL and passes on the new
+  (runs/rtl_mends.rst):
+  - a snoop answer in cycle E4 of a ring reset was taken and misaligned later completions
+    (`rib_cmd_port.sv`);
+  - stops contending for one destination's credits could starve, since a request passed over by
+    a room filter never became urgent (`rib_round_robin.sv`, `rib_preselect.sv`,
+    `rib_grant_loop.sv`; the specification now states the bound on every request's wait);
+  - after one arrival an idle stop kept three credited buffers for good and sent at half rate
+    (`rib_buffer_pool.sv`; the free-buffer rule now limits credited buffers to
+    `max(1, LINE_BUFFERS - 2)`);
+  - a write held across a two-cycle ring reset committed at E3 (`rib_ring_counters.sv`).
+- Every ECO stage of release 1.0 (the tile's timing ECO and SLVT swap, the top's slew and hold
+  ECOs) is a stage of the flow and runs again on the mended RTL. No script or patch is left that
+  only the old layout needs.
+- Open, each with its figure in [signoff/pending](signoff/pending):
+  `bench_nearest_neighbor_transfers` (the goal of 10 is missed at 2 of 17 start sets, lowest
+  9.89, cause not traced), `nearest_neighbor_target` and `delivered_bytes_per_cycle` (115.1 to
+  119.5 of 160 bytes per cycle), `workload_peak_transfers` (10.29 on average and 11 at peak
+  against 12), `handoff_sdc_per_mode` (one resolved SDC per mode and corner). The nearest goal is
+  a goal of the top's sign-off configuration, so the top's sign-off will fail its goals check
+  until the design reaches 10 at every start set.
+- Known weaknesses: tile-s10 left four mutants alive in the free-buffer logic that the mend
+  touched; checks added since catch three of them on hand-made mutated copies (not yet rerun by the
+  sign-off command), and survivor 14 is still not caught; the power-on case of the write-commit mend (start-up register values) is checked only by
+  a harness outside the project, and one start state commits a write at E0 before the reset reaches
+  any flop; the reference model at three buffers now reaches 5.18 nearest-neighbour transfers (its
+  test stays in as an expected failure); the top's Liberty views were up to 4.6 ps optimistic in
+  setup and 8.5 ps in hold at some element inputs against flat timing in release 1.0 (view-f2).
 
 ## Release 1.0
 
-Release 1.0 is the release build of commit **426d6bb**: one fresh clone with an empty build
+Release 1.0 was the release build of commit **426d6bb**: one fresh clone with an empty build
 folder, cloned at b157c6c, which built both levels from synthesis to GDS and followed the
 repository by fast-forward to 426d6bb without redoing a stage. Its `make signoff` resumed at the
 top's full sign-off run and ended without error at 2026-12-23 06:46 UTC, after the project's
-checks, the resolved constraints and the hand-off. The commits after 426d6bb carry its figures, the
-specification's corrected sizes and these notes; they change no RTL, bench, constraint, flow or
-sign-off configuration. The sign-off runs read the specification, so at a later commit `make
-signoff` runs the two sign-off commands again (about 3 hours) and keeps every flow stage, as a dry
-run of its stamps (`RUN_STAGE_DRY=1`) shows. The runs are described in
-[runs/release.rst](runs/release.rst).
+checks, the resolved constraints and the hand-off. The runs are described in
+[runs/release.rst](runs/release.rst). The release is superseded: its RTL has the four defects
+mended since (Status), and its figures and hand-off set are of that RTL.
 
 | run | what | verdict |
 |---|---|---|
@@ -93,7 +114,7 @@ folder. The other files (netlists, LEF, Liberty, OCV loss files, resolved SDC, i
 and ir_instances.txt) hold neither, so a rebuild with the pinned thread counts repeats them byte
 for byte. This follows from their generators, and no rebuilt set has been compared.
 
-Open items, each with its figure and cause:
+Open items of release 1.0, each with its figure and cause at that release:
 
 - `workload_peak_transfers`: the workload holds 10.29 transfers on average and 11 at its peak, 0%
   of cycles at the 12 that the arbiter allows; the round robin's grant order refuses one loop entry
@@ -123,7 +144,7 @@ packages `bc` and `rumur` (installed by `.ci/run` where missing).
 
 ## Building and testing
 
-`make test` is the test command, and CI runs it through `.ci/run` in about 30 minutes. It runs the
+`make test` is the test command, and CI runs it through `.ci/run` in about 32 minutes (run ci-c1, a fresh clone with an empty HOME). It runs the
 sign-off command's lock, design, bench and coverage checks at both levels with mutants at the top,
 the reference model's self-test, the four-state Icarus check, the one-tile ECC bench, the rule
 checks bound into the RTL, the buffer pool's proof, the refusal cases of the project's own checks,
