@@ -1526,7 +1526,8 @@ module aucilla_rib_tb;
   // A buffer that has received once is given to the element, and later carries the last line of a
   // stream that a held stop writes beside one waiting line. It comes free after the arrival window
   // with the element holding its next buffer, so it must stay free and be given back, and the
-  // element's next two lines go out at full rate.
+  // element's next two lines go out at full rate. The same holds after the element has taken half
+  // of the waiting line, because with no arrival in the window a drain sets aside no such buffer.
   task automatic send_rate_while_held(input int source);
     int next_stop;
     int previous_stop;
@@ -1570,6 +1571,78 @@ module aucilla_rib_tb;
       check_failed($sformatf("held stop %0d wrote two lines in %0d cycles after a stream beside a waiting line",
                              source, length));
     end
+    wait_cycles(30);
+
+    // take half of the waiting line
+    ready_mode[source] = READY_COUNTED;
+    rx_allowance[source] = 4;
+    wait_cycles(20);
+    send_lines(source, next_stop, 1);
+    send_lines(source, previous_stop, 1);
+    while (!tx_busy[source]) begin
+      @(negedge clk);
+    end
+    first = cycle;
+    wait_sent(source);
+    length = last_sent_cycle[source] - first + 1;
+    if (length > 2 * 8 + FULL_RATE_SLACK) begin
+      check_failed($sformatf("held stop %0d wrote two lines in %0d cycles after its element took part of a waiting line",
+                             source, length));
+    end
+    ready_mode[source] = READY_ALWAYS;
+    drain(500);
+  endtask
+
+  // Three lines from other stops fill a held element, which leaves its stop without credit.
+  task automatic fill_held_stop(input int dest);
+    ready_mode[dest] = READY_HELD;
+    send_lines((dest + 1) % STOPS, dest, 1);
+    wait_cycles(30);
+    send_lines((dest + 6) % STOPS, dest, 1);
+    wait_cycles(30);
+    send_lines((dest + 2) % STOPS, dest, 1);
+    wait_cycles(40);
+  endtask
+
+  // A held stop writes LINE_BUFFERS - 1 lines to a stop without credit and then takes one line.
+  // After the arrival window the lines are granted, the first buffer is refilled and the other two
+  // come free while the element holds it. The element takes part of the waiting line, then more of
+  // it while it starts the next line, so the free buffers meet drain beats with and without a
+  // claimed buffer. They last carried outgoing lines and no line has arrived in the window, so
+  // none is set aside, and the element again writes LINE_BUFFERS - 1 lines to a stop without credit.
+  task automatic blocked_after_partial_drain(input int source);
+    int blocked;
+    int pair;
+    int pending;
+    int written;
+    blocked = (source + 1) % STOPS;
+    pair = source * STOPS + blocked;
+    drain(1000);
+    ring_reset(20);
+    fill_held_stop(blocked);
+    send_lines(source, blocked, rib_pkg::LINE_BUFFERS - 1);
+    wait_cycles(60);
+    ready_mode[source] = READY_HELD;
+    send_lines((source + STOPS - 1) % STOPS, source, 1);
+    wait_cycles(60);
+    ready_mode[blocked] = READY_ALWAYS;
+    wait_cycles(60);
+
+    // three beats with the next buffer claimed, four more while the element starts a line
+    ready_mode[source] = READY_COUNTED;
+    rx_allowance[source] = 3;
+    wait_cycles(20);
+    fill_held_stop(blocked);
+    pending = expected_lines[pair].size();
+    rx_allowance[source] += 4;
+    send_lines(source, blocked, rib_pkg::LINE_BUFFERS);
+    wait_cycles(80);
+    written = expected_lines[pair].size() - pending;
+    if (written != rib_pkg::LINE_BUFFERS - 1) begin
+      check_failed($sformatf("held stop %0d wrote %0d lines to stop %0d without credit after its element took part of a waiting line, not %0d",
+                             source, written, blocked, rib_pkg::LINE_BUFFERS - 1));
+    end
+    ready_mode[blocked] = READY_ALWAYS;
     ready_mode[source] = READY_ALWAYS;
     drain(500);
   endtask
@@ -1803,7 +1876,7 @@ module aucilla_rib_tb;
     int expected;
     int first;
     int last;
-    cycle_limit = 8000;
+    cycle_limit = 10000;
     expected = 0;
 
     // one stop at a time
@@ -1878,6 +1951,9 @@ module aucilla_rib_tb;
 
     // a send buffer that once received stays with the element after the arrival window
     send_rate_while_held(5);
+
+    // free send buffers stay with the element through a partial drain
+    blocked_after_partial_drain(5);
   endtask
 
   task automatic run_cmd_latency();
