@@ -1,5 +1,8 @@
-// Miter of the buffer pool against its pool_keep copy, which takes the inputs of the pool.
+// Miter of the buffer pool against a faulted copy of it, which takes the inputs of the pool.
 `define POOL u_formal.u_tile.u_buffer_pool
+`ifndef POOL_COPY
+`define POOL_COPY rib_buffer_pool_keep
+`endif
 
 module rib_pool_miter
   import rib_pkg::*;
@@ -39,7 +42,7 @@ module rib_pool_miter
 
   rib_pool_formal u_formal (.*);
 
-  rib_buffer_pool_keep u_keep (
+  `POOL_COPY u_copy (
     .clk                  (clk),
     .rst_n                (`POOL.rst_n),
     .output_rst_n         (`POOL.output_rst_n),
@@ -90,33 +93,34 @@ module rib_pool_miter
 
   always_comb begin
     if (checking) begin
-      assert (u_keep.offer_valid == `POOL.offer_valid && u_keep.offer == `POOL.offer);
-      assert (u_keep.row_writable == `POOL.row_writable);
-      assert (u_keep.spine_credit == `POOL.spine_credit);
-      assert (u_keep.spine_inject_pending == `POOL.spine_inject_pending);
-      assert (u_keep.inject_load == `POOL.inject_load);
-      assert (u_keep.inject_first == `POOL.inject_first && u_keep.inject_last == `POOL.inject_last);
-      assert (u_keep.drain_available == `POOL.drain_available);
-      assert (u_keep.drain_first == `POOL.drain_first && u_keep.drain_last == `POOL.drain_last);
+      allocation_equal : assert (u_copy.set_aside == `POOL.set_aside);
+      assert (u_copy.offer_valid == `POOL.offer_valid && u_copy.offer == `POOL.offer);
+      assert (u_copy.row_writable == `POOL.row_writable);
+      assert (u_copy.spine_credit == `POOL.spine_credit);
+      assert (u_copy.spine_inject_pending == `POOL.spine_inject_pending);
+      assert (u_copy.inject_load == `POOL.inject_load);
+      assert (u_copy.inject_first == `POOL.inject_first && u_copy.inject_last == `POOL.inject_last);
+      assert (u_copy.drain_available == `POOL.drain_available);
+      assert (u_copy.drain_first == `POOL.drain_first && u_copy.drain_last == `POOL.drain_last);
 
-      assert (u_keep.credited == `POOL.credited && u_keep.queued == `POOL.queued);
-      assert (u_keep.filling == `POOL.filling && u_keep.waiting == `POOL.waiting);
-      assert (u_keep.sending == `POOL.sending && u_keep.receive_head == `POOL.receive_head);
-      assert (u_keep.unread == `POOL.unread);
-      assert (u_keep.arrived_before == `POOL.arrived_before);
-      assert (u_keep.requested_before == `POOL.requested_before);
-      assert (u_keep.role_send == `POOL.role_send && u_keep.role_receive == `POOL.role_receive);
-      assert (u_keep.arrival_age == `POOL.arrival_age && u_keep.receiving == `POOL.receiving);
-      assert (u_keep.grant_valid == `POOL.grant_valid && u_keep.grant_ring == `POOL.grant_ring);
-      assert (u_keep.armed == `POOL.armed);
-      assert (u_keep.send_active == `POOL.send_active);
-      assert (u_keep.receive_active == `POOL.receive_active);
+      assert (u_copy.credited == `POOL.credited && u_copy.queued == `POOL.queued);
+      assert (u_copy.filling == `POOL.filling && u_copy.waiting == `POOL.waiting);
+      assert (u_copy.sending == `POOL.sending && u_copy.receive_head == `POOL.receive_head);
+      assert (u_copy.unread == `POOL.unread);
+      assert (u_copy.arrived_before == `POOL.arrived_before);
+      assert (u_copy.requested_before == `POOL.requested_before);
+      assert (u_copy.role_send == `POOL.role_send && u_copy.role_receive == `POOL.role_receive);
+      assert (u_copy.arrival_age == `POOL.arrival_age && u_copy.receiving == `POOL.receiving);
+      assert (u_copy.grant_valid == `POOL.grant_valid && u_copy.grant_ring == `POOL.grant_ring);
+      assert (u_copy.armed == `POOL.armed);
+      assert (u_copy.send_active == `POOL.send_active);
+      assert (u_copy.receive_active == `POOL.receive_active);
       for (int ring = 0; ring < RINGS; ring++) begin
         if (`POOL.send_active[ring]) begin
-          assert (u_keep.send_buffer_ring[ring] == `POOL.send_buffer_ring[ring]);
+          assert (u_copy.send_buffer_ring[ring] == `POOL.send_buffer_ring[ring]);
         end
         if (`POOL.receive_active[ring]) begin
-          assert (u_keep.receive_buffer[ring] == `POOL.receive_buffer[ring]);
+          assert (u_copy.receive_buffer[ring] == `POOL.receive_buffer[ring]);
         end
       end
     end
@@ -125,9 +129,9 @@ module rib_pool_miter
   for (genvar buffer = 0; buffer < LINE_BUFFERS; buffer++) begin : g_rows
     always_comb begin
       if (checking) begin
-        assert (u_keep.g_buffer[buffer].u_line_buffer.read_row
+        assert (u_copy.g_buffer[buffer].u_line_buffer.read_row
                 == `POOL.g_buffer[buffer].u_line_buffer.read_row);
-        assert (u_keep.g_buffer[buffer].u_line_buffer.write_row
+        assert (u_copy.g_buffer[buffer].u_line_buffer.write_row
                 == `POOL.g_buffer[buffer].u_line_buffer.write_row);
       end
     end
@@ -136,3 +140,4 @@ module rib_pool_miter
 endmodule
 
 `undef POOL
+`undef POOL_COPY

@@ -25,6 +25,8 @@ test-rules:
 	$(MAKE) --no-print-directory rule-check-fails
 	$(MAKE) --no-print-directory proof-pool
 	$(MAKE) --no-print-directory proof-pool-fails
+	$(MAKE) --no-print-directory proof-survivor14
+	$(MAKE) --no-print-directory proof-survivor14-fails
 
 test-flow:
 	$(MAKE) --no-print-directory tile-place THREADS=$(THREADS)

@@ -51,8 +51,9 @@ rule-check:
 
 # Each fault is a copy of the RTL with one change that the sign-off command's benches do not see
 # (its mutant check's survivors, written by scripts/rule_faults.py); the rule checks must refuse
-# every one in the block's workload run or in the tile bench's first eight seeds. pool_keep is
-# there too but not in this list, because no run reaches the state it changes (README, Status).
+# every one in the block's workload run or in the tile bench's first eight seeds. pool_keep and
+# pool_closed_receive are there too but not in this list, because no run reaches the states they
+# change (README, Status).
 RULE_FAULT_DIR = $(SIM_DIR)/rule_faults
 RULE_FAULTS := pool_drain_count pool_origin_receive grant_ring_load row_clock
 # Two faults at a time, each built with two threads.

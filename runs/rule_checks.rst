@@ -2,8 +2,9 @@ Rule checks
 ===========
 
 The sign-off command's mutant check leaves survivors that its benches do not catch: two in the
-tile (runs tile-s4 and tile-s5) and three at the top (runs top-s7 and top-s8, the same three). Its benches may not
-reach inside the design, and at the ports these survivors change only when a credit or an offer
+tile (runs tile-s4 and tile-s5) and three at the top (runs top-s7 and top-s8, the same three) on
+the RTL of release 1.0, and one in the tile on the mended RTL (survivor 14 of runs tile-s11 and
+tile-s12, last section). Its benches may not reach inside the design, and at the ports these survivors change only when a credit or an offer
 goes out, or nothing at all. The project answers them with checks bound into the RTL
 (tb/rule_checks.sv), run by ``make rule-check`` and refused faults by ``make rule-check-fails``.
 Neither is part of the sign-off command's benches, so its mutant counts do not change.
@@ -266,3 +267,81 @@ What the proof leaves open
 Within these limits the state that pool_keep changes is never reached, and the mutant is
 equivalent to the original RTL, so no test can catch it. The sign-off command's mutant check
 still counts it as a survivor, and its figures do not change.
+
+Survivor tile 14 (pool_closed_receive), not refused
+---------------------------------------------------
+
+``recent | from_receive`` stuck at 1 in the set-aside decision of buffer 1 that is used when buffer
+0 is given to the element in the same cycle, in the allocation for a cycle whose drain loads. The
+mutant check drew this one expansion of ``takes_receive``, and scripts/rule_faults.py writes it
+as ``pool_closed_receive``. The fault sets buffer 1 aside where the pool keeps it free. That needs
+all of these in one cycle:
+
+* the drain loads and one or two buffers are receiving after the cycle
+* the element's slot is open and buffer 0 is free after the cycle and is given, with no refill
+* buffer 1 is free after the cycle and did not last receive
+* at most one buffer is credited and no line has arrived in the last 32 cycles
+
+The send port claims every offer in the next cycle and holds the claim until beat 0 is written,
+so an open slot seldom meets two free buffers. We did not write a full argument by hand, and the
+proof below is the only support for the result.
+
+Run proof-s14 (``make proof-survivor14``, this commit's RTL, 34 s on one thread)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+formal/pool_closed.sby runs the miter of formal/rib_pool_miter.sv against the
+``pool_closed_receive`` copy, with the tile harness, the ring assumption and every invariant of
+proof-pool on the original pool. The miter also asserts ``allocation_equal`` (the copy's
+``set_aside`` equals the pool's in every cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Task
+     - Mode
+     - Depth
+     - Engine
+     - Time
+     - Verdict
+   * - ``proof-survivor14``
+     - miter
+     - k-induction
+     - 2
+     - smtbmc, yices
+     - 34 s
+     - PASS (basecase and induction)
+   * - ``proof-survivor14-fails``
+     - fault
+     - BMC
+     - 24
+     - abc bmc3
+     - 85 s
+     - counterexample at step 18
+   * - ``proof-pool``, after the miter took the copy's module as a macro
+     - prove, reach, miter
+     - as above
+     - 2, 24, 2
+     - smtbmc, yices
+     - 24 s, 39 s, 40 s
+     - PASS
+
+.. code-block:: text
+
+   proof-survivor14: miter PASS in 34 s
+   proof-survivor14-fails: counterexample found, rib_pool_miter.allocation_equal at rib_pool_miter.sv:96.7-96.71 step 18
+
+``proof-survivor14-fails`` moves the same change to the decision used when no lower buffer is given
+(``pool_open_receive``) and cuts the arrival window of both sides to 2 cycles, so the
+counterexample is short. The task runs the miter without the strengthening. In step 18 buffer 1 reads beat 7 of its line while the element holds a claim, and buffer 2 drains
+its beat 7 with the window closed. The pool sets buffer 2 aside again, and the copy sets buffer 1
+aside instead.
+
+No BMC from reset was run on the real site, because the induction covers every depth. Beyond
+step 18 the miter's BMC takes about a minute a step with yices. An ``abc pdr`` run of the miter
+without the strengthening had not finished after 7 minutes and was stopped.
+
+The limits listed for proof-pool hold here as well (one tile, ``LINE_BUFFERS`` = 4, the ring
+assumption, no scan shift). Within them the state that pool_closed_receive changes is never
+reached, and the mutant is equivalent to the original RTL, so no test can catch it. The sign-off
+command's mutant check still counts it as a survivor.

@@ -4,8 +4,8 @@
 The faults are the survivors of the sign-off command's mutant check, written as source edits in
 every instance of their module (the mutant check drew one instance each). Each changes logic that
 the sign-off benches do not tell apart at the ports. make rule-check-fails expects the rule checks of
-tb/rule_checks.sv to refuse every fault but pool_keep, whose state no run reaches
-(runs/rule_checks.rst). An edit that does not apply exactly once stops the script.
+tb/rule_checks.sv to refuse every fault but pool_keep and pool_closed_receive, whose states no run
+reaches (runs/rule_checks.rst). An edit that does not apply exactly once stops the script.
 """
 import re
 import shutil
@@ -55,6 +55,33 @@ def pool_keep(text):
         "assign {set_aside_stay, offer_stay} = allocate(", "assign {set_aside_stay, offer_stay} = allocate_fault(")
 
 
+def receive_stuck(text, form, slot):
+    """'recent | from_receive' stuck at 1 in one set-aside decision of buffer 1, drain allocation only."""
+    decision = function(text, "takes_receive")
+    decision_fault = once(decision.replace("takes_receive(", "takes_receive_fault(", 1),
+                          "spare & (recent | from_receive));", "spare & 1'b1);", "takes_receive_fault")
+    allocate = function(text, "allocate")
+    allocate_fault = once(allocate.replace("allocate(", "allocate_fault(", 1),
+                          f"receive_{form}[buffer] = takes_receive(",
+                          f"receive_{form}[buffer] = (buffer == 1) ? takes_receive_fault(receive_count, {slot},"
+                          " from_send[buffer], from_receive[buffer], recent, spare) : takes_receive(",
+                          f"{form} decision")
+    text = once(text, allocate, allocate + "\n" + decision_fault + "\n" + allocate_fault, "allocate")
+    return once(text, "assign {set_aside_drain, offer_drain} = allocate(",
+                "assign {set_aside_drain, offer_drain} = allocate_fault(", "allocation instance")
+
+
+def pool_closed_receive(text):
+    # The decision taken after a lower free buffer was given, so with the slot closed.
+    return receive_stuck(text, "closed", "1'b0")
+
+
+def pool_open_receive(text):
+    # The same change in the decision taken when no lower buffer was given. It is not a survivor.
+    # make proof-survivor14-fails uses it as a twin of pool_closed_receive whose state is reached.
+    return receive_stuck(text, "open", "open")
+
+
 def pool_origin_receive(text):
     # Bit 1 of send_state stuck at 0 in '~send_state' of origin_receive.
     return once(text, "assign origin_receive = receive_state | (~send_state & role_receive);",
@@ -78,6 +105,8 @@ def row_clock(text):
 FAULTS = {
     "pool_drain_count": ("rib_buffer_pool.sv", pool_drain_count),
     "pool_keep": ("rib_buffer_pool.sv", pool_keep),
+    "pool_closed_receive": ("rib_buffer_pool.sv", pool_closed_receive),
+    "pool_open_receive": ("rib_buffer_pool.sv", pool_open_receive),
     "pool_origin_receive": ("rib_buffer_pool.sv", pool_origin_receive),
     "grant_ring_load": ("rib_grant_loop.sv", grant_ring_load),
     "row_clock": ("rib_line_buffer.sv", row_clock),

@@ -129,9 +129,9 @@ Open items of release 1.0, each with its figure and cause at that release:
   level), because the port offsets scale by corner and no single reference pin holds all three
   corners within 1 ps (runs/handoff_sdc.rst). Each file gives its corner's sign-off WNS within
   0.01 ps.
-- The sign-off mutant check counts top survivor 29, which the k-induction proof shows equivalent
-  on one tile under the specification's rule for line arrival, not on the whole block
-  (runs/rule_checks.rst).
+- The sign-off mutant check counts top survivor 29 and tile survivor 14, which k-induction proofs
+  show equivalent on one tile under the specification's rule for line arrival, not on the whole
+  block (runs/rule_checks.rst).
 - The top's Liberty views are up to 4.6 ps optimistic in setup and 8.5 ps in hold at SS on some
   element inputs against flat timing (view-f2); the cause was not traced.
 
@@ -166,7 +166,7 @@ that a rebuild repeats them exactly.
 | `make handoff` | the hand-off set of both levels in `build/handoff/`, with SHA256SUMS |
 | `make bench`, `make xcheck` | the 12 testbench runs under Verilator, and the four-state Icarus run |
 | `make ecc-beats` | the one-tile bench with errors on consecutive beats at the four ring inputs |
-| `make rule-check`, `make proof-pool` | the rule checks bound into the RTL, and the buffer pool's k-induction proof |
+| `make rule-check`, `make proof-pool`, `make proof-survivor14` | the rule checks bound into the RTL, the buffer pool's k-induction proof, and its miter against tile survivor 14 |
 | `make model` | the reference model's cases and the Murphi models (not in CI) |
 | `make sizes`, `make block-picture` | the cells added between synthesis and the final netlist by cause, and the picture above |
 
