@@ -170,9 +170,10 @@ top-hold: top-eco
 	  -- "$(PYTHON) flow/common/layout_image.py --odb $(TOP_HOLD_RESULTS)/6_final.odb --png $(TOP_BUILD)/aucilla_rib_hold.png --width 500"
 	$(call top_status,hold ECO)
 
-# The routed top (base), its slew ECO (eco, the final top from run top-e3), or the hold ECO on that
-# (hold, the final top from run top-h1).
-TOP_FINAL_VARIANT ?= hold
+# The routed top (base), its slew ECO (eco), or the hold ECO on that (hold). The slew ECO's top
+# met hold at every corner in the sign-off slack check (+4.1 ps at FF, run top-q7), so it is the
+# final top and the hold ECO is left for a layout that misses hold.
+TOP_FINAL_VARIANT ?= eco
 TOP_FINAL_STAGE = $(if $(filter eco hold capped,$(TOP_FINAL_VARIANT)),$(TOP_FINAL_VARIANT),final)
 TOP_FINAL_RESULTS = $(TOP_BUILD)/results/asap7/aucilla_rib/$(TOP_FINAL_VARIANT)
 

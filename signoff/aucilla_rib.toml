@@ -5,12 +5,12 @@ design = "designs/aucilla_rib.json"
 # threads) had not ended after 60 minutes in run top-s7, which failed the check.
 patience = 6
 
-# The flow variant judged: hold (the hold ECO on the slew ECO, TOP_FINAL_VARIANT in mk/top.mk), eco
-# (the slew ECO on the routed top), base (the routed top) or capped (the detailed route stopped after
+# The flow variant judged: eco (the slew ECO on the routed top, TOP_FINAL_VARIANT in mk/top.mk), hold
+# (the hold ECO on the slew ECO), base (the routed top) or capped (the detailed route stopped after
 # a fixed number of passes); -D variant=NAME selects it. tile_variant names
 # the tile's final variant (TILE_FINAL_VARIANT in mk/tile.mk), whose GDS the top holds.
 [vars]
-variant = "hold"
+variant = "eco"
 tile_variant = "vt"
 
 [files]
