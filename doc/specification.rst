@@ -1063,10 +1063,11 @@ own cells, with the tile as a black box and the ORFS abc script, are about
 
 The estimates were counts of synthesized cells, while the requirement's
 placed total counts what the flow adds too. The planned sizes are therefore
-corrected to the measured ones below, from the release build (tile run tile-v8
-signed off as tile-s8; top run top-r13 with its ECOs top-e5 and top-h1), counted
-by ``make sizes`` without taps, fill and decap. The script names each added cell
-by the name that its tool gives it, and the top's count leaves the tiles out.
+corrected to the measured ones below (tile run tile-r11 with its timing ECO tile-e7
+and Vt swap tile-v9, signed off as tile-s12; top run top-r14 with its slew ECO
+top-e7), counted by ``make sizes`` without taps, fill and decap (run size-r2). The
+script names each added cell by the name that its tool gives it, and the top's
+count leaves the tiles out.
 
 .. list-table:: Planned and measured cells per level
    :header-rows: 1
@@ -1078,19 +1079,19 @@ by the name that its tool gives it, and the top's count leaves the tiles out.
      - Growth
    * - ``rib_tile`` (one copy)
      - 24,000
-     - 21,344
-     - 26,792
-     - +5,448 (+25.5%)
+     - 21,498
+     - 26,956
+     - +5,458 (+25.4%)
    * - ``aucilla_rib`` (the top's own cells)
      - 16,000
-     - 14,649
-     - 24,474
-     - +9,825 (+67.1%)
+     - 14,652
+     - 24,877
+     - +10,225 (+69.8%)
    * - block (eight tiles and the top)
      - 208,000
-     - 185,401
-     - 238,810
-     - +53,409 (+28.8%)
+     - 186,636
+     - 240,525
+     - +53,889 (+28.9%)
 
 .. list-table:: Growth from synthesis to the final netlist, by cause
    :header-rows: 1
@@ -1099,17 +1100,17 @@ by the name that its tool gives it, and the top's count leaves the tiles out.
      - ``rib_tile``
      - ``aucilla_rib``
    * - hold buffers in the flow's repair
-     - +2,142
-     - +5,684
+     - +2,087
+     - +6,179
    * - port buffers
      - +1,804
      - +3,495
    * - repeaters, resizer clones and repair buffers
-     - +1,938
-     - +696
+     - +1,885
+     - +580
    * - clock tree and root delay stages
      - +1,395
-     - +766
+     - +764
    * - scan link buffers and lockup latches
      - +12
      - +4
@@ -1117,24 +1118,26 @@ by the name that its tool gives it, and the top's count leaves the tiles out.
      - 0
      - +29
    * - synthesis buffers removed by the flow
-     - -1,889
-     - -850
-   * - hold buffers of the timing ECO (tile) and of the hold ECO (top)
-     - +46
-     - +1
+     - -2,013
+     - -826
+   * - hold buffers of the tile's timing ECO
+     - +288
+     - 0
    * - final
-     - 26,792
-     - 24,474
+     - 26,956
+     - 24,877
 
-Of the hold buffers in the final netlists, the tile has 889 after input ports
-(mostly the ring inputs, whose hold budget is the whole ring link), 419 before
-output ports, 294 on scan links and 586 on other paths; the top has 3,920 on
-scan links (its chains 32 and 33 and the links between tile chains), 58 after
-input ports and 1,707 on other paths. Hold buffers (tile 2,188, top 5,685) are
-the largest cause at both levels, then port buffers and, on the tile, repeaters.
-The corrected sizes are thus about 26,800 cells per tile, 24,500 in the top and
-238,800 placed in all, which replace the planned 24,000, 16,000 and 208,000. The
-function is unchanged: no logic was added or removed to meet a size.
+The top's slew ECO only changed the threshold voltage of 18 cells, so it adds
+none. Of the hold buffers in the final netlists, the tile has 1,085 after input
+ports (mostly the ring inputs, whose hold budget is the whole ring link), 414
+before output ports, 277 on scan links and 598 on other paths; the top has 3,569
+on scan links (its chains 32 and 33 and the links between tile chains), 1,383
+after input ports and 1,227 on other paths. Hold buffers (tile 2,374, top 6,179)
+are the largest cause at both levels, then port buffers and, on the tile,
+repeaters. The corrected sizes are thus about 27,000 cells per tile, 24,900 in
+the top and 240,500 placed in all, which replace the planned 24,000, 16,000 and
+208,000. The function is unchanged: no logic was added or removed to meet a
+size.
 
 LVT is the main flavour, SLVT is used on critical paths up to 32% of cells,
 and RVT may be used for hold buffers and leakage.

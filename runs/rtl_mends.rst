@@ -112,6 +112,9 @@ Checks on the mended RTL
   step passed`` in 1,911 s.
 * The tile's sign-off run tile-s10 left four mutants alive in the free-buffer logic. Checks added
   to runs starvation and back_to_back (commit 3bbf13d) catch three of them, each shown failing on
-  a hand-made copy of the mutated RTL. Survivor 14 needs a rare coincidence of free buffers and an
-  arrival-free element beat, and no case reaches it yet. The sign-off command has not yet been run
-  with the new checks.
+  a hand-made copy of the mutated RTL. The tile's sign-off run tile-s11 on that bench left only
+  survivor 14 (29 of 30 caught). Its drawn site is the decision for buffer 1 taken after buffer 0
+  is given to the element. Checks added to run back_to_back (commit d6f078b) fail on copies with
+  the same change at four other sites, and tile-s12 on that bench again left survivor 14. The
+  k-induction miter of proof-s14 shows that site never changes a decision on one tile
+  (`rule checks <rule_checks.rst>`_), so no bench can catch it.

@@ -836,6 +836,28 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 router violations
      - not recorded
      - `top route <top_route.rst>`_
+   * - tile-s11, tile-s12
+     - rib_tile
+     - 4
+     - sign-off of tile-v9 again after the bench gained checks (commits 3bbf13d and d6f078b): SIGNOFF PASS rib_tile, 27 passed both times; mutants 29 of 30 (survivor 14, shown equivalent by proof-s14)
+     - +14.9 (sign-off)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 4701.5
+     - `rule checks <rule_checks.rst>`_
+   * - top-e7, top-q7, top-h2
+     - aucilla_rib
+     - 4
+     - slew ECO with setup repair on top-r14 (18 Vt swaps, every net routed again); sign-off slack check PASS; the hold ECO on it (top-h2) stopped as not needed, and the ECO top made the final top
+     - +21.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.
