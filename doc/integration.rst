@@ -94,42 +94,43 @@ which also splits it into internal, switching and leakage power). Each copy's
 figure comes from its own activity in the workload bench run, which holds 10.29
 transfers on average and 11 at its peak against the 12 that the arbiter allows
 (the specification derives why), so these figures sit about 14% below the
-arbiter-limited peak. The table is run power-i3 (``make instance-power``) on the
-signed-off tile of the release build (tile-s8): the workload's activity of each
-copy on the final tile's netlist and SPEF at TT, the corner of the IR analysis.
-The end stops u_tile_0 and u_tile_7 do not stand out; u_tile_2 is the highest,
-and its activity is the one that the tile's own IR run takes.
+arbiter-limited peak. The table is run power-i5 (``make instance-power``) on the
+signed-off tile (tile-s12): the workload's activity of each copy on the final
+tile's netlist and SPEF at TT, the corner of the IR analysis. The copies lie
+within 0.33% of each other. u_tile_6 is the highest, 0.013 mW above u_tile_2,
+whose activity the tile's own power and IR runs take; the IR check of every
+instance scales each copy by its own figure.
 
-.. list-table:: Power per tile instance at the workload, TT (run power-i3)
+.. list-table:: Power per tile instance at the workload, TT (run power-i5)
    :header-rows: 1
 
    * - Instance
      - Power (mW)
      - At 1.25 times (mW)
    * - ``u_tile_0``
-     - 16.158
-     - 20.198
+     - 16.389
+     - 20.487
    * - ``u_tile_1``
-     - 16.133
-     - 20.166
+     - 16.375
+     - 20.469
    * - ``u_tile_2``
-     - 16.206
-     - 20.258
+     - 16.392
+     - 20.491
    * - ``u_tile_3``
-     - 16.137
-     - 20.171
+     - 16.369
+     - 20.461
    * - ``u_tile_4``
-     - 16.154
-     - 20.192
+     - 16.386
+     - 20.483
    * - ``u_tile_5``
-     - 16.138
-     - 20.173
+     - 16.361
+     - 20.451
    * - ``u_tile_6``
-     - 16.155
-     - 20.194
+     - 16.405
+     - 20.507
    * - ``u_tile_7``
-     - 16.128
-     - 20.160
+     - 16.352
+     - 20.439
 
 Resets
 ~~~~~~
@@ -183,7 +184,7 @@ the source of every file and the final database with its SHA-256. ``build/handof
 every file of both levels with its size, checksum and source, and each level's sign-off verdict.
 
 The hand-off writes only the grid descriptions (``make grid-description``). Every other view must
-already exist: ``make signoff`` builds both levels through their final variants (tile vt, top hold),
+already exist: ``make signoff`` builds both levels through their final variants (tile vt, top eco),
 the tile's and the top's views, the sign-off runs and the project's checks, and ``make handoff-sdc``
 writes the constraints. A level is refused, and nothing of it is copied, when any of its files is
 missing or older than its final database, because such a file was written from an earlier one, and
