@@ -173,9 +173,9 @@ run is ``make xcheck``.
        stop 7 to 1 and from stop 2 to 4 keep segment 0 or 2 busy on both cw
        rings whenever stop 0's entry is in the loop, so it is refused for
        ever.
-     - The eighth refusal in a row makes the stop urgent. The pre-select then
-       considers only it and the loop refuses every other entry until it is
-       granted.
+     - A head that has been ready for 31 cycles makes its stop urgent, in
+       turn with other such stops. The pre-select then considers only it and
+       the loop refuses every other entry until it is granted.
      - Review case "Starvation by two streams" (worst wait 70 cycles at 4
        buffers). Bench run starvation, which checks the wait of stop 0's lines
        against a bound.

@@ -540,8 +540,8 @@ Where requests meet
      - The pre-select skips the stop in the loop, so one entry is never
        granted twice or out of order.
    * - An urgent stop and another stop's entry in the loop
-     - The other entry is refused and does not count as a refusal of the
-       urgent stop.
+     - The other entry is refused and keeps its place at the head of its
+       queue.
    * - Two commands from different stops in one cycle
      - Both are queued. The order of their reflections is free, but it is the
        same at every stop, and each stop's own commands keep their order. A

@@ -196,11 +196,19 @@ The arbiter grants at most one transfer per cycle in two register stages.
   decremented, the source's queue head is removed and a grant with the ring
   index is registered towards the source tile.
 
+Each destination hands its credits to the stops waiting for it in turn. The
+stops whose queue head is a line to destination d are taken in stop order from
+d's credit-order pointer, and the first of them is first in d's credit order.
+The pointer is stop 0 after a ring reset, and a grant from stop s to d moves it
+to stop s+1. The stop whose entry is in the loop register stays first until the
+loop decides, so a refused entry keeps its place.
+
 A stop is eligible for the pre-select when all of these hold:
 
 * its queue is not empty,
 * it is not the stop whose entry is in the loop register,
-* no request is urgent, or it is the urgent stop,
+* it is the urgent stop, or, if no stop is urgent, its head is first in its
+  destination's credit order,
 * its direction's two rings together have a slot free next cycle beyond the
   one that the loop entry takes if it has the same direction, where a slot in
   its last held cycle counts as free,
@@ -209,12 +217,13 @@ A stop is eligible for the pre-select when all of these hold:
 
 The last two conditions are room filters. They pass over a request that the
 loop would refuse, which raises throughput, and they never let anything
-through that the loop itself would refuse. A head that a room filter passes
-over while the pointer moves past its stop has lost its turn, which counts as
-a refusal (see Urgency). The skip of the stop in the loop is required: its
-entry is still the queue head until the loop pops it, so taking it again would
-grant one line twice, and taking the second entry instead could grant it ahead
-of the first.
+through that the loop itself would refuse. Because only the first stop in a
+destination's credit order is offered, no other stop can take the credit that
+it waits for, and a request whose destination has no credit holds back no
+transfer to another destination. The skip of the stop in the loop is
+required: its entry is still the queue head until the loop pops it, so taking
+it again would grant one line twice, and taking the second entry instead could
+grant it ahead of the first.
 
 A refused entry is dropped from the loop register and stays at the head of its
 queue, to be pre-selected again later. Grants to one stop follow its request
@@ -231,51 +240,66 @@ Urgency
 
 A multi-hop request can be refused for ever while periodic streams keep
 taking its segments. For example, stop 0 wants stop 3 on cw while stop 7 sends
-to stop 1 and stop 2 to stop 4 on both cw rings. A request that a room filter
-passes over can also wait for ever, because the round robin moves past it
-whenever another stop is picked. For example, stops 1, 2 and 7 send to stop
-0 while stop 0 sends to stop 6. Whenever stop 0 has no credit, stop 0's own
-request is the only eligible one, and after its pick the pointer stands at
-stop 1, which takes the next credit. The arbiter therefore keeps a refusal
-count from 0 to 7 for each stop.
+to stop 1 and stop 2 to stop 4 on both cw rings. A request can also be passed
+over by the direction filter for as long as other stops keep its direction's
+slots full. The arbiter therefore counts how long each stop's head has been
+ready, and makes a stop that has waited too long urgent.
 
-* A grant to the stop sets its count to 0.
-* Each refusal of its loop entry adds 1, up to 7, in the cycle in which the
-  loop refuses it.
-* A lost turn also adds 1. The turn is lost in a cycle in which no stop is
-  urgent, the stop's head is passed over by a room filter and the pointer
-  moves past the stop, and it counts as a refusal in the next cycle.
-* A refusal at 7 (the eighth in a row) makes the stop urgent if no stop is
-  urgent. It is urgent from the cycle after that refusal, for the pre-select
-  and the loop alike. If several stops reach their eighth refusal in one
-  cycle, the loop entry becomes urgent, or else the lowest-numbered stop.
+* A head is ready in a cycle in which it is first in its destination's credit
+  order and its destination has a credit (credit count plus incoming credit
+  above zero).
+* Each stop has a wait count from 0 to 31. It rises by 1 at the end of each
+  cycle in which the stop's head is ready and not granted, stops at 31, and
+  returns to 0 when the stop is granted.
+* In a cycle in which no stop is urgent, the stops whose count is 31 and whose
+  head is ready and not granted are candidates. The first candidate at or after
+  the urgency pointer in stop order becomes urgent from the next cycle, and the
+  pointer moves to the stop after it. The urgency pointer is stop 0 after a
+  ring reset.
 * While a stop is urgent, the pre-select considers only that stop and the loop
-  refuses any other entry, so its segments and destination credit are held
-  for it. No turn is lost while a stop is urgent.
-* Urgency clears when the urgent stop is granted.
+  refuses any other entry, so its segments and destination credit are held for
+  it.
+* Urgency clears at the end of the cycle in which the urgent stop is granted,
+  so the next stop is urgent two cycles after that grant at the earliest.
 
-This bounds the wait of every request, refused or passed over:
+A candidate's head is first in its destination's credit order and has a
+credit, and while it is urgent no other line is granted, so an urgent stop
+never waits for a credit. A slow or stalled element therefore delays only the
+lines sent to it.
 
-* While no stop is urgent, the pointer moves by at least one stop per cycle,
-  so a waiting head is picked or passed over at least once in any eight
-  cycles. Each pick ends in a refusal or a grant in the next cycle. A request
-  is therefore urgent at most 65 cycles after it reaches the head of its
-  queue, not counting cycles in which another stop is urgent.
-* An urgent stop is granted at most 14 cycles after it becomes urgent if its
-  destination has a credit. The loop grants no other entry, every transfer
-  granted before can be granted over again 13 cycles later, and the stop is
-  in the loop at most two cycles after its room is back.
-* A stop at 7 becomes urgent at most 10 cycles after the urgent stop ahead of
-  it is granted, unless another stop becomes urgent first.
+This bounds the wait of every request:
 
-A request is therefore granted at most 79 cycles after it reaches the head of
-its queue, plus up to 24 cycles for each urgent period of another stop and any
-cycles in which an urgent stop waits for a credit. The reference model's
-starvation case (``model/README.rst``, Review cases) gives a worst wait of 70
-cycles at four buffers with this rule. In the testbench's shared destination
-case (stop 0 to stop 6, stops 1, 2 and 7 to stop 0, every element ready), the
-worst wait at the queue head is 60 cycles, and stops 1, 2 and 7 deliver 97, 97
-and 190 lines in 3,000 cycles.
+* After a request reaches the head of its queue, at most six lines of other
+  stops to its destination are granted before it. Each of them is granted at
+  most once before it, because a grant moves the credit-order pointer past the
+  granted stop, and a stop becomes urgent only while it is first in the credit
+  order.
+* An urgent stop is granted at most 14 cycles after the first cycle in which
+  it is urgent. The loop grants no other entry, every transfer granted before
+  can be granted over again 13 cycles later, and the stop is in the loop at
+  most two cycles after its room is back. The next stop can be urgent two
+  cycles after that grant, so one urgent period takes at most 16 cycles.
+* A ready head stays ready until it is granted, unless an urgent stop to the
+  same destination takes the credit. Its count is 31 after 31 ready cycles.
+  Every other stop becomes urgent at most once before it, because the urgency
+  pointer then moves past that stop, so at most seven urgent periods of 16
+  cycles come before its own. A request is therefore granted at most
+  31 + 7 x 16 + 15 = 158 cycles after the first cycle in which it is ready.
+* A line granted in cycle t frees its receive buffer in cycle t+12+h when the
+  element drains at full rate, and the credit of the buffer set aside again
+  reaches the loop two cycles later. With three buffers receiving, the first
+  freed buffer can go to the element, and the next is freed at most eight
+  cycles later. A destination that drains at full rate therefore has a credit
+  again at most 26 cycles after the grant that took its last credit.
+
+A request to a destination that drains at full rate is therefore granted at
+most 7 x (26 + 158) = 1,288 cycles after it reaches the head of its queue, and
+to any destination after at most six grants of other stops to it. These are
+worst cases that need every other stop to become urgent in turn while the
+request waits. In the testbench's shared destination case (stop 0 to stop 6,
+stops 1, 2 and 7 to stop 0, every element ready), the longest wait at the
+queue head is 28 cycles, and stops 1, 2 and 7 deliver 128 lines each in 3,000
+cycles.
 
 Direction and distance
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -560,9 +584,9 @@ second west flop.
 ``rst_n`` must be held low for at least 2 clk cycles.
 
 A ring reset alone clears the request queues, the loop register, the ring
-slots, the credits, the refusal counts and urgency, the concentrator and its
-table, the three traffic counters, the ECC counts, the inject arm outputs and
-the strobe detectors. Every line, command, reflection and snoop answer in
+slots, the credits, the credit-order pointers, the wait counts and urgency,
+the concentrator and its table, the three traffic counters, the ECC counts,
+the inject arm outputs and the strobe detectors. Every line, command, reflection and snoop answer in
 flight is dropped. The AXI domain keeps every register, COUNTER_CTRL.run
 included.
 

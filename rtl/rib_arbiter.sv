@@ -27,7 +27,8 @@ module rib_arbiter
   logic [3:0] loop_hold;
   logic [1:0] direction_room;
   logic [STOPS-1:0] credit_room;
-  logic [STOPS-1:0] passed;
+  logic [STOPS-1:0] credit_available;
+  logic [STOPS-1:0] ready;
 
   // SPINE INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -66,13 +67,15 @@ module rib_arbiter
     .urgent         (urgent),
     .direction_room (direction_room),
     .credit_room    (credit_room),
+    .credit_available (credit_available),
+    .pop            (pop),
     .loop_valid     (loop_valid),
     .loop_source    (loop_source),
     .loop_dest      (loop_dest),
     .loop_ccw       (loop_ccw),
     .loop_mask      (loop_mask),
     .loop_hold      (loop_hold),
-    .passed         (passed)
+    .ready          (ready)
   );
 
   // GRANT LOOP
@@ -86,14 +89,15 @@ module rib_arbiter
     .loop_mask      (loop_mask),
     .loop_hold      (loop_hold),
     .credit_in      (credit_in_q),
-    .passed         (passed),
+    .ready          (ready),
     .pop            (pop),
     .urgent         (urgent),
     .grant_valid    (spine_grant_valid),
     .grant_ring     (spine_grant_ring),
     .held_transfers (held_transfers),
     .direction_room (direction_room),
-    .credit_room    (credit_room)
+    .credit_room    (credit_room),
+    .credit_available (credit_available)
   );
 
 endmodule

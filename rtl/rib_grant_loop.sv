@@ -11,38 +11,41 @@ module rib_grant_loop
   input  logic [STOPS-1:0]        loop_mask,
   input  logic [3:0]              loop_hold,
   input  logic [STOPS-1:0]        credit_in,        // registered credit pulses
-  input  logic [STOPS-1:0]        passed,           // heads passed over by a room filter, counted as refused
+  input  logic [STOPS-1:0]        ready,            // heads first in credit order whose destination has a credit
   output logic [STOPS-1:0]        pop,
   output logic [STOPS-1:0]        urgent,           // one-hot, zero when no request is urgent
   output logic [STOPS-1:0]        grant_valid,
   output logic [STOPS-1:0][1:0]   grant_ring,
   output logic [3:0]              held_transfers,   // transfers holding segments in the previous cycle
   output logic [1:0]              direction_room,   // cw, ccw: a slot is expected free next cycle
-  output logic [STOPS-1:0]        credit_room       // a credit is expected next cycle
+  output logic [STOPS-1:0]        credit_room,      // a credit is expected next cycle
+  output logic [STOPS-1:0]        credit_available  // a credit is there this cycle
 );
 
   localparam int CREDIT_W = (LINE_BUFFERS > 2) ? 2 : 1;
-  localparam int REFUSAL_LIMIT = 8;
+  localparam int WAIT_W = 5;
+  localparam int WAIT_LIMIT = 31;        // cycles ready before a stop can become urgent
 
   logic [RINGS-1:0][MAX_PER_RING-1:0] slot_valid_q;
   logic [RINGS-1:0][MAX_PER_RING-1:0][STOPS-1:0] slot_mask_q;
   logic [RINGS-1:0][MAX_PER_RING-1:0][3:0] slot_timer_q;
   logic [STOPS-1:0][CREDIT_W-1:0] credit_q;
-  logic [STOPS-1:0][2:0] refusal_q;
+  logic [STOPS-1:0][WAIT_W-1:0] wait_q;
+  logic [STOPS-1:0] urgent_order_q;      // stops at or after the urgency pointer
 
   logic [RINGS-1:0][STOPS-1:0] busy;
   logic [RINGS-1:0] ring_free;
   logic [RINGS-1:0][MAX_PER_RING-1:0] free_slot;
-  logic [STOPS-1:0] credit_available;
-  logic [STOPS-1:0] refusal_at_limit;
-  logic [STOPS-1:0] passed_at_limit;
-  logic [STOPS-1:0] passed_urgent;
+  logic [STOPS-1:0] waited;
+  logic [STOPS-1:0] next_upper;
+  logic [STOPS-1:0] next_candidates;
+  logic [STOPS-1:0] next_urgent;
+  logic [STOPS-1:0] after_next;
   logic first_free;
   logic second_free;
   logic credit_ok;
   logic blocked;
   logic grant;
-  logic refused;
   logic use_second;
   logic [RINGS-1:0] ring_grant;
   logic [3:0] active_count;
@@ -62,7 +65,6 @@ module rib_grant_loop
 
   for (genvar stop = 0; stop < STOPS; stop++) begin : g_stop_state
     assign credit_available[stop] = (credit_q[stop] != '0) || credit_in[stop];
-    assign refusal_at_limit[stop] = (refusal_q[stop] == 3'(REFUSAL_LIMIT - 1));
   end
 
   // ROOM EXPECTED NEXT CYCLE, FOR THE PRE-SELECT
@@ -94,7 +96,6 @@ module rib_grant_loop
   assign credit_ok = ((loop_dest & credit_available) != '0);
   assign blocked = (urgent != '0) && ((urgent & loop_source) == '0);
   assign grant = loop_valid && credit_ok && (first_free || second_free) && !blocked;
-  assign refused = loop_valid && !grant;
   assign use_second = !first_free;
 
   for (genvar ring = 0; ring < RINGS; ring++) begin : g_ring_grant
@@ -147,31 +148,54 @@ module rib_grant_loop
     end
   end
 
-  // REFUSALS AND URGENCY
+  // WAIT COUNTS AND URGENCY
+  // A stop's wait count rises in each cycle in which its head is ready and not granted, and
+  // returns to 0 when the head is granted.
   always_ff @(posedge clk) begin
     for (int stop = 0; stop < STOPS; stop++) begin
       if (!rst_n) begin
-        refusal_q[stop] <= '0;
-      end else if (grant && loop_source[stop]) begin
-        refusal_q[stop] <= '0;
-      end else if (((refused && loop_source[stop]) || passed[stop]) && !refusal_at_limit[stop]) begin
-        refusal_q[stop] <= refusal_q[stop] + 3'd1;
+        wait_q[stop] <= '0;
+      end else if (pop[stop]) begin
+        wait_q[stop] <= '0;
+      end else if (ready[stop] && (wait_q[stop] != WAIT_W'(WAIT_LIMIT))) begin
+        wait_q[stop] <= wait_q[stop] + WAIT_W'(1);
       end
     end
   end
 
-  // A stop passed over at its limit becomes urgent like a refused one, after the loop entry and
-  // then by lowest number. It can take over in the cycle in which the urgent stop is granted.
-  assign passed_at_limit = passed & refusal_at_limit;
-  assign passed_urgent = passed_at_limit & (~passed_at_limit + STOPS'(1));
+  // In a cycle in which no stop is urgent, the first stop at or after the urgency pointer whose
+  // count is at the limit, whose head is ready and not granted becomes urgent in the next cycle,
+  // and the pointer moves to the stop after it. A ready head holds its destination's credit, so an
+  // urgent stop never waits for a credit. Urgency clears when the urgent stop is granted.
+  for (genvar stop = 0; stop < STOPS; stop++) begin : g_waited
+    assign waited[stop] = ready[stop] && !pop[stop] && (wait_q[stop] == WAIT_W'(WAIT_LIMIT));
+  end
+
+  assign next_upper = waited & urgent_order_q;
+  assign next_candidates = (next_upper != '0) ? next_upper : waited;
+  assign next_urgent = next_candidates & (~next_candidates + STOPS'(1));
+
+  always_comb begin
+    after_next = '0;
+    for (int stop = 1; stop < STOPS; stop++) begin
+      after_next[stop] = after_next[stop-1] | next_urgent[stop-1];
+    end
+    if (next_urgent[STOPS-1]) begin
+      after_next = '1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       urgent <= '0;
-    end else if (refused && (urgent == '0) && ((refusal_at_limit & loop_source) != '0)) begin
-      urgent <= loop_source;
-    end else if (grant || (urgent == '0)) begin
-      urgent <= passed_urgent;
+      urgent_order_q <= '1;
+    end else if (urgent != '0) begin
+      if ((pop & urgent) != '0) begin
+        urgent <= '0;
+      end
+    end else if (next_urgent != '0) begin
+      urgent <= next_urgent;
+      urgent_order_q <= after_next;
     end
   end
 

@@ -9,18 +9,23 @@ module rib_preselect
   input  logic [STOPS-1:0]             urgent,        // one-hot, zero when no request is urgent
   input  logic [1:0]                   direction_room,
   input  logic [STOPS-1:0]             credit_room,
+  input  logic [STOPS-1:0]             credit_available,
+  input  logic [STOPS-1:0]             pop,
   output logic                         loop_valid,
   output logic [STOPS-1:0]             loop_source,   // one-hot
   output logic [STOPS-1:0]             loop_dest,     // one-hot
   output logic                         loop_ccw,
   output logic [STOPS-1:0]             loop_mask,     // segments held
   output logic [3:0]                   loop_hold,     // cycles held after the grant cycle
-  output logic [STOPS-1:0]             passed         // heads passed over by a room filter in the previous cycle
+  output logic [STOPS-1:0]             ready          // heads first in credit order whose destination has a credit
 );
 
   logic [STOPS-1:0] eligible;
   logic [STOPS-1:0] pick;
-  logic [STOPS-1:0] swept;
+  logic [STOPS-1:0] first;
+  logic [STOPS-1:0] after_pop;
+  logic [STOPS-1:0][STOPS-1:0] order_q;   // per destination: sources at or after its credit-order pointer
+  logic [STOPS-1:0][STOPS-1:0] first_of;  // per destination: its first waiting source, one-hot
   logic [DEST_W-1:0] pick_index;
   logic [STOPS-1:0] path_ccw;
   logic [STOPS-1:0][STOPS-1:0] path_mask;
@@ -57,13 +62,63 @@ module rib_preselect
     end
   end
 
+  // CREDIT ORDER
+  // Each destination's credits go to its waiting sources in stop order, from the stop after the
+  // last source granted to it. Only the first of them is offered to the pre-select, so no other
+  // source can take the credit that it waits for. The stop in the loop register stays first.
+  for (genvar dest = 0; dest < STOPS; dest++) begin : g_order
+    logic [STOPS-1:0] waiting;
+    logic [STOPS-1:0] upper;
+    logic [STOPS-1:0] candidates;
+
+    for (genvar stop = 0; stop < STOPS; stop++) begin : g_waiting
+      assign waiting[stop] = head_valid[stop] && (head_dest[stop] == DEST_W'(dest));
+    end
+
+    assign upper = waiting & order_q[dest];
+    assign candidates = (upper != '0) ? upper : waiting;
+    assign first_of[dest] = candidates & (~candidates + STOPS'(1));
+  end
+
+  always_comb begin
+    first = '0;
+    for (int dest = 0; dest < STOPS; dest++) begin
+      first = first | first_of[dest];
+    end
+  end
+
+  always_comb begin
+    after_pop = '0;
+    for (int stop = 1; stop < STOPS; stop++) begin
+      after_pop[stop] = after_pop[stop-1] | pop[stop-1];
+    end
+    if (pop[STOPS-1]) begin
+      after_pop = '1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int dest = 0; dest < STOPS; dest++) begin
+      if (!rst_n) begin
+        order_q[dest] <= '1;
+      end else if ((pop != '0) && loop_dest[dest]) begin
+        order_q[dest] <= after_pop;
+      end
+    end
+  end
+
+  for (genvar stop = 0; stop < STOPS; stop++) begin : g_ready
+    assign ready[stop] = first[stop] && credit_available[head_dest[stop]];
+  end
+
   // CHOICE
   // The stop whose entry is in the loop register is always skipped, because that entry
   // is still its queue head until the loop pops it at the end of this cycle.
   // Heads whose direction or destination is expected to be full are passed over this cycle.
-  assign eligible = head_valid & path_room & ~loop_source & ((urgent == '0) ? {STOPS{1'b1}} : urgent);
+  // While a stop is urgent only its head is considered, whatever the credit order.
+  assign eligible = head_valid & path_room & ~loop_source & ((urgent == '0) ? first : urgent);
 
-  // The pointer also steps on a cycle without a pick, so it sweeps every stop within eight cycles.
+  // The pointer also steps on a cycle without a pick, so it reaches every stop within eight cycles.
   rib_round_robin #(
     .WIDTH     (STOPS),
     .INDEX_W   (DEST_W),
@@ -74,7 +129,7 @@ module rib_preselect
     .request    (eligible),
     .pick       (pick),
     .pick_index (pick_index),
-    .swept      (swept)
+    .swept      ()
   );
 
   // LOOP REGISTER
@@ -85,17 +140,6 @@ module rib_preselect
     end else begin
       loop_valid <= (eligible != '0);
       loop_source <= pick;
-    end
-  end
-
-  // PASSED OVER
-  // A head that the pointer sweeps while a room filter holds it back loses its turn, and the
-  // loop counts that as a refusal one cycle later. Nothing is counted while a stop is urgent.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      passed <= '0;
-    end else begin
-      passed <= (urgent == '0) ? (swept & head_valid & ~loop_source & ~path_room) : '0;
     end
   end
 

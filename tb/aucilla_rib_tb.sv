@@ -12,13 +12,13 @@ module aucilla_rib_tb;
   localparam int REFLECT_LIMIT = 8;
   localparam int REFLECT_UNLOADED = 6;
   localparam int SNOOP_TABLE = 16;
-  localparam int REFUSAL_LIMIT = 8;
-  localparam int URGENT_BOUND = 120;       // 8 refusals of 8 stops, a 14-cycle release, the schedule and 8 beats
+  localparam int WAIT_LIMIT = 31;          // ready cycles before a stop can become urgent
+  localparam int URGENT_BOUND = 180;       // last beat to ready 4, ready to grant 158, grant to last beat out 18
   localparam int REQUEST_TO_GRANT = 5;     // last beat accepted to the earliest grant
-  localparam int GRANT_BOUND = 151;        // queue head to grant: 79, and one urgent period of 24 per other sender
+  localparam int GRANT_BOUND = 1288;       // queue head to grant at a full-rate destination: 7 x (26 + 158)
   localparam int SHARED_CYCLES = 3000;
-  localparam int SHARED_DELIVERED[STOPS] = '{0, 97, 97, 0, 0, 0, 0, 190};   // at four line buffers
-  localparam int SHARED_WORST_WAIT = 60;
+  localparam int SHARED_DELIVERED[STOPS] = '{0, 128, 128, 0, 0, 0, 0, 128};   // at four line buffers
+  localparam int SHARED_WORST_WAIT = 28;
   localparam int ROUND_ROBIN_SLACK = 4;    // cycles lost to one other eligible stop
   localparam real SHARE_TOLERANCE = 0.03;  // bench against design counters, relative
   localparam int FULL_RATE_SLACK = 2;      // cycles
@@ -2708,10 +2708,9 @@ module aucilla_rib_tb;
   // Stop r wants stop r+3 on cw while r+7 streams to r+1 and r+2 to r+4, each at one line per
   // 8 cycles. The streams alternate between the two cw rings, and when their grants on one ring
   // are 4 to 12 cycles apart (mod 16), segments r and r+2 are never free together, so plain round
-  // robin never grants the waiting line. It is granted only once urgent, after 8 refusals, which
-  // come at least two cycles apart because the pre-select skips the stop in the loop. The bench
-  // replays the streams' rings from their grants, and checks that lower bound only when no ring
-  // was open in those first 16 cycles.
+  // robin never grants the waiting line. It is granted only once urgent, which its wait count
+  // allows after 31 ready cycles. The bench replays the streams' rings from their grants, and
+  // checks that lower bound only when no ring was open in those first 32 cycles.
   task automatic starved_line(input int stop, input int gap);
     int upstream;
     int downstream;
@@ -2761,18 +2760,18 @@ module aucilla_rib_tb;
       @(negedge clk);
     end
     grant = last_grant[stop] - last_sent_cycle[stop];
-    open_cycles = ring_open_cycles(upstream, downstream, last_sent_cycle[stop] + request_to_grant, 2 * REFUSAL_LIMIT);
+    open_cycles = ring_open_cycles(upstream, downstream, last_sent_cycle[stop] + request_to_grant, WAIT_LIMIT + 1);
     if (trace) begin
       $display("trace: grants of %0d: %p, of %0d: %p", upstream, grant_log[upstream], downstream, grant_log[downstream]);
     end
     $display("starvation: stop %0d to %0d delivered %0d cycles after its last beat, granted %0d cycles after it (%0d alone), %0d cycles with a ring open in the first %0d",
-             stop, (stop + 3) % STOPS, watched_latency, grant, request_to_grant, open_cycles, 2 * REFUSAL_LIMIT);
+             stop, (stop + 3) % STOPS, watched_latency, grant, request_to_grant, open_cycles, WAIT_LIMIT + 1);
     if (watched_latency < 0 || watched_latency > URGENT_BOUND) begin
       check_failed($sformatf("line from stop %0d to stop %0d beside two streams took %0d cycles, bound %0d", stop,
                              (stop + 3) % STOPS, watched_latency, URGENT_BOUND));
-    end else if (open_cycles == 0 && grant < request_to_grant + 2 * (REFUSAL_LIMIT - 1) + 2) begin
-      check_failed($sformatf("line from stop %0d granted %0d cycles after its request, before %0d refusals could make it urgent",
-                             stop, grant - request_to_grant, REFUSAL_LIMIT));
+    end else if (open_cycles == 0 && grant < request_to_grant + WAIT_LIMIT + 1) begin
+      check_failed($sformatf("line from stop %0d granted %0d cycles after its request, before %0d ready cycles could make it urgent",
+                             stop, grant - request_to_grant, WAIT_LIMIT));
     end
 
     // the streams go on beside it
@@ -2789,10 +2788,10 @@ module aucilla_rib_tb;
   endtask
 
   // Two lines hold segment v on both cw rings for at most 12 cycles, and a line from stop v to
-  // v+2 is refused in between. A request is refused at most every other cycle, so it cannot
-  // reach the eighth refusal that makes it urgent, and a one-hop line from stop v+4 to v+5 on a
-  // free segment must be granted as if alone. Each round starts one cycle later than the last,
-  // so the refusals fall on every phase of an eight-cycle count.
+  // v+2 is refused in between. It is ready for far fewer than the 31 cycles that make a stop
+  // urgent, so a one-hop line from stop v+4 to v+5 on a free segment must be granted as if
+  // alone. Each round starts one cycle later than the last, so the refusals fall on every phase
+  // of the pre-select's pointer.
   task automatic short_refusals(input int victim);
     int bystander;
     int waited;
