@@ -279,12 +279,15 @@ This bounds the wait of every request:
   can be granted over again 13 cycles later, and the stop is in the loop at
   most two cycles after its room is back. The next stop can be urgent two
   cycles after that grant, so one urgent period takes at most 16 cycles.
-* A ready head stays ready until it is granted, unless an urgent stop to the
-  same destination takes the credit. Its count is 31 after 31 ready cycles.
-  Every other stop becomes urgent at most once before it, because the urgency
-  pointer then moves past that stop, so at most seven urgent periods of 16
-  cycles come before its own. A request is therefore granted at most
-  31 + 7 x 16 + 15 = 158 cycles after the first cycle in which it is ready.
+* A ready head stays ready until it is granted, unless another stop is
+  granted to the same destination first (an urgent stop, or a stop whose line
+  reached its queue head between the credit-order pointer and this one). Its
+  count is 31 after 31 ready cycles. Every other stop becomes urgent at most
+  once before it, because the urgency pointer then moves past that stop, so at
+  most seven urgent periods of 16 cycles come before its own. A request is
+  therefore granted at most 31 + 7 x 16 + 15 = 158 cycles after the first
+  cycle in which it is ready since the last grant of another stop to its
+  destination.
 * A line granted in cycle t frees its receive buffer in cycle t+12+h when the
   element drains at full rate, and the credit of the buffer set aside again
   reaches the loop two cycles later. With three buffers receiving, the first
@@ -299,7 +302,8 @@ worst cases that need every other stop to become urgent in turn while the
 request waits. In the testbench's shared destination case (stop 0 to stop 6,
 stops 1, 2 and 7 to stop 0, every element ready), the longest wait at the
 queue head is 28 cycles, and stops 1, 2 and 7 deliver 128 lines each in 3,000
-cycles.
+cycles. When the seven other stops stream to stop 2, each delivers 68 or 69
+lines in 4,000 cycles, and the longest wait at the queue head is 57 cycles.
 
 Direction and distance
 ~~~~~~~~~~~~~~~~~~~~~~

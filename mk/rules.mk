@@ -1,8 +1,9 @@
 # RULE CHECKS
-# tb/rule_checks.sv binds three checks into the RTL: the free-buffer rule in every buffer pool, the
-# row clock edges in every line buffer and the grant ring register of the arbiter. They run under
-# two benches: the block's own bench (tb/aucilla_rib_tb.sv, the traffic runs) and a random bench of
-# one tile (tb/pool_rule_tb.sv, RULE_POOL_SEEDS seeds of 20,000 cycles and its directed trials).
+# tb/rule_checks.sv binds four checks into the RTL: the free-buffer rule in every buffer pool, the
+# row clock edges in every line buffer, and the grant ring register and wait bounds of the
+# arbiter. They run under two benches: the block's own bench (tb/aucilla_rib_tb.sv, the traffic
+# runs) and a random bench of one tile (tb/pool_rule_tb.sv, RULE_POOL_SEEDS seeds of 20,000 cycles
+# and its directed trials).
 # A run passes when its bench passes, every bound check printed its summary, each expected kind
 # compared something, and none found a mismatch (scripts/rule_summary.py). Neither bench is one of
 # the sign-off command's benches, which may not reach inside the design.
@@ -14,7 +15,7 @@ RULE_SEED ?= 1
 RULE_BUILD_JOBS ?= 4
 RULE_VERILATOR = verilator --binary --timing -j $(RULE_BUILD_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -DFUNCTIONAL --x-initial unique --x-assign unique
-RULE_POOL_EXPECT := --expect free-buffer=1,row-clock=4,grant-ring=0
+RULE_POOL_EXPECT := --expect free-buffer=1,row-clock=4,grant-ring=0,wait-bound=0
 
 .PHONY: rule-check
 rule-check:
@@ -49,13 +50,16 @@ rule-check:
 	failed=$$((failed + pool_failed)); \
 	if [ $$failed -eq 0 ]; then echo "RULE CHECK PASS"; else echo "RULE CHECK FAIL: $$failed of the runs"; exit 1; fi
 
-# Each fault is a copy of the RTL with one change that the sign-off command's benches do not see
-# (its mutant check's survivors, written by scripts/rule_faults.py); the rule checks must refuse
-# every one in the block's workload run or in the tile bench's first eight seeds. pool_keep and
-# pool_closed_receive are there too but not in this list, because no run reaches the states they
-# change (README, Status).
+# Each fault is a copy of the RTL with one change, written by scripts/rule_faults.py, and the rule
+# checks must refuse every one. The first four are survivors of the sign-off command's mutant check,
+# refused in the block's workload run or in the tile bench's first eight seeds. The arbiter's two
+# run in the starvation run, where several stops share a destination and a stop becomes urgent.
+# pool_keep and pool_closed_receive are there too but not in this list, because no run reaches the
+# states they change (README, Status).
 RULE_FAULT_DIR = $(SIM_DIR)/rule_faults
-RULE_FAULTS := pool_drain_count pool_origin_receive grant_ring_load row_clock
+RULE_FAULTS := pool_drain_count pool_origin_receive grant_ring_load row_clock credit_order urgency_off
+RULE_FAULT_RUN_credit_order := starvation
+RULE_FAULT_RUN_urgency_off := starvation
 # Two faults at a time, each built with two threads.
 RULE_JOBS ?= 2
 
@@ -68,7 +72,7 @@ rule-check-fails:
 rule-fault-%:
 	@dir=$(RULE_FAULT_DIR)/$*; rm -rf $$dir; \
 	$(PYTHON) scripts/rule_faults.py $* rtl $$dir/rtl > /dev/null || exit 2; \
-	$(MAKE) --no-print-directory rule-check SIM_DIR=$$dir RULE_RUNS=workload RULE_BUILD_JOBS=2 \
+	$(MAKE) --no-print-directory rule-check SIM_DIR=$$dir RULE_RUNS=$(or $(RULE_FAULT_RUN_$*),workload) RULE_BUILD_JOBS=2 \
 	  RULE_POOL_SEEDS="1 2 3 4 5 6 7 8" RULE_RTL="$(addprefix $$dir/rtl/,$(notdir $(SIM_RTL)))" > $$dir/make.log 2>&1; \
 	first=$$(grep -h -m 1 '^RULE CHECK MISMATCH' $$dir/rules/block/runs/*.log $$dir/rules/pool/runs/*.log 2>/dev/null | head -n 1); \
 	if grep -q '^RULE CHECK FAIL' $$dir/make.log && [ -n "$$first" ]; then \

@@ -102,6 +102,17 @@ def row_clock(text):
                 "row gate clock")
 
 
+def credit_order(text):
+    # Every destination's credit-order pointer held at stop 0.
+    return once(text, "      end else if ((pop != '0) && loop_dest[dest]) begin\n        order_q[dest] <= after_pop;",
+                "      end else if ((pop != '0) && loop_dest[dest]) begin\n        order_q[dest] <= '1;", "credit order")
+
+
+def urgency_off(text):
+    # No stop ever becomes urgent.
+    return once(text, "assign waited[stop] = ready[stop] && !pop[stop] && (wait_q[stop] == WAIT_W'(WAIT_LIMIT));",
+                "assign waited[stop] = 1'b0;", "urgency off")
+
 FAULTS = {
     "pool_drain_count": ("rib_buffer_pool.sv", pool_drain_count),
     "pool_keep": ("rib_buffer_pool.sv", pool_keep),
@@ -110,6 +121,8 @@ FAULTS = {
     "pool_origin_receive": ("rib_buffer_pool.sv", pool_origin_receive),
     "grant_ring_load": ("rib_grant_loop.sv", grant_ring_load),
     "row_clock": ("rib_line_buffer.sv", row_clock),
+    "credit_order": ("rib_preselect.sv", credit_order),
+    "urgency_off": ("rib_grant_loop.sv", urgency_off),
 }
 
 

@@ -10,14 +10,16 @@ the run.
 import re
 import sys
 
-EXPECTED = {"free-buffer": 8, "row-clock": 32, "grant-ring": 1}
-USAGE = "usage: rule_summary.py [--expect free-buffer=N,row-clock=N,grant-ring=N] RUN EXIT_CODE LOG"
+EXPECTED = {"free-buffer": 8, "row-clock": 32, "grant-ring": 1, "wait-bound": 1}
+USAGE = "usage: rule_summary.py [--expect free-buffer=N,row-clock=N,grant-ring=N,wait-bound=N] RUN EXIT_CODE LOG"
 SUMMARY = {
     "free-buffer": re.compile(r"^RULE CHECK free-buffer (\S+) cycles (\d+) set-aside (\d+) given (\d+) "
                               r"refilled (\d+) drained-beat-7 (\d+) rules (\d+) (\d+) (\d+) (\d+) (\d+) open-4 (\d+) "
                               r"mismatches (\d+)$"),
     "row-clock": re.compile(r"^RULE CHECK row-clock (\S+) edges (\d+) mismatches (\d+)$"),
     "grant-ring": re.compile(r"^RULE CHECK grant-ring (\S+) cycles (\d+) grants (\d+) mismatches (\d+)$"),
+    "wait-bound": re.compile(r"^RULE CHECK wait-bound (\S+) cycles (\d+) grants (\d+) urgent (\d+) longest-urgent (\d+) "
+                             r"longest-ready (\d+) most-ahead (\d+) mismatches (\d+)$"),
 }
 
 
@@ -89,6 +91,10 @@ def main():
     if "grant-ring" in totals:
         c, p, m = totals["grant-ring"]
         text.append(f"grant ring: {p} grants, {m} mismatches")
+    if "wait-bound" in totals:
+        c, g, u, lu, lr, ma, m = totals["wait-bound"]
+        text.append(f"waits: {g} grants, {u} urgent periods, longest urgent {lu}, longest from ready {lr}, "
+                    f"most ahead {ma}, {m} mismatches")
     verdict = "FAIL" if problems else "PASS"
     print(f"{verdict}  {run:14s} " + "; ".join(text))
     for problem in problems:

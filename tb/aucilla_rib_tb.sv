@@ -20,6 +20,9 @@ module aucilla_rib_tb;
   localparam int SHARED_DELIVERED[STOPS] = '{0, 128, 128, 0, 0, 0, 0, 128};   // at four line buffers
   localparam int SHARED_WORST_WAIT = 28;
   localparam int ROUND_ROBIN_SLACK = 4;    // cycles lost to one other eligible stop
+  localparam int GRANTS_AHEAD = 6;         // lines of other stops granted to one destination while a line waits at its head
+  localparam int HELD_SEND_SPACING = 16;   // cycles per line of a stream beside a stop without credit
+  localparam int ONE_BUFFER_SPACING = 18;  // cycles per line into a stop with one receive buffer, four hops away
   localparam real SHARE_TOLERANCE = 0.03;  // bench against design counters, relative
   localparam int FULL_RATE_SLACK = 2;      // cycles
   localparam int PEAK_TRANSFERS = 12;      // three per ring
@@ -264,6 +267,7 @@ module aucilla_rib_tb;
   int drain_starts[STOPS][$];
   int last_grant[STOPS] = '{default: -1};  // by source, from the rx ports
   int grant_log[STOPS][$];
+  int send_log[STOPS][$];                  // last beat of each line, by source
   int pair_delivered[STOPS*STOPS] = '{default: 0};
   int last_sent_cycle[STOPS] = '{default: 0};
 
@@ -454,6 +458,7 @@ module aucilla_rib_tb;
         pair = source * STOPS + int'(tx_line_dest[source]);
         tx_line_entry[source].sent_cycle = cycle;
         last_sent_cycle[source] = cycle;
+        send_log[source].push_back(cycle);
         tx_line_entry[source].first_cycle = tx_first_cycle[source];
         expected_lines[pair].push_back(tx_line_entry[source]);
         if (trace) begin
@@ -1802,8 +1807,56 @@ module aucilla_rib_tb;
     $display("FIGURE delivered_bytes_per_cycle %0.1f", lowest_bytes);
   endtask
 
+  // Stop 0's element is held from a ring reset while the contenders stream lines to it, so their
+  // requests find no credit once its receive buffers are full. Streams to other stops must go on
+  // beside them, and every line must drain after the release.
+  task automatic held_receiver(input int contenders[$], input int stream_sources[$], input int stream_dests[$],
+                               input int stall, input int spacing);
+    int delivered_before[STOPS];
+    int delivered;
+    int start;
+    int window;
+    drain(1000);
+    ready_mode[0] = READY_HELD;
+    ring_reset(20);
+    pattern = PATTERN_FIXED;
+    for (int stop = 0; stop < STOPS; stop++) begin
+      tx_auto[stop] = 1'b0;
+      tx_lines_left[stop] = -1;
+    end
+    foreach (contenders[index]) begin
+      fixed_dest[contenders[index]] = 0;
+      tx_auto[contenders[index]] = 1'b1;
+    end
+    foreach (stream_sources[index]) begin
+      fixed_dest[stream_sources[index]] = stream_dests[index];
+      tx_auto[stream_sources[index]] = 1'b1;
+      delivered_before[index] = pair_delivered[stream_sources[index] * STOPS + stream_dests[index]];
+    end
+    // counted until 100 cycles before the release
+    start = cycle;
+    window = stall - 100;
+    wait_cycles(window);
+
+    // One line is allowed for the start of the window, before the first lines are written.
+    foreach (stream_sources[index]) begin
+      delivered = pair_delivered[stream_sources[index] * STOPS + stream_dests[index]] - delivered_before[index];
+      $display("stalls: stop 0 held, stop %0d delivered %0d lines to stop %0d in %0d cycles", stream_sources[index],
+               delivered, stream_dests[index], window);
+      if ((delivered + 1) * spacing < window) begin
+        check_failed($sformatf("stop %0d delivered %0d lines to stop %0d in %0d cycles beside requests to the held stop 0, fewer than one per %0d cycles",
+                               stream_sources[index], delivered, stream_dests[index], window, spacing));
+      end
+    end
+    wait_cycles(stall - (cycle - start));
+    drain(3000);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      fixed_dest[stop] = (stop + 1) % STOPS;
+    end
+  endtask
+
   task automatic run_stalls();
-    cycle_limit = 16000;
+    cycle_limit = 22000;
     header_noise = 1'b1;
     all_traffic(PATTERN_RANDOM, READY_BURSTS, 1'b1);
     cmd_gap_max = 6;
@@ -1854,6 +1907,15 @@ module aucilla_rib_tb;
       wait_cycles(300);
       drain(2000);
     end
+
+    // Requests without credit beside streams to other stops. A stop writes a line every 8 cycles
+    // with two send buffers, and about every 15 with one, as the held stop 0 can be left.
+    held_receiver('{1, 2, 3}, '{4, 6, 0}, '{5, 7, 4}, 2000, HELD_SEND_SPACING);
+
+    // When every other stop writes to stop 0, stop 4's send buffers fill with lines that wait for
+    // stop 0's credit, and stop 4 keeps one receive buffer. It frees 12 + 4 cycles after a grant
+    // from stop 0, and its credit reaches the loop two cycles later.
+    held_receiver('{1, 2, 3, 4, 5, 6, 7}, '{0}, '{4}, 1500, ONE_BUFFER_SPACING);
   endtask
 
   task automatic run_hotspot();
@@ -2920,10 +2982,127 @@ module aucilla_rib_tb;
     drain(1000);
   endtask
 
+  // After a ring reset the other seven stops stream lines to stop 2 while stop 2 sends to each of
+  // them, in turn or at random. Grants are estimated from elem_rx, so a line that waits for the port
+  // is counted as waiting longer.
+  task automatic one_destination(input bit random_ready, input int length);
+    int delivered_before[STOPS];
+    int delivered[STOPS] = '{default: 0};
+    int worst_wait[STOPS] = '{default: 0};
+    int worst_ahead[STOPS] = '{default: 0};
+    int present_cycle[$];
+    int present_source[$];
+    int head;
+    int present;
+    int ahead;
+    int most;
+    int least;
+    string label;
+    label = "with every element ready";
+    if (random_ready) begin
+      label = "at random ready";
+    end
+    drain(1000);
+    ring_reset(20);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      send_log[stop].delete();
+      grant_log[stop].delete();
+      delivered_before[stop] = pair_delivered[stop * STOPS + 2];
+      tx_lines_left[stop] = -1;
+      tx_auto[stop] = stop != 2 || random_ready;
+      if (random_ready) begin
+        ready_mode[stop] = stop % 2 == 0 ? READY_BURSTS : READY_RANDOM;
+      end
+    end
+    if (!random_ready) begin
+      for (int line = 0; line < length / 8; line++) begin
+        tx_list[2].push_back((3 + line % 7) % STOPS);
+      end
+    end
+    hot_stop = 2;
+    pattern = PATTERN_HOTSPOT;
+    wait_cycles(length);
+    for (int stop = 0; stop < STOPS; stop++) begin
+      delivered[stop] = pair_delivered[stop * STOPS + 2] - delivered_before[stop];
+    end
+    tx_list[2].delete();
+    drain(3000);
+
+    // beat 0 of every line at stop 2
+    for (int source = 0; source < STOPS; source++) begin
+      if (source != 2 && grant_log[source].size() != send_log[source].size()) begin
+        check_failed($sformatf("stop %0d wrote %0d lines to stop 2 and %0d reached its element", source,
+                               send_log[source].size(), grant_log[source].size()));
+      end
+      if (source != 2) begin
+        foreach (grant_log[source][line]) begin
+          present_cycle.push_back(grant_log[source][line] + RX_OFFSET + hop_count(source, 2));
+          present_source.push_back(source);
+        end
+      end
+    end
+
+    // Lines of other stops are counted when their beat 0 reaches elem_rx after this line could
+    // first be granted and before its own beat 0, since lines reach the element in order of arrival.
+    // Up to LINE_BUFFERS - 1 lines granted earlier can still hold receive buffers at that time, and
+    // up to LINE_BUFFERS - 2 lines granted after it on a shorter path can arrive first, because they
+    // hold receive buffers together with it. Both are allowed beyond GRANTS_AHEAD.
+    most = 0;
+    least = length;
+    for (int source = 0; source < STOPS; source++) begin
+      if (source == 2) begin
+        continue;
+      end
+      for (int line = 0; line < grant_log[source].size() && line < send_log[source].size(); line++) begin
+        head = send_log[source][line] + REQUEST_TO_GRANT;
+        if (line > 0 && grant_log[source][line - 1] + 2 > head) begin
+          head = grant_log[source][line - 1] + 2;
+        end
+        if (grant_log[source][line] - head > worst_wait[source]) begin
+          worst_wait[source] = grant_log[source][line] - head;
+        end
+        present = grant_log[source][line] + RX_OFFSET + hop_count(source, 2);
+        ahead = 0;
+        foreach (present_cycle[other]) begin
+          if (present_source[other] != source && present_cycle[other] > head && present_cycle[other] < present) begin
+            ahead++;
+          end
+        end
+        worst_ahead[source] = ahead > worst_ahead[source] ? ahead : worst_ahead[source];
+      end
+      $display("starvation: stop %0d delivered %0d lines to stop 2 in %0d cycles %s, longest wait at the queue head %0d cycles, at most %0d lines of other stops ahead",
+               source, delivered[source], length, label, worst_wait[source], worst_ahead[source]);
+      if (worst_ahead[source] > GRANTS_AHEAD + 2 * rib_pkg::LINE_BUFFERS - 3) begin
+        check_failed($sformatf("%0d lines of other stops reached stop 2 ahead of a line from stop %0d after it could be granted, limit %0d",
+                               worst_ahead[source], source, GRANTS_AHEAD + 2 * rib_pkg::LINE_BUFFERS - 3));
+      end
+      if (!random_ready && worst_wait[source] > GRANT_BOUND) begin
+        check_failed($sformatf("a line from stop %0d to stop 2 waited %0d cycles at the head of its queue, bound %0d",
+                               source, worst_wait[source], GRANT_BOUND));
+      end
+      most = delivered[source] > most ? delivered[source] : most;
+      least = delivered[source] < least ? delivered[source] : least;
+    end
+
+    // Stops that wait all the time take one grant in seven, so their grant counts differ by at most
+    // one. Lines in flight at the end of the window reach the element in order of arrival, and one
+    // on a shorter path can arrive ahead of a line granted just before it, so the delivered counts
+    // may differ by one more.
+    if (!random_ready && most - least > 2) begin
+      check_failed($sformatf("seven stops streaming to stop 2 delivered %0d to %0d lines in %0d cycles", least, most,
+                             length));
+    end
+    for (int stop = 0; stop < STOPS; stop++) begin
+      ready_mode[stop] = READY_ALWAYS;
+    end
+  endtask
+
   task automatic run_starvation();
     int start;
-    cycle_limit = 13000;
+    cycle_limit = 24000;
     shared_destination();
+    one_destination(1'b0, 4000);
+    one_destination(1'b1, 3000);
     starved_line(0, 3);
     starved_line(6, 8);
     starved_line(3, 6);

@@ -277,6 +277,116 @@ module rib_grant_ring_check
 
 endmodule
 
+// WAIT BOUNDS (Arbiter, "Urgency")
+// Three bounds of the specification, from the arbiter's own signals: an urgent stop is granted at
+// most 14 cycles after its first urgent cycle; a head is granted at most 158 cycles after the first
+// cycle in which it is ready, counted again after any grant of another stop to its destination;
+// and at most six lines of other stops to a head's destination are granted while it waits.
+module rib_wait_bound_check
+  import rib_pkg::*;
+(
+  input logic                         clk,
+  input logic                         rst_n,
+  input logic [STOPS-1:0]             head_valid,
+  input logic [STOPS-1:0][DEST_W-1:0] head_dest,
+  input logic [STOPS-1:0]             pop,
+  input logic [STOPS-1:0]             urgent,
+  input logic [STOPS-1:0]             ready,
+  input logic [STOPS-1:0]             loop_dest
+);
+
+  localparam int URGENT_TO_GRANT = 14;
+  localparam int READY_TO_GRANT = 158;
+  localparam int OTHERS_AHEAD = 6;
+
+  int ahead[STOPS];
+  int ready_since[STOPS];
+  int urgent_since = -1;
+  logic reset_seen = 1'b0;
+  longint cycle = 0;
+  longint grants = 0;
+  longint urgent_periods = 0;
+  longint longest_urgent = 0;
+  longint longest_ready = 0;
+  longint most_ahead = 0;
+  longint mismatches = 0;
+  string where;
+
+  initial begin
+    where = $sformatf("%m");
+    for (int stop = 0; stop < STOPS; stop++) begin
+      ahead[stop] = 0;
+      ready_since[stop] = -1;
+    end
+  end
+
+  function automatic void mismatch(input string text);
+    if (mismatches < 5) begin
+      $display("RULE CHECK MISMATCH wait-bound %s in cycle %0d after reset: %s", where, cycle, text);
+    end
+    mismatches++;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      cycle = 0;
+      urgent_since = -1;
+      for (int stop = 0; stop < STOPS; stop++) begin
+        ahead[stop] = 0;
+        ready_since[stop] = -1;
+      end
+    end else if (reset_seen) begin
+      cycle++;
+
+      // URGENT PERIODS
+      if (urgent != '0 && urgent_since < 0) begin
+        urgent_since = int'(cycle);
+      end
+      if (urgent_since >= 0 && cycle - urgent_since == URGENT_TO_GRANT + 1) begin
+        mismatch($sformatf("urgent stop %b not granted %0d cycles after its first urgent cycle", urgent, URGENT_TO_GRANT));
+      end
+      if (urgent != '0 && (pop & urgent) != '0) begin
+        urgent_periods++;
+        if (cycle - urgent_since > longest_urgent) longest_urgent = cycle - urgent_since;
+        urgent_since = -1;
+      end
+
+      // HEADS
+      for (int stop = 0; stop < STOPS; stop++) begin
+        logic other_grant;
+        other_grant = head_valid[stop] && !pop[stop] && (pop != '0) && loop_dest[head_dest[stop]];
+        if (ready[stop] && ready_since[stop] < 0) begin
+          ready_since[stop] = int'(cycle);
+        end
+        if (ready_since[stop] >= 0 && cycle - ready_since[stop] == READY_TO_GRANT + 1) begin
+          mismatch($sformatf("stop %0d not granted %0d cycles after it was ready", stop, READY_TO_GRANT));
+        end
+        if (pop[stop]) begin
+          grants++;
+          if (ahead[stop] > most_ahead) most_ahead = ahead[stop];
+          if (ready_since[stop] >= 0 && cycle - ready_since[stop] > longest_ready) longest_ready = cycle - ready_since[stop];
+          ahead[stop] = 0;
+          ready_since[stop] = -1;
+        end else if (other_grant) begin
+          ahead[stop]++;
+          ready_since[stop] = -1;
+          if (ahead[stop] == OTHERS_AHEAD + 1) begin
+            mismatch($sformatf("stop %0d still waits after %0d lines of other stops to stop %0d", stop, ahead[stop], head_dest[stop]));
+          end
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("RULE CHECK wait-bound %s cycles %0d grants %0d urgent %0d longest-urgent %0d longest-ready %0d most-ahead %0d mismatches %0d",
+             where, cycle, grants, urgent_periods, longest_urgent, longest_ready, most_ahead, mismatches);
+  end
+
+endmodule
+
 bind rib_buffer_pool rib_pool_rule_check u_pool_rule_check (.*);
 bind rib_line_buffer rib_row_clock_check u_row_clock_check (.clk(clk), .row_clk(row_clk));
 bind rib_grant_loop rib_grant_ring_check u_grant_ring_check (.*);
+bind rib_arbiter rib_wait_bound_check u_wait_bound_check (.*);
