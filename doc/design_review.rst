@@ -79,9 +79,11 @@ run is ``make xcheck``.
        4 are not reachable on this schedule, because a nearest-neighbour
        transfer holds its segments 11 cycles and the buffers set the grant
        rate.
-     - Model table (5.68, 5.18 and 9.43 at 2, 3 and 4 buffers). Bench run
-       nearest at 4 buffers measures 9.89 to 10.27 over 17 start sets, so the
-       locked goal of at least 10 is missed at 2 of them. Ten at 3 buffers and twelve at 4 are not reachable.
+     - Model table (4.71, 5.87 and 10.08 at 2, 3 and 4 buffers, every
+       element starting in cycle 0). Bench run nearest at 4 buffers measures
+       9.99 to 10.30 over 17 start sets, so the locked goal of at least 10 is
+       missed at 2 of them. Ten at 3 buffers and twelve at 4 are not
+       reachable.
    * - DR-6
      - H
      - The divider flop is in the ring domain. With ``rst_n`` alone asserted

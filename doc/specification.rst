@@ -200,8 +200,9 @@ Each destination hands its credits to the stops waiting for it in turn. The
 stops whose queue head is a line to destination d are taken in stop order from
 d's credit-order pointer, and the first of them is first in d's credit order.
 The pointer is stop 0 after a ring reset, and a grant from stop s to d moves it
-to stop s+1. The stop whose entry is in the loop register stays first until the
-loop decides, so a refused entry keeps its place.
+to stop s+1. The stop whose entry is in the loop register still counts as
+waiting, because its entry stays at the head of its queue until it is granted,
+so no second stop to the same destination is offered while it is in the loop.
 
 A stop is eligible for the pre-select when all of these hold:
 
@@ -1202,21 +1203,21 @@ Command: ``python3 model/rib_model.py --table --starts 5``
    :header-rows: 1
 
    * - LINE_BUFFERS
-     - Transfers holding segments
+     - Transfers holding segments, every element starting in cycle 0
      - Range over starts
-     - Delivered bytes per cycle
+     - Delivered bytes per cycle, every element starting in cycle 0
    * - 2
-     - 5.68
-     - 5.50 to 5.68
-     - 66.1
+     - 4.71
+     - 5.50 to 5.50
+     - 54.9
    * - 3
-     - 5.18
-     - 4.89 to 5.18
-     - 60.2
+     - 5.87
+     - 5.87 to 5.87
+     - 68.3
    * - 4
-     - 9.43
-     - 9.43 to 10.35
-     - 109.7
+     - 10.08
+     - 10.02 to 10.15
+     - 117.3
 
 The requirement expects about eight transfers at 2 buffers, ten at 3 and
 twelve at 4. Ten at 3 and twelve at 4 are not reachable on this schedule:
@@ -1230,17 +1231,12 @@ twelve at 4. Ten at 3 and twelve at 4 are not reachable on this schedule:
   period. This bounds the count at about 6.1 transfers at 2 buffers and about
   9.1 at 3 (model estimate, ``model/README.rst``, Figures).
 
-The design itself does better than the model at 4 buffers. Its pre-select
-passes over requests whose direction or destination has no room, and the
-buffer pool counts an arrival from the cycle after it. The bench's nearest
-run starts the traffic after a ring reset with each stop's first line offered
-at its own cycle within the first 16, and measures 17 such start sets over
-4,000 counted cycles each (``make bench``, run nearest, each checked against
-OCCUPANCY_SUM over CYCLE_COUNT within 3%). The design holds 9.89 to 10.27
-transfers and delivers 115.1 to 119.5 bytes per cycle. The goal of at least
-10 is missed at 2 of the 17 start sets (9.89 and 9.90), where the loop
-grants 0.899 lines per cycle against 0.933 at the best set. The pattern that
-the grant order settles into at those starts has not been traced. We have not found a
-model rule that reproduces the design's figure, so the model's 9.43 stands as
-the lower estimate. The 160 bytes per cycle is not reachable with any buffer
-count.
+The bench's nearest run starts the traffic after a ring reset with each
+stop's first line offered at its own cycle within the first 16, and measures
+17 such start sets over 4,000 counted cycles each (``make bench``, run
+nearest, each checked against OCCUPANCY_SUM over CYCLE_COUNT within 3%). The
+design holds 9.99 to 10.30 transfers and delivers 116.3 to 119.8 bytes per
+cycle, close to the model's range at 4 buffers. The goal of at least 10 is
+missed at 2 of the 17 start sets (9.992 and 9.996), where the loop grants
+0.908 lines per cycle against 0.936 at the best sets. The 160 bytes per cycle
+is not reachable with any buffer count.

@@ -12,7 +12,7 @@ RINGS = 4
 LINE_BEATS = 8
 BEAT_BYTES = 16
 RING_LIMIT = 3
-URGENT_AFTER = 8
+WAIT_LIMIT = 31
 RECEIVING_WINDOW = 32
 
 
@@ -507,41 +507,49 @@ class Arbiter:
         self.round_robin = 0
         self.ring_slots = [[] for _ in range(RINGS)]   # (mask, last held cycle)
         self.grant_out = [None] * STOPS
-        self.refusals = [0] * STOPS
-        self.passed = []                                # passed over by the credit filter last cycle
-        self.urgent = None                              # (stop, dest, direction)
+        self.credit_order = [0] * STOPS                 # per destination, the stop its order starts from
+        self.wait_count = [0] * STOPS
+        self.urgent = None
+        self.urgency_pointer = 0
         self.urgent_events = 0
         self.grants = 0
+        self.head_since = [None] * STOPS                # (line, cycle it reached the queue head)
+        self.granted = []                               # (cycle, source, dest, head cycle)
 
     def step(self, cycle, req_outs, credit_outs):
         depth = self.system.buffers - 1
-        incoming = self.credit_in
-        self.credit_start = [self.credit_count[stop] + incoming[stop] for stop in range(STOPS)]
-        # Pre-select reads the queues as registered at the start of the cycle, before the loop pops.
-        queues = [list(queue) for queue in self.queue]
+        loop = self.loop_reg
         grant_next = [None] * STOPS
 
-        # grant loop
+        # registers at the start of the cycle
+        queues = [list(queue) for queue in self.queue]
+        available = [self.credit_count[stop] + self.credit_in[stop] for stop in range(STOPS)]
         for ring in range(RINGS):
             self.ring_slots[ring] = [slot for slot in self.ring_slots[ring] if slot[1] >= cycle]
-        credit_after = [self.credit_count[stop] + incoming[stop] for stop in range(STOPS)]
-        if self.loop_reg is not None:
-            stop, ident, dest, direction, hops, mask = self.loop_reg
+        # A slot in its last held cycle counts as free next cycle.
+        slots_free = [sum(RING_LIMIT - sum(1 for slot in self.ring_slots[ring] if slot[1] > cycle)
+                          for ring in (2 * direction, 2 * direction + 1)) for direction in (0, 1)]
+        for stop in range(STOPS):
+            if queues[stop] and (self.head_since[stop] is None or self.head_since[stop][0] != queues[stop][0][1]):
+                self.head_since[stop] = (queues[stop][0][1], cycle)
+
+        # credit order and ready heads
+        first = self.first_in_order(queues)
+        ready = [first[stop] and available[queues[stop][0][0]] > 0 for stop in range(STOPS)]
+
+        # grant loop
+        granted = None
+        credit_after = list(available)
+        if loop is not None:
+            stop, ident, dest, direction, hops, mask = loop
             chosen = None
             for ring in (2 * direction, 2 * direction + 1):
                 slots = self.ring_slots[ring]
                 if len(slots) < RING_LIMIT and all(slot[0] & mask == 0 for slot in slots):
                     chosen = ring
                     break
-            credit_ok = credit_after[dest] > 0
-            blocked = False
-            if self.urgent is not None and self.urgent[0] != stop:
-                # Hold the urgent request's credit, and in reserve mode also its direction,
-                # so that the rings drain towards it.
-                blocked = dest == self.urgent[1]
-                if self.system.anti_starvation == "reserve" and direction == self.urgent[2]:
-                    blocked = True
-            if chosen is not None and credit_ok and not blocked:
+            blocked = self.urgent is not None and self.urgent != stop
+            if chosen is not None and credit_after[dest] > 0 and not blocked:
                 # The queue pops its head whatever entry the loop held, as the hardware does.
                 if not self.queue[stop]:
                     raise ModelError(f"stop {stop} granted with an empty request queue at cycle {cycle}")
@@ -550,15 +558,9 @@ class Arbiter:
                 credit_after[dest] -= 1
                 grant_next[stop] = (chosen, ident)
                 self.grants += 1
-                self.refusals[stop] = 0
-                if self.urgent is not None and self.urgent[0] == stop:
-                    self.urgent = None
-            else:
-                self.refuse(stop, dest, direction)
-        # A turn lost to the credit filter counts as a refusal one cycle later, after the loop's own.
-        for stop in sorted(self.passed):
-            dest = queues[stop][0][0]
-            self.refuse(stop, dest, route(stop, dest)[0])
+                self.credit_order[dest] = (stop + 1) % STOPS
+                self.granted.append((cycle, stop, dest, self.head_since[stop][1]))
+                granted = stop
         for stop in range(STOPS):
             if credit_after[stop] < 0:
                 raise ModelError(f"credit count of stop {stop} below zero")
@@ -566,48 +568,65 @@ class Arbiter:
                 raise ModelError(f"credit count of stop {stop} above {self.system.buffers - 1}")
         self.credit_count = credit_after
 
-        # pre-select for the next cycle
-        loop_stop = self.loop_reg[0] if self.loop_reg is not None else None
-        selected = None
-        filtered = []
-        self.passed = []
-        if self.urgent is not None and self.urgent[0] != loop_stop:
-            selected = (self.urgent[0], 0)
-        elif self.urgent is not None and self.system.anti_starvation == "stall":
-            selected = None
-        else:
+        # wait counts and urgency
+        urgent_next = self.urgent
+        if self.urgent is not None:
+            if granted == self.urgent:
+                urgent_next = None
+        elif self.system.urgency:
             for offset in range(STOPS):
-                stop = (self.round_robin + offset) % STOPS
-                if not queues[stop]:
+                stop = (self.urgency_pointer + offset) % STOPS
+                if ready[stop] and stop != granted and self.wait_count[stop] == WAIT_LIMIT:
+                    urgent_next = stop
+                    self.urgency_pointer = (stop + 1) % STOPS
+                    self.urgent_events += 1
+                    break
+        for stop in range(STOPS):
+            if stop == granted:
+                self.wait_count[stop] = 0
+            elif ready[stop]:
+                self.wait_count[stop] = min(WAIT_LIMIT, self.wait_count[stop] + 1)
+
+        # pre-select for the next cycle
+        loop_stop = loop[0] if loop is not None else None
+
+        def room(stop, position):
+            # Room filters, from registers only, less what the loop entry takes if it is granted.
+            dest = queues[stop][position][0]
+            direction = route(stop, dest)[0]
+            taken_slot = loop is not None and loop[3] == direction
+            taken_credit = loop is not None and loop[2] == dest
+            return slots_free[direction] > taken_slot and available[dest] > taken_credit
+
+        selected = None
+        for offset in range(STOPS):
+            stop = (self.round_robin + offset) % STOPS
+            position = 0
+            if not queues[stop] or self.urgent is not None and stop != self.urgent:
+                continue
+            if stop == loop_stop:
+                if self.system.preselect == "skip":
                     continue
-                if self.system.credit_filter and stop != loop_stop and not self.credit_likely(queues[stop][0][0]):
-                    if self.urgent is None:
-                        filtered.append(stop)
-                    continue
-                if stop == loop_stop:
-                    mode = self.system.preselect
-                    if mode == "skip":
+                if self.system.preselect == "second":
+                    if len(queues[stop]) < 2:
                         continue
-                    if mode == "second":
-                        if len(queues[stop]) < 2:
-                            continue
-                        selected = (stop, 1)
-                        break
-                selected = (stop, 0)
+                    position = 1
+            if position == 0 and self.urgent is None and not first[stop]:
+                continue
+            if room(stop, position):
+                selected = (stop, position)
                 break
         if selected is not None:
             stop, position = selected
             dest, ident = queues[stop][position]
             direction, hops = route(stop, dest)
             self.loop_reg = (stop, ident, dest, direction, hops, segment_mask(stop, direction, hops))
-            sweep = (stop - self.round_robin) % STOPS
-            self.passed = [other for other in filtered if (other - self.round_robin) % STOPS < sweep]
             self.round_robin = (stop + 1) % STOPS
         else:
-            # With no pick the pointer steps on by one, so it sweeps every stop within eight cycles.
+            # With no pick the pointer steps on by one, as the hardware's does.
             self.loop_reg = None
-            self.passed = [other for other in filtered if other == self.round_robin]
             self.round_robin = (self.round_robin + 1) % STOPS
+        self.urgent = urgent_next
 
         # request queues and input registers
         for stop in range(STOPS):
@@ -619,20 +638,16 @@ class Arbiter:
         self.credit_in = list(credit_outs)
         self.grant_out = grant_next
 
-    def refuse(self, stop, dest, direction):
-        self.refusals[stop] += 1
-        if self.system.anti_starvation != "none" and self.urgent is None \
-                and self.refusals[stop] >= URGENT_AFTER:
-            self.urgent = (stop, dest, direction)
-            self.urgent_events += 1
-
-    def credit_likely(self, dest):
-        # Registered credit count and incoming pulse only, less one if the loop entry
-        # of this cycle goes to the same stop.
-        available = self.credit_start[dest]
-        if self.loop_reg is not None and self.loop_reg[2] == dest:
-            available -= 1
-        return available > 0
+    def first_in_order(self, queues):
+        first = [False] * STOPS
+        for dest in range(STOPS):
+            waiting = [stop for stop in range(STOPS) if queues[stop] and queues[stop][0][0] == dest]
+            if not waiting:
+                continue
+            # The stop in the loop register still waits, as its head stays queued until the grant.
+            leader = min(waiting, key=lambda stop: (stop - self.credit_order[dest]) % STOPS)
+            first[leader] = True
+        return first
 
     def holding(self, cycle):
         return sum(1 for ring in range(RINGS) for slot in self.ring_slots[ring] if slot[1] >= cycle)
@@ -641,19 +656,17 @@ class Arbiter:
 # SYSTEM
 
 class System:
-    def __init__(self, buffers=3, traffic=None, policy="swap", preselect="skip",
-                 anti_starvation="none", commands=False, seed=1,
-                 same_cycle_reuse=True, early_credit=False, credit_filter=False):
+    def __init__(self, buffers=3, traffic=None, policy="swap", preselect="skip", urgency=True,
+                 commands=False, seed=1, same_cycle_reuse=True, early_credit=False):
         if not 2 <= buffers <= 4:
             raise ValueError("LINE_BUFFERS must be 2, 3 or 4")
         self.buffers = buffers
         self.traffic = traffic or Nearest()
         self.policy = policy
         self.preselect = preselect
-        self.anti_starvation = anti_starvation
+        self.urgency = urgency
         self.same_cycle_reuse = same_cycle_reuse
         self.early_credit = early_credit
-        self.credit_filter = credit_filter
         self.random = random.Random(seed)
         self.tiles = [Tile(self, stop) for stop in range(STOPS)]
         self.arbiter = Arbiter(self)
@@ -664,6 +677,7 @@ class System:
         self.expected = collections.Counter()
         self.lines = {}
         self.delivered_lines = 0
+        self.delivered_from = collections.Counter()
         self.requested_lines = 0
         self.beats_delivered = 0
         self.ecc_events = collections.Counter()
@@ -703,6 +717,7 @@ class System:
             self.expected[key] += 1
         if word.beat == LINE_BEATS - 1:
             self.delivered_lines += 1
+            self.delivered_from[line.source] += 1
             del self.lines[line.ident]
         self.beats_delivered += 1
         if cycle >= self.window_start:
@@ -781,8 +796,7 @@ TRAFFIC = {
 def run_case(args, buffers, traffic, seed=None, stagger=0):
     seed = args.seed if seed is None else seed
     system = System(buffers=buffers, traffic=TRAFFIC[traffic](seed, stagger), policy=args.policy,
-                    anti_starvation=args.anti_starvation, early_credit=args.early_credit,
-                    credit_filter=args.credit_filter, same_cycle_reuse=not args.free_cycle,
+                    early_credit=args.early_credit, same_cycle_reuse=not args.free_cycle,
                     commands=traffic == "peak", seed=seed)
     return system.run(args.cycles, args.warmup)
 
@@ -790,7 +804,7 @@ def run_case(args, buffers, traffic, seed=None, stagger=0):
 def spread(args, buffers, traffic):
     values = [run_case(args, buffers, traffic, seed, stagger=16)["transfers"]
               for seed in range(1, args.starts + 1)]
-    return f"{min(values):.2f}-{max(values):.2f}"
+    return sum(values) / len(values), f"{min(values):.2f}-{max(values):.2f}"
 
 
 def main(argv=None):
@@ -798,11 +812,8 @@ def main(argv=None):
     parser.add_argument("--buffers", type=int, choices=(2, 3, 4), default=3)
     parser.add_argument("--traffic", choices=sorted(TRAFFIC), default="nearest")
     parser.add_argument("--policy", choices=POLICIES, default="swap")
-    parser.add_argument("--anti-starvation", choices=("none", "stall", "reserve"), default="stall")
     parser.add_argument("--early-credit", action="store_true",
                         help="credit a send buffer for receiving once its grant is registered")
-    parser.add_argument("--credit-filter", action="store_true",
-                        help="pre-select passes over requests whose destination has no credit")
     parser.add_argument("--free-cycle", action="store_true",
                         help="a freed buffer stays free for one cycle before the policy sees it")
     parser.add_argument("--cycles", type=int, default=20000)
@@ -832,7 +843,7 @@ def main(argv=None):
                   f"{'delivered_bytes_per_cycle':>25} {'peak avg':>8} {'peak max':>8} {'peak bytes':>10} "
                   f"{'refl/cycle':>10}")
         if args.starts:
-            header += f" {'nearest range':>13} {'peak range':>10}"
+            header += f" {'nearest mean':>12} {'nearest range':>13} {'peak range':>10}"
         print(header)
         for buffers in (2, 3, 4):
             nearest = run_case(args, buffers, "nearest")
@@ -842,7 +853,8 @@ def main(argv=None):
                     f"{nearest['bytes_per_cycle']:>25.1f} {peak['transfers']:>8.2f} {peak['peak_transfers']:>8} "
                     f"{peak['bytes_per_cycle']:>10.1f} {peak['reflections_per_cycle']:>10.3f}")
             if args.starts:
-                line += f" {spread(args, buffers, 'nearest'):>13} {spread(args, buffers, 'peak'):>10}"
+                nearest_mean, nearest_range = spread(args, buffers, "nearest")
+                line += f" {nearest_mean:>12.2f} {nearest_range:>13} {spread(args, buffers, 'peak')[1]:>10}"
             print(line, flush=True)
         return 0
 

@@ -72,7 +72,7 @@ class TrafficTest(unittest.TestCase):
         self.assertEqual(rib_model.route(2, 7), (1, 3))
         self.assertEqual(rib_model.segment_mask(1, 1, 3), 0b10000011)
 
-    # Known miss: at three buffers a stop may hold only one credit, which leaves 5.18 transfers.
+    # Known miss: at three buffers a stop may hold only one credit, which leaves 5.86 transfers.
     @unittest.expectedFailure
     def test_nearest_neighbour_three_buffers(self):
         system = rib_model.System(buffers=3, traffic=rib_model.Nearest())
@@ -116,14 +116,39 @@ class TrafficTest(unittest.TestCase):
                 self.assertEqual(set(spacing[:7]), {8}, f"{buffers} buffers")
 
     def test_preselect_bypass(self):
-        self.assertIn("in order", review_cases.back_to_back(3, "skip", slow=True)["result"])
-        self.assertIn("oldest requested", review_cases.back_to_back(3, "second", slow=True)["result"])
-        self.assertIn("empty request queue", review_cases.back_to_back(4, "noskip", slow=False)["result"])
+        self.assertIn("in order", review_cases.back_to_back(4, "skip", crossed=True)["result"])
+        self.assertIn("oldest requested", review_cases.back_to_back(4, "second", crossed=True)["result"])
+        self.assertIn("empty request queue", review_cases.back_to_back(4, "noskip", crossed=False)["result"])
 
     def test_shared_destination(self):
-        result = review_cases.shared_destination(4, credit_filter=True)
-        self.assertGreater(min(result["lines"].values()), 20)
-        self.assertLess(result["worst_wait"], 300)
+        result = review_cases.shared_destination(4)
+        lines = result["lines"].values()
+        self.assertGreater(min(lines), 100)
+        self.assertLessEqual(max(lines) - min(lines), 1)
+        self.assertLess(result["worst_head_wait"], 60)
+
+    def test_credit_order(self):
+        # Seven stops always waiting for stop 2 take its credits in turn, so their grants
+        # differ by at most one line, and no line sees more than six others go ahead of it.
+        result = review_cases.contenders(3, cycles=2000)
+        granted = result["granted"].values()
+        self.assertGreater(min(granted), 10)
+        self.assertLessEqual(max(granted) - min(granted), 1)
+        self.assertLessEqual(result["granted_ahead"], 6)
+
+    def test_stalled_receiver(self):
+        plan = {1: (0, 10), 2: (0, 10), 3: (0, 10), 4: (5, 100), 6: (7, 100), 0: (4, 100)}
+        result = review_cases.stalled_receiver(4, plan, stall=800, measured=700)
+        for stop in (4, 6, 0):
+            self.assertGreaterEqual(result["during"][stop], 700 // 16, f"stop {stop}")
+        self.assertIsNotNone(result["drained"])
+        self.assertEqual(result["delivered"], result["lines"])
+
+    def test_starvation_by_streams(self):
+        result = review_cases.starvation(4, urgency=True, phase=0, cycles=2000)
+        self.assertGreater(result["granted"], 0)
+        self.assertGreater(result["urgent"], 0)
+        self.assertLess(result["worst_wait"], 160)
 
     def test_unloaded_command(self):
         path = CommandPath(random.Random(1), offer=lambda stop, cycle: stop == 3 and cycle == 10)

@@ -858,6 +858,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 router violations
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-s10
+     - aucilla_rib
+     - 4
+     - sign-off of the ECO top of top-e7: SIGNOFF FAIL aucilla_rib, 28 passed, failed goals (nearest-neighbour goal 9.89 against 10, its pending row under a key that the command does not read as a sign-off item)
+     - +21.2 (sign-off)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 3324.9 (top cells)
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.
