@@ -86,6 +86,11 @@ figure, so the bench counts 4,000. Over the sweep:
      - 10.268 (6)
      - 2 of 17 (9.891, 9.901)
      - 115.1 to 119.5
+   * - after the arbiter change of commit 6ba6079 (bench-a2)
+     - 9.992 (16)
+     - 10.299 (5)
+     - 2 of 17 (9.992, 9.996)
+     - 116.3 to 119.8
 
 The fixed set reads 10.266 after the pre-select mend. The goal of at least 10 is still missed at
 two start sets, where the loop grants 0.899 lines per cycle against 0.933 at the best set; the
@@ -97,6 +102,61 @@ The bench takes longer: run nearest counts about 87,000 cycles (11.3 s), and the
 about 20 s in all. With the sweep in one process that called every run, Verilator made a single
 coroutine of 85,890 C++ lines that gcc had not compiled after 15 minutes. Each run now has a
 process of its own, and the bench builds in about 3 minutes.
+
+Arbiter defects of the starvation mend
+--------------------------------------
+
+The starvation mend above counted a head that a room filter passed over as a refusal. Two
+defects followed from it, both in the top's arbiter:
+
+* While one element held ``elem_rx_ready`` low, no line was granted anywhere. A head to the held
+  stop failed the credit filter each time the pointer swept it, became urgent at its eighth lost
+  turn, and then held the pre-select and the loop for as long as the element stayed held.
+* Stops contending for one destination's credits still got very unequal shares. A turn was lost
+  only when the pointer swept the stop, and each pick of the destination's own requests put the
+  pointer at the stop after it, so some contenders were swept far more often than others. The
+  stated bound allowed any number of other stops' urgent periods, so it bounded nothing.
+
+Commit 6ba6079 replaces the lost turn by a credit order. Each destination hands its credits to
+the stops waiting for it in stop order, from the stop after its last grant, and only the first
+of them is offered to the pre-select. A head that is first in that order and has a credit is
+ready, and a stop whose head has been ready for 31 cycles becomes urgent in urgency-pointer
+order. An urgent stop therefore always has its credit, and at most seven urgent periods come
+before any request's own. The specification's Urgency section states the rule and its bounds:
+at most six other grants to a request's destination, 158 cycles from the first ready cycle, and
+1,288 cycles from the queue head when the destination drains at full rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench case (commit cffb242)
+     - Before (RTL of commit 3179b1c)
+     - After (commit 6ba6079, run bench-a2)
+   * - run stalls: stop 0's element held 2,000 cycles, stops 1, 2, 3 write to it, streams 4 to
+       5, 6 to 7 and 0 to 4, lines in the first 1,900 cycles
+     - 5, 5 and 4 lines, BENCH FAIL
+     - 235, 234 and 207 lines, BENCH PASS
+   * - run stalls: stop 0's element held 1,500 cycles, every other stop writes to it, stop 0
+       writes to stop 4, lines in the first 1,400 cycles
+     - 3 lines, BENCH FAIL
+     - 77 lines (stop 4 keeps one receive buffer, one line per 18 cycles), BENCH PASS
+   * - run starvation: stops 0, 1, 3 to 7 write to stop 2, stop 2 writes to each in turn,
+       4,000 cycles
+     - 36, 18, 107, 82, 74, 74, 74 lines, stop 1 waits 401 cycles at its queue head, BENCH FAIL
+     - 68 or 69 lines each, longest head wait 57 cycles, BENCH PASS
+   * - run starvation: the same at random ready, 3,000 cycles
+     - up to 66 lines of other stops ahead of one line, BENCH FAIL
+     - at most 6 ahead, BENCH PASS
+   * - run starvation: shared destination (stop 0 to 6, stops 1, 2, 7 to stop 0), 3,000 cycles
+     - 97, 97 and 190 lines, longest head wait 60 cycles
+     - 128, 128 and 128 lines, longest head wait 28 cycles, BENCH PASS
+
+The "before" figures come from the same bench on the RTL of commit 3179b1c, built in a separate
+worktree; the seven-stop case's figures there differ from those of the first report of the
+defect (36, 22, 113, 85, 78, 77, 75 lines and a 645-cycle wait), whose start state was not the
+bench's. The three bounds are also checked inside the arbiter by the rule checks
+(`rule checks <rule_checks.rst>`_), and the reference model follows the same rule
+(``model/README.rst``).
 
 Checks on the mended RTL
 ------------------------

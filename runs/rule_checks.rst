@@ -346,38 +346,38 @@ assumption, no scan shift). Within them the state that pool_closed_receive chang
 reached, and the mutant is equivalent to the original RTL, so no test can catch it. The sign-off
 command's mutant check still counts it as a survivor.
 
-Arbiter wait bounds (runs rules-w1, rules-w2)
----------------------------------------------
+Arbiter wait bounds (run rules-w3)
+----------------------------------
 
 ``rib_wait_bound_check`` is bound into the arbiter and checks three bounds of the specification's
 Urgency section in every traffic run: an urgent stop is granted at most 14 cycles after its first
 urgent cycle, a head at most 158 cycles after the first cycle in which it is ready (counted again
 after a grant of another stop to its destination), and no head sees more than six lines of other
 stops granted to its destination while it waits. A bound is reported as soon as it is passed, so a
-head that is never granted fails too. ``make rule-check`` (run rules-w1, on commit 6ba6079 with
-the check added) passed every traffic run:
+head that is never granted fails too. ``make test-rules`` on commit a1d3214 (run rules-w3) passed
+every traffic run; the free-buffer, row-clock and grant-ring parts of each line are left out here:
 
 .. code-block:: text
 
-   PASS  workload        waits: 2944 grants, 0 urgent periods, longest from ready 23, most ahead 3, 0 mismatches
-   PASS  nearest         waits: 78121 grants, 0 urgent periods, longest from ready 11, most ahead 1, 0 mismatches
-   PASS  stalls          waits: 3326 grants, 1 urgent periods, longest urgent 1, longest from ready 30, most ahead 6, 0 mismatches
-   PASS  hotspot         waits: 517 grants, 0 urgent periods, longest from ready 5, most ahead 6, 0 mismatches
-   PASS  back_to_back    waits: 404 grants, 0 urgent periods, longest from ready 18, most ahead 3, 0 mismatches
-   PASS  ring_reset      waits: 942 grants, 0 urgent periods, longest from ready 30, most ahead 6, 0 mismatches
-   PASS  starvation      waits: 1715 grants, 4 urgent periods, longest urgent 7, longest from ready 39, most ahead 2, 0 mismatches
+   PASS  workload       waits: 2944 grants, 0 urgent periods, longest urgent 0, longest from ready 23, most ahead 3, 0 mismatches
+   PASS  nearest        waits: 78121 grants, 0 urgent periods, longest urgent 0, longest from ready 11, most ahead 1, 0 mismatches
+   PASS  stalls         waits: 4178 grants, 1 urgent periods, longest urgent 1, longest from ready 30, most ahead 6, 0 mismatches
+   PASS  hotspot        waits: 517 grants, 0 urgent periods, longest urgent 0, longest from ready 5, most ahead 6, 0 mismatches
+   PASS  back_to_back   waits: 404 grants, 0 urgent periods, longest urgent 0, longest from ready 18, most ahead 3, 0 mismatches
+   PASS  ring_reset     waits: 942 grants, 0 urgent periods, longest urgent 0, longest from ready 30, most ahead 6, 0 mismatches
+   PASS  starvation     waits: 3183 grants, 5 urgent periods, longest urgent 7, longest from ready 39, most ahead 6, 0 mismatches
 
-Two faults show that the check fails on a bad arbiter (run rules-w2, ``make rule-check-fails``
-for these two, in the starvation run):
+Two faults show that the check fails on a bad arbiter, both in the starvation run:
 
 .. code-block:: text
 
-   rule-check-fails: credit_order refused: ... stop 2 granted after 375 lines of other stops to stop 0
-   rule-check-fails: urgency_off refused: ... stop 6 not granted 158 cycles after it was ready
+   rule-check-fails: credit_order refused: wait-bound ... in cycle 76 after reset: stop 2 still waits after 7 lines of other stops to stop 0
+   rule-check-fails: urgency_off refused: wait-bound ... in cycle 3621 after reset: stop 0 not granted 158 cycles after it was ready
+   rule-check-fails: all 6 faults were refused
 
 A third fault, a loop that no longer refuses other entries while a stop is urgent, was tried
 first and not refused: in these runs the urgent stop was the only stop that the pre-select
 offered, so no other entry reached the loop while a stop was urgent, and the runs were the same
 cycle for cycle. No run exercises that refusal, and the fault was replaced by ``urgency_off``.
-The bench runs that these figures come from ran before the seven-stop and held-receiver cases
-were added, so those cases' urgent periods are not in the table.
+The longest urgent period seen is 7 cycles and the longest wait from ready 39, well inside the
+bounds of 14 and 158, so no run reached the worst cases that the bounds allow for.

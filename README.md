@@ -83,7 +83,7 @@ V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT and FF wit
   - The power-on case of the write-commit mend (start-up register values) is checked only by a
     harness outside the project, and one start state commits a write at E0 before the reset
     reaches any flop.
-  - The reference model at three buffers reaches 5.18 nearest-neighbour transfers (its test stays
+  - The reference model at three buffers reaches 5.87 nearest-neighbour transfers (its test stays
     in as an expected failure).
   - The bench estimates each grant's cycle from the first beat on elem_rx, which is wrong while
     the receive port is still busy (the nearest run can print a peak of 13). The workload run's
