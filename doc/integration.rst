@@ -292,19 +292,19 @@ What the views leave out
 Status
 ------
 
-The RTL carries four mends made after release 1.0 (runs/rtl_mends.rst). They change the tile's
-command port and buffer pool, and the top's pre-select, grant loop and ring counters. The ports,
-pins, outline and constraints are unchanged.
+The RTL carries four mends made after release 1.0 and a new arbiter rule made after them
+(runs/rtl_mends.rst). They change the tile's command port and buffer pool, and the top's
+pre-select, grant loop and ring counters. The ports, pins, outline and constraints are unchanged.
 
-* ``rib_tile`` is signed off on the mended RTL: run tile-s10, SIGNOFF PASS rib_tile (setup
-  +14.9 ps at SS, hold +5.4 ps at FF, 16.39 mW on one copy's activity at TT).
-* ``aucilla_rib`` is not yet signed off on the mended RTL. It was built again from synthesis on
-  that tile and routed clean (top-r14), and its slew ECO now also repairs setup, which the routed
-  top missed by 29.4 ps at SS in the command concentrator (top-q6). Its hold ECO, sign-off run,
-  flat timing, power and IR per instance, and hand-off remain to be run.
+* ``rib_tile`` is unchanged by the arbiter rule, which is in the top. Its layout is that of runs
+  tile-r11, tile-e7 and tile-v9, and it was signed off again on the current bench and
+  specification (see the README for the run and its figures).
+* ``aucilla_rib`` is not yet signed off on the current RTL. It was built again from synthesis on
+  that tile (top-r15) and repaired by its slew ECO (top-e8); its sign-off run, flat timing, power
+  and IR per instance, resolved constraints and hand-off remain to be run. The power per instance
+  above (power-i5) is of the top before the arbiter rule changed.
 * Release 1.0 (commit 426d6bb) was signed off at both levels and its hand-off set was written
-  (runs/release.rst), but its RTL has the four defects. Its power per instance and IR figures
-  above are of that RTL.
+  (runs/release.rst), but its RTL has the defects mended since.
 
 The open items, with their figures, are in signoff/pending and in the README. The history of the
 signed-off state before the tag fix is in runs/history.rst.

@@ -3108,6 +3108,9 @@ module aucilla_rib_tb;
     starved_line(3, 6);
     starved_line(5, 10);
     starved_line(2, 6);
+    starved_line(1, 8);
+    starved_line(4, 6);
+    starved_line(7, 10);
     for (int victim = 0; victim < STOPS; victim++) begin
       short_refusals(victim);
     end
