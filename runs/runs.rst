@@ -869,6 +869,28 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 (sign-off)
      - 3324.9 (top cells)
      - `top route <top_route.rst>`_
+   * - tile-s13, tile-s14
+     - rib_tile
+     - 4
+     - sign-off of tile-v9 again after the arbiter change (commit de69599, then 49beb9f with the starved-line case at every stop): SIGNOFF PASS rib_tile, 27 passed both times; mutants 29 of 30 (survivor 14)
+     - +14.9 (sign-off)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 4701.5
+     - `rtl mends <rtl_mends.rst>`_
+   * - top-r15, top-q8a
+     - aucilla_rib
+     - 4
+     - arbiter change (commit 6ba6079) from synthesis on tile-v9's views; GDS (base); sign-off slack check only: setup missed on the credit-order pointer
+     - -6.2 (sign-off)
+     - -11.9 (sign-off)
+     - +4.6 (sign-off)
+     - 0
+     - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

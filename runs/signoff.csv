@@ -21,9 +21,9 @@ aucilla_rib,timed_endpoints,50797
 aucilla_rib,wire_length_um,314915
 rib_tile,bench_cmd_reflect_cycles,6
 rib_tile,bench_cycles_at_peak_pct,0
-rib_tile,bench_delivered_bytes_per_cycle,115.1
+rib_tile,bench_delivered_bytes_per_cycle,116.3
 rib_tile,bench_mean_transfers,10.29
-rib_tile,bench_nearest_neighbor_transfers,9.89
+rib_tile,bench_nearest_neighbor_transfers,9.99
 rib_tile,bench_peak_transfers,11
 rib_tile,bench_workload_window_end_ns,3177
 rib_tile,bench_workload_window_start_ns,341.4
@@ -34,7 +34,7 @@ rib_tile,excepted_endpoints,0
 rib_tile,exceptions,2
 rib_tile,hold_slack_ns,0.00542
 rib_tile,period_ns,0.943
-rib_tile,power_mw,16.3925
+rib_tile,power_mw,16.4028
 rib_tile,setup_slack_ns,0.014881
 rib_tile,synth_cells,21498
 rib_tile,timed_endpoints,41127
