@@ -891,6 +891,17 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 router violations
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-e8, top-q8
+     - aucilla_rib
+     - 4
+     - slew ECO with setup repair on top-r15 (two buffers, one resize, one Vt swap, one pin swap; every net routed again); sign-off slack check PASS; full sign-off not yet run
+     - +7.1 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 0
+     - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

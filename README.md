@@ -15,83 +15,99 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 
 ## Targets
 
-The figures below are of the mended RTL (see Status). The tile was built from synthesis (tile-r11,
-its timing ECO tile-e7 and Vt swap tile-v9) and signed off (tile-s12); the top was built from
-synthesis on it (top-r14), repaired by its slew ECO with setup repair (top-e7, the final top) and
-judged by the sign-off run top-s10, which had not ended when this state was committed. Bench figures are those of the sign-off runs' bench. The runs are listed in
-[runs/runs.rst](runs/runs.rst). Slack is the sign-off command's, on its own extraction, at SS (0.63
-V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT and FF with 8 ps.
+The figures below are of the RTL at commit 6ba6079, the mends after release 1.0 with the
+arbiter's credit order and wait-count urgency (see Status). The tile's layout did not change with
+that commit, since the arbiter is in the top: it is the tile of tile-r11, its timing ECO tile-e7
+and its Vt swap tile-v9, signed off again on the current bench and specification (tile-s14). The
+top was built again from synthesis on it (top-r15) and repaired by its slew ECO with setup repair
+(top-e8, the final top); the sign-off command's slack check ran on it (top-q8), and its full
+sign-off run has not been made. Figures of the top's earlier layout are not carried over. The
+runs are listed in [runs/runs.rst](runs/runs.rst). Slack is the sign-off command's, on its own
+extraction, at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT
+and FF with 8 ps.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +14.9 ps, top +21.2 ps (slack check top-q7 on the same layout), flat +17.9 ps | tile-s12, top-s10, flat-t10 |
-| hold | WNS >= 0 at SS, TT and FF | tile +5.4 ps at FF, top +4.1 ps at FF (top-q7), flat +4.1 ps at FF | tile-s12, top-s10, flat-t10 |
-| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2, unchanged outline) | tile-s12, top-s10 |
-| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | tile-s12, top-s10 |
-| nearest-neighbour concurrency | at least 10 transfers | **missed**: 9.89 to 10.27 over 17 start sets, under 10 at 2 of them | top-s10 |
-| delivered bytes per cycle | 160 | 115.1 to 119.5 over the same start sets (eight 128-bit ports and one grant per cycle allow at most 128) | bench-m1 |
-| command reflection | at most 8 cycles | 6 | top-s10 |
-| power at the workload, TT | reported | block not yet read from top-s10; per tile copy 16.352 to 16.405 mW | top-s10, power-i5 |
-| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | top alone at 1 x in top-s10: VDD 1.57%, VSS 1.45% (of 1.9%); per instance at 1.25 x not yet run | ir-i5 |
-| SLVT share | at most 32% | 4.11% of 240,525 cells | flat-t10 |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 581.9 ps and 71.0 ps over 54,915 flops | flat-t10 |
-| sizes | planned: tile 24,000, top 16,000, 208,000 placed | tile 26,956, top 24,877, 240,525 in all (specification, Size and threshold voltage) | size-r2 |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | tile: 12 bench runs and 24 gate simulations pass, coverage 100% / 100%, mutants 29 of 30 and 20 of 20; top: the 12 bench runs finished in top-s10, verdict not yet printed, coverage 2 branches uncovered (rtl/rib_ring_counters.sv lines 102 and 107), mutants 29 of 30 and 19 of 20 | tile-s12, top-s10 |
+| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +14.9 ps; top +7.1 ps (sign-off slack check on the final top); flat timing not run on this top | tile-s14, top-q8 |
+| hold | WNS >= 0 at SS, TT and FF | tile +5.4 ps at FF; top +5.3 ps (the same check, worst of SS, TT and FF); flat timing not run on this top | tile-s14, top-q8 |
+| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2, unchanged outline) | tile-s14, top-r15 |
+| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench-a3 |
+| nearest-neighbour concurrency | at least 10 transfers | **missed**: 9.99 to 10.30 over 17 start sets, under 10 at 2 of them (9.992 and 9.996) | bench-a3 |
+| delivered bytes per cycle | 160 | 116.3 to 119.8 over the same start sets (eight 128-bit ports and one grant per cycle allow at most 128) | bench-a3 |
+| command reflection | at most 8 cycles | 6 | bench-a3 |
+| wait at the arbiter | bounded, stated in the specification | at most six other grants to a destination, 158 cycles from ready, 1,288 from the queue head at a full-rate destination (specification, Urgency); longest seen 39 cycles from ready, most ahead 6 | rules-w3 |
+| power at the workload, TT | reported | tile 16.40 mW on one copy's activity; block not yet read on this top | tile-s14 |
+| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | tile alone at 1 x: 0.372% per rail (of 0.5%); top and per instance not yet run on this top | tile-s14 |
+| SLVT share, clock insertion and skew, flat | at most 32%; 595 ps and 100 ps | not yet run on this top | |
+| sizes | planned: tile 24,000, top 16,000, 208,000 placed | tile 26,956 placed; top 15,668 cells after synthesis (14,652 before the arbiter change), placed count not yet read on this top | tile-s14, top-r15 |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | tile: 12 bench runs and the gate simulations pass, coverage 100% / 100%, mutants 29 of 30 and 20 of 20; top (RTL only, run topfn-1 on commit de69599): bench, coverage and mutants pass, survivors 1, 103 and 106; the bench since commit 49beb9f fails on a copy of the RTL with survivor 106's change (a ready head that never becomes urgent) at stops 1, 4 and 7, and the mutant check has not been repeated | tile-s14, topfn-1 |
 | ECC on consecutive beats | errors corrected and counted per the specification | pass on all four ring inputs | ecc-c2, ci-c1 |
-| routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers (36 of 105 windows), LVS 7 of 7; top: DRC 0 judged markers and LVS 7 of 7 in top-s10; its routing check was still running | tile-s12, top-s10 |
-| scan shift | every chain shifts | tile 4 chains, 6,388 flops; block 34 chains, 55,028 flops | scan-r2 |
-| hand-off constraints | one SDC per mode, WNS within 1 ps of sign-off | tile: nine files, each within 0.01 ps of its sign-off WNS (HANDOFF SDC PASS rib_tile); top waits for top-s10 | hsdc-t6 |
-| sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS rib_tile: 27 passed`; `aucilla_rib: top-s10 still running` | tile-s12, top-s10 |
+| routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers, LVS 7 of 7; top: 0 router violations in top-r15 and top-e8, sign-off checks not yet run | tile-s14, top-e8 |
+| scan shift | every chain shifts | tile 4 chains, 6,388 flops (same tile layout); top not yet run on this top | scan-r2 |
+| hand-off constraints | one SDC per mode, WNS within 1 ps of sign-off | not yet run on this build | |
+| sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS rib_tile: 27 passed`; aucilla_rib not yet run on this top | tile-s14 |
 
 ## Status
 
-- **The tile is signed off on the mended RTL (tile-s12); the top's sign-off run top-s10 was still running when this state was committed.** Every check of it that had ended had passed (lock, placement, size, structure, design, grid, equiv, parasitics, electrical, slack, corners, crossings, coverage, rtl, power, ir, lvs, exceptions, clocks, constrained, sdc, mutants, drc); routing, bench, gatesim, levels and goals had not reported. Its goals check is expected to fail on the listed nearest-neighbour goal, which would make the verdict SIGNOFF OPEN, not PASS.
-- The mends, each with a bench case that fails on the old RTL and passes on the new
-  (runs/rtl_mends.rst):
+- **The tile is signed off on the current RTL, bench and specification (tile-s14). The top was
+  laid out again on the arbiter change (top-r15, slew ECO top-e8) and is not yet signed off:
+  its sign-off run, flat timing, power and IR per instance, scan shift, resolved constraints and
+  hand-off are the next runs.** The top's sign-off run takes about five hours, most of it in the
+  routing check (17,506 s in top-s10 on the previous layout).
+- The mends since release 1.0, each with a bench case that fails on the RTL before it and passes
+  after (runs/rtl_mends.rst):
   - a snoop answer in cycle E4 of a ring reset was taken and misaligned later completions
     (`rib_cmd_port.sv`);
-  - stops contending for one destination's credits could starve, since a request passed over by
-    a room filter never became urgent (`rib_round_robin.sv`, `rib_preselect.sv`,
-    `rib_grant_loop.sv`; the specification now states the bound on every request's wait);
+  - stops contending for one destination's credits could starve, while one stalled receiver could
+    stop every grant. Each destination now hands its credits to its waiting stops in stop order,
+    and a head that has been ready for 31 cycles becomes urgent in turn, so an urgent stop never
+    waits for a credit (`rib_preselect.sv`, `rib_grant_loop.sv`; the specification's Urgency
+    section states the rule and its bounds, and the rule checks hold the arbiter to them);
   - after one arrival an idle stop kept three credited buffers for good and sent at half rate
     (`rib_buffer_pool.sv`; the free-buffer rule now limits credited buffers to
     `max(1, LINE_BUFFERS - 2)`);
   - a write held across a two-cycle ring reset committed at E3 (`rib_ring_counters.sv`).
-- Every ECO stage of release 1.0 is a stage of the flow and ran again on the mended RTL. The top's
-  hold ECO (`make top-hold`) was not needed: the slew ECO's top met hold at every corner (+4.1 ps
-  at FF, top-q7), so that top is the final one. No script or patch is left that only the old
-  layout needs.
+- Every ECO stage of release 1.0 is a stage of the flow and ran again on the current RTL. The
+  top's hold ECO (`make top-hold`) stays in the flow for a layout that misses hold. No script or
+  patch is left that only an old layout needs.
+- The sign-off run top-s10 on the previous top layout ended SIGNOFF FAIL on its goals check
+  alone: the nearest-neighbour goal was listed in signoff/pending under a key that the command
+  does not read as a sign-off item (runs/top_route.rst). The row's key is now
+  `aucilla_rib:goals:bench_nearest_neighbor_transfers`, so a run with that miss alone ends
+  SIGNOFF OPEN.
 - Open, each with its figure in [signoff/pending](signoff/pending):
   `bench_nearest_neighbor_transfers` (the goal of 10 is missed at 2 of 17 start sets, lowest
-  9.89), `nearest_neighbor_target` and `delivered_bytes_per_cycle` (115.1 to 119.5 of 160 bytes
+  9.99), `nearest_neighbor_target` and `delivered_bytes_per_cycle` (116.3 to 119.8 of 160 bytes
   per cycle), `workload_peak_transfers` (10.29 on average and 11 at peak against 12),
   `handoff_sdc_per_mode` (one resolved SDC per mode and corner).
-- Cause of the nearest-neighbour miss, traced on probe benches outside the project after the
-  pending row was written (the row still says it was not traced): the loop never refuses an entry
-  there, and every lost grant is a cycle in which the pre-select finds no eligible head, mostly
-  because the credit filter holds every head back. Each stop keeps two buffers receiving, and the
-  credit round trip leaves no slack at one line per 8 cycles, so the low start sets settle into a
-  grant pattern of 0.899 lines per cycle against 0.933. A request queue that presents a request in
-  the cycle it is pushed lifted the lowest of 119 start sets to 10.08 on a copy of the top's RTL
-  (estimate from that copy; it changes the starvation run's exact shares, and was neither timed
-  nor laid out). It is a change of the top only.
+- Cause of the nearest-neighbour miss, traced on probe benches outside the project on the RTL
+  before the arbiter change: the loop never refuses an entry there, and every lost grant is a
+  cycle in which the pre-select finds no eligible head, mostly because the credit filter holds
+  every head back. Each stop keeps two buffers receiving, and the credit round trip leaves no
+  slack at one line per 8 cycles. A request queue that presents a request in the cycle it is
+  pushed lifted the lowest of 119 start sets to 10.08 on a copy of that RTL (an estimate from
+  the copy; not timed, not laid out, and not tried on the current arbiter).
 - Known weaknesses:
   - The tile's mutant check leaves survivor 14, a free-buffer decision that the k-induction miter
     of `make proof-survivor14` shows equivalent on one tile (runs/rule_checks.rst); the top's
-    check leaves survivors 1 (a row gate's clock inverted) and 106 (a grant ring index reloaded
-    every cycle), reasoned to change no port behaviour that the specification fixes, not proved.
+    check on the RTL leaves survivors 1 (a row gate's clock inverted) and 103 (a grant ring index
+    reloaded every cycle), reasoned to change no port behaviour that the specification fixes, not
+    proved. The grant-ring rule check refuses the second.
+  - No bench run makes the grant loop refuse another entry while a stop is urgent, because the
+    pre-select then offers only the urgent stop; a fault that removes that refusal passed every
+    run (runs/rule_checks.rst). The bounds of 14, 158 and 1,288 cycles are derived worst cases:
+    the runs reach 7, 39 and 57 cycles.
   - The power-on case of the write-commit mend (start-up register values) is checked only by a
     harness outside the project, and one start state commits a write at E0 before the reset
     reaches any flop.
   - The reference model at three buffers reaches 5.87 nearest-neighbour transfers (its test stays
-    in as an expected failure).
+    in as an expected failure), and its Murphi grant pipeline model keeps the arbiter's earlier
+    urgency rule (model/README.rst).
   - The bench estimates each grant's cycle from the first beat on elem_rx, which is wrong while
     the receive port is still busy (the nearest run can print a peak of 13). The workload run's
     one-grant-per-cycle check rests on that estimate, so it can fail on a correct design.
   - The top's Liberty views were up to 4.6 ps optimistic in setup and 8.5 ps in hold at some
     element inputs against flat timing in release 1.0 (view-f2); not measured again on this build.
-  - The highest tile copy in power is u_tile_6 (16.405 mW), 0.013 mW above u_tile_2, whose
-    activity the tile's own power and IR checks take.
 
 ## Release 1.0
 
@@ -100,7 +116,7 @@ folder, cloned at b157c6c, which built both levels from synthesis to GDS and fol
 repository by fast-forward to 426d6bb without redoing a stage. Its `make signoff` resumed at the
 top's full sign-off run and ended without error at 2026-12-23 06:46 UTC, after the project's
 checks, the resolved constraints and the hand-off. The runs are described in
-[runs/release.rst](runs/release.rst). The release is superseded: its RTL has the four defects
+[runs/release.rst](runs/release.rst). The release is superseded: its RTL has the defects
 mended since (Status), and its figures and hand-off set are of that RTL.
 
 | run | what | verdict |
@@ -155,7 +171,7 @@ packages `bc` and `rumur` (installed by `.ci/run` where missing).
 
 ## Building and testing
 
-`make test` is the test command, and CI runs it through `.ci/run` in about 35 minutes (run ci-c1 took 32, a fresh clone with an empty HOME; the survivor-14 proof added about 2 since, an estimate). It runs the
+`make test` is the test command, and CI runs it through `.ci/run` in about 35 minutes (1,989 s on a fresh clone with an empty HOME at commit 3179b1c; the two arbiter faults of the rule checks and the longer starvation run add a few minutes since, an estimate). It runs the
 sign-off command's lock, design, bench and coverage checks at both levels with mutants at the top,
 the reference model's self-test, the four-state Icarus check, the one-tile ECC bench, the rule
 checks bound into the RTL, the buffer pool's proof, the refusal cases of the project's own checks,
