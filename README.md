@@ -43,7 +43,7 @@ and FF with 8 ps.
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | tile: 12 bench runs and the gate simulations pass, coverage 100% / 100%, mutants 29 of 30 and 20 of 20; top (RTL only, run topfn-1 on commit de69599): bench, coverage and mutants pass, survivors 1, 103 and 106; the bench since commit 49beb9f fails on a copy of the RTL with survivor 106's change (a ready head that never becomes urgent) at stops 1, 4 and 7, and the mutant check has not been repeated | tile-s14, topfn-1 |
 | ECC on consecutive beats | errors corrected and counted per the specification | pass on all four ring inputs | ecc-c2, ci-c1 |
 | routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers, LVS 7 of 7; top: 0 router violations in top-r15 and top-e8, sign-off checks not yet run | tile-s14, top-e8 |
-| scan shift | every chain shifts | tile 4 chains, 6,388 flops (same tile layout); top not yet run on this top | scan-r2 |
+| scan shift | every chain shifts | tile 4 chains, 6,388 flops (same tile layout); block 34 chains, 55,108 flops (SCAN SHIFT PASS, 1,709 s) | scan-r2, scan-r3 |
 | hand-off constraints | one SDC per mode, WNS within 1 ps of sign-off | not yet run on this build | |
 | sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS rib_tile: 27 passed`; aucilla_rib not yet run on this top | tile-s14 |
 
@@ -51,8 +51,8 @@ and FF with 8 ps.
 
 - **The tile is signed off on the current RTL, bench and specification (tile-s14). The top was
   laid out again on the arbiter change (top-r15, slew ECO top-e8) and is not yet signed off:
-  its sign-off run, flat timing, power and IR per instance, scan shift, resolved constraints and
-  hand-off are the next runs.** The top's sign-off run takes about five hours, most of it in the
+  its sign-off run, flat timing, power and IR per instance, resolved constraints and hand-off
+  are the next runs; its views (top-v4) and the scan shift through every chain (scan-r3) have run.** The top's sign-off run takes about five hours, most of it in the
   routing check (17,506 s in top-s10 on the previous layout).
 - The mends since release 1.0, each with a bench case that fails on the RTL before it and passes
   after (runs/rtl_mends.rst):
