@@ -68,8 +68,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 set tile_master [[ord::get_db] findMaster rib_tile]
 set tile_w [expr {[$tile_master getWidth] / double($dbu)}]
 lassign [first_strap [expr {$tile_w / 2.0}] $m7_pitch] tile_offset tile_first
+# The core grid's M5 straps stop at the tile's halo. In y that halo is one row height short of the rows'
+# halo (MACRO_ROWS_HALO_Y), so each strap runs past the outer rail of the first row beside a tile and
+# takes its vias there. A halo equal to the rows' ended the straps on that rail, which then had no via
+# over the whole tile column and was fed along M1 and M2 from the channels (sign-off run top-s11: 2.75%
+# drop on VDD in the row above stop 2, against 1.9%).
 lassign $::env(MACRO_ROWS_HALO_X) halo_x
-lassign $::env(MACRO_ROWS_HALO_Y) halo_y
+lassign $::env(MACRO_ROWS_HALO_Y) rows_halo_y
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set halo_y [expr {$rows_halo_y - $row_height}]
 define_pdn_grid -name tile -macro -cells rib_tile -orient {R0 R180} -voltage_domains {CORE} \
   -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
 add_pdn_stripe -grid tile -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2.0 - $m7_width}] \

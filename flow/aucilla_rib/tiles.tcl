@@ -185,3 +185,19 @@ foreach row {{0 1 2 3} {7 6 5 4}} {
       [expr {$right / double($dbu)}] [expr {$y2 / double($dbu)}]] -soft
   }
 }
+
+# EDGE ROWS
+# The block pins on the north and south edges, on M3 and M5 from the die's edge to 0.3 um inside it,
+# cover the outer rail of the core's first and last rows, so the grid puts no M2-to-M5 via on that rail
+# wherever pins lie, which is over every tile column. Cells in those rows would be fed along M1 and M2
+# from the channels (sign-off run top-s11: 1.90% drop on VSS in the south row below stop 7, against
+# 1.9%). The two rows are removed, so no cell sits on those rails.
+set core [$block getCoreArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$core yMin] || [$box yMax] == [$core yMax]} {
+    puts [format "Edge row %s at y %.3f to %.3f removed" [$row getName] \
+      [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    odb::dbRow_destroy $row
+  }
+}
