@@ -81,8 +81,9 @@ run is ``make xcheck``.
        rate.
      - Model table (4.71, 5.87 and 10.08 at 2, 3 and 4 buffers, every
        element starting in cycle 0). Bench run nearest at 4 buffers measures
-       9.99 to 10.30 over 17 start sets, so the locked goal of at least 10 is
-       missed at 2 of them. Ten at 3 buffers and twelve at 4 are not
+       9.14 to 10.30 over 17 start sets, so the locked goal of at least 10 is
+       missed at 3 of them (specification, Throughput from the reference
+       model, gives the cause). Ten at 3 buffers and twelve at 4 are not
        reachable.
    * - DR-6
      - H

@@ -1235,8 +1235,24 @@ The bench's nearest run starts the traffic after a ring reset with each
 stop's first line offered at its own cycle within the first 16, and measures
 17 such start sets over 4,000 counted cycles each (``make bench``, run
 nearest, each checked against OCCUPANCY_SUM over CYCLE_COUNT within 3%). The
-design holds 9.99 to 10.30 transfers and delivers 116.3 to 119.8 bytes per
-cycle, close to the model's range at 4 buffers. The goal of at least 10 is
-missed at 2 of the 17 start sets (9.992 and 9.996), where the loop grants
-0.908 lines per cycle against 0.936 at the best sets. The 160 bytes per cycle
-is not reachable with any buffer count.
+first five sets are fixed, among them the two lowest of a sweep of 517 start
+sets, and the others are drawn from the seed. The design holds 9.14 to 10.30
+transfers and delivers 106.4 to 119.8 bytes per cycle over the 17 sets, and
+three sets are under 10 (9.143, 9.263 and 9.990). Over the 517 sets of the
+sweep it holds 9.14 to 10.30 and delivers 106.4 to 119.9 bytes per cycle,
+and 24 sets are under 10. The lowest set (first lines at 12, 10, 1, 5, 11,
+12, 0 and 12 cycles) gives 9.14 over 20,000 counted cycles as well, so the
+goal of at least 10 is missed. The runs are bench-a4, bench-w1 and bench-w2
+(``runs/rtl_mends.rst``, Nearest-neighbour sweep).
+
+The cause is the credit order. When the rings of one direction have no slot
+free for the next cycle, the direction filter passes over the heads in that
+direction, and a head to the same destination from the other side is not
+offered either while the stop passed over is first in that destination's
+credit order, because only the first stop of each credit order is offered. In
+nearest-neighbour traffic every destination has one sender on each side, so a
+full direction can hold back the senders on the other side as well. At the
+lowest set the pre-select has no eligible head for that reason in 312 of the
+4,000 counted cycles (run trace-1), and the loop grants 0.831 lines per cycle
+against 0.936 at the best sets. The 160 bytes per cycle is not reachable with
+any buffer count.

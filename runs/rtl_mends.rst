@@ -94,9 +94,9 @@ figure, so the bench counts 4,000. Over the sweep:
 
 The fixed set reads 10.266 after the pre-select mend. The goal of at least 10 is still missed at
 two start sets, where the loop grants 0.899 lines per cycle against 0.933 at the best set; the
-pattern that the grant order settles into there has not been traced. The miss stands in
-signoff/pending as ``bench_nearest_neighbor_transfers`` with these figures. The single-start figure
-of release 1.0 (10.23) came from all stops starting together after power-on.
+pattern that the grant order settles into there was not traced on that RTL. The single-start figure
+of release 1.0 (10.23) came from all stops starting together after power-on. The sweep of 17 sets
+missed lower ones on the arbiter that followed (`Nearest-neighbour sweep`_).
 
 The bench takes longer: run nearest counts about 87,000 cycles (11.3 s), and the twelve runs take
 about 20 s in all. With the sweep in one process that called every run, Verilator made a single
@@ -157,6 +157,114 @@ defect (36, 22, 113, 85, 78, 77, 75 lines and a 645-cycle wait), whose start sta
 bench's. The three bounds are also checked inside the arbiter by the rule checks
 (`rule checks <rule_checks.rst>`_), and the reference model follows the same rule
 (``model/README.rst``).
+
+Nearest-neighbour sweep
+-----------------------
+
+The 17 start sets of run nearest (bench-a2 and bench-a3, lowest 9.992) did not contain the lowest
+sets of the credit-order arbiter. Two sets found since give far less: first lines at 12, 10, 1, 5,
+11, 12, 0, 12 and at 4, 5, 4, 14, 7, 2, 10, 4 cycles for stops 0 to 7. The bench's run nearest now
+has five fixed sets: its own first set, these two, and the sets that gave the lowest figure of
+earlier sweeps on the RTL before the credit order (7, 13, 0, 6, 10, 0, 12, 13, then 9.43) and on
+the RTL before the pre-select mend (4, 8, 7, 3, 0, 6, 5, 7, then 9.68). Its twelve other sets are
+drawn from the seed as before. All runs below are on the RTL of commit 6ba6079, which the top's
+layout top-r15 is built from.
+
+* bench-a4: ``make bench`` on the bench with the five fixed sets, seed 1: 12 of 12 runs pass; run
+  nearest 9.143 (set 1) to 10.299 (set 9), 106.4 to 119.8 bytes per cycle, under 10 at three sets
+  (9.143, 9.263, 9.990); workload mean 10.29, peak 11; reflection 6 cycles.
+* bench-w1: a sweep of the same bench in eleven processes, seed 1 with its 17 sets and seeds 2 to
+  11 with ``+nearest_sets=55``, 4,000 counted cycles each: 517 distinct start sets (the five fixed
+  sets in every process and 512 drawn). Every set that appeared in more than one process gave the
+  same figure in each.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Start sets
+       - Lowest
+       - Highest
+       - Under 10
+       - Bytes per cycle
+     * - all 517
+       - 9.143 (12 10 1 5 11 12 0 12)
+       - 10.300
+       - 24
+       - 106.4 to 119.9
+     * - the 512 drawn
+       - 9.778 (4 15 13 9 9 7 3 8 and 6 5 1 1 1 14 12 0)
+       - 10.300
+       - 21
+       - 113.8 to 119.9
+
+  The fixed sets read 10.086, 9.143, 9.263, 10.085 and 9.990.
+* bench-w2: the first three fixed sets over 20,000 counted cycles (``+nearest_sets=3
+  +nearest_window=20000``): 10.086, 9.143 and 9.263, as over 4,000.
+* trace-1: the same bench with a print module bound into ``rib_preselect`` (below; it is not part
+  of the project), run nearest with ``+nearest_sets=2``. The 4,000 cycles that start 1,000 cycles
+  after each set's first queued line (about the counted window) are sorted by what the pre-select
+  saw: a pick; no pick while a head passes both room filters and is not first in its
+  destination's credit order; no pick while other heads wait, held by the room filters; or no
+  stop waiting except the one in the loop register. No stop was urgent in either set.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Set
+       - Picks
+       - No pick, held by the credit order
+       - No pick, held by the room filters
+       - No pick, nothing waiting
+     * - 0 (3 13 0 12 5 6 11 0)
+       - 3,667
+       - 33 (the first stop's entry in the loop register)
+       - 280
+       - 20
+     * - 1 (12 10 1 5 11 12 0 12)
+       - 3,324
+       - 312 (the first stop passed over by the direction filter)
+       - 312
+       - 52
+
+  At set 1, in 312 cycles no head is eligible because the first stop of a destination's credit
+  order is passed over by the direction filter, its direction's rings having no slot free, while
+  the head of the stop on the other side of that destination would pass both room filters. In
+  nearest-neighbour traffic every destination has one sender on each side, so a full direction
+  holds back the other side as well. With those cycles picked, set 1 would reach about 0.909 grants
+  per cycle (an estimate by counting, not a run). The miss stands in signoff/pending with these
+  figures and this cause, and the specification (Throughput from the reference model) states the
+  same.
+
+  .. code-block:: systemverilog
+
+     module preselect_trace import rib_pkg::*; (
+       input logic clk,
+       input logic [STOPS-1:0] head_valid,
+       input logic [STOPS-1:0][DEST_W-1:0] head_dest,
+       input logic [STOPS-1:0] path_room,
+       input logic [STOPS-1:0] path_ccw,
+       input logic [STOPS-1:0] first,
+       input logic [STOPS-1:0] eligible,
+       input logic [STOPS-1:0] loop_source,
+       input logic [STOPS-1:0] urgent,
+       input logic [1:0] direction_room,
+       input logic [STOPS-1:0] credit_room
+     );
+       always @(posedge clk) begin
+         $display("PS %0t hv=%02h hd=%06h pr=%02h ccw=%02h first=%02h el=%02h ls=%02h urg=%02h dr=%0d cr=%02h",
+                  $time, head_valid, head_dest, path_room, path_ccw, first, eligible, loop_source, urgent, direction_room, credit_room);
+       end
+     endmodule
+     bind rib_preselect preselect_trace u_trace(.clk(clk), .head_valid(head_valid), .head_dest(head_dest),
+       .path_room(path_room), .path_ccw(path_ccw), .first(first), .eligible(eligible), .loop_source(loop_source),
+       .urgent(urgent), .direction_room(direction_room), .credit_room(credit_room));
+
+The change that would offer, for each destination, the first stop of its credit order among those
+that pass the direction filter has not been tried: it lets a stop passed over by the direction
+filter lose credits to the other side, so the bounds of the specification's Urgency section would
+have to be derived again. A request queue that presents a request in the cycle it is pushed lifted
+the lowest of 119 start sets to 10.08 on a copy of the RTL before the credit order (an estimate
+from that copy, not timed, not laid out, and not tried on the current arbiter).
 
 Checks on the mended RTL
 ------------------------

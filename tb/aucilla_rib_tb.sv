@@ -1746,10 +1746,16 @@ module aucilla_rib_tb;
     grants = counted_cycles == 0 ? 0.0 : real'(counted_grants) / real'(counted_cycles);
   endtask
 
-  // The goal is the lowest figure over the start sets. The first set is fixed, and the others are
-  // drawn before any traffic so that they depend on the seed alone.
+  // The goal is the lowest figure over the start sets. The first five sets are fixed: the first is
+  // the bench's own, and the other four gave the lowest figures of earlier sweeps (runs/rtl_mends.rst,
+  // Nearest-neighbour sweep). The others are drawn before any traffic so that they depend on the
+  // seed alone.
   task automatic run_nearest();
-    int offsets[$] = {3, 13, 0, 12, 5, 6, 11, 0};
+    int offsets[$] = {3, 13, 0, 12, 5, 6, 11, 0,
+                      12, 10, 1, 5, 11, 12, 0, 12,
+                      4, 5, 4, 14, 7, 2, 10, 4,
+                      4, 8, 7, 3, 0, 6, 5, 7,
+                      7, 13, 0, 6, 10, 0, 12, 13};
     int window = 4000;
     int sets = 17;
     real transfers;
@@ -1772,7 +1778,7 @@ module aucilla_rib_tb;
                              MAX_CYCLES));
       finish_run();
     end
-    for (int index = STOPS; index < sets * STOPS; index++) begin
+    for (int index = offsets.size(); index < sets * STOPS; index++) begin
       offsets.push_back($urandom_range(START_SPREAD - 1));
     end
 
