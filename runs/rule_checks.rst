@@ -376,8 +376,12 @@ Two faults show that the check fails on a bad arbiter, both in the starvation ru
    rule-check-fails: all 6 faults were refused
 
 A third fault, a loop that no longer refuses other entries while a stop is urgent, was tried
-first and not refused: in these runs the urgent stop was the only stop that the pre-select
-offered, so no other entry reached the loop while a stop was urgent, and the runs were the same
-cycle for cycle. No run exercises that refusal, and the fault was replaced by ``urgency_off``.
+first and not refused, and was replaced by ``urgency_off``. While a stop is urgent the pre-select
+offers only that stop, so the refusal can happen only in the first cycle of an urgency, when the
+pre-select picked another stop's head in the cycle before. No bench run reaches that case. Run
+trace-2 bound a print module into ``rib_grant_loop`` and ``rib_preselect`` (outside the project)
+and ran the seven traffic runs of the bench of commit 0f07639 at seed 1: of the nine urgent
+periods (eight in starvation, one in stalls), each began with the loop register empty or holding
+the urgent stop's own entry, and the loop refused no entry while a stop was urgent.
 The longest urgent period seen is 7 cycles and the longest wait from ready 39, well inside the
 bounds of 14 and 158, so no run reached the worst cases that the bounds allow for.

@@ -894,12 +894,45 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
    * - top-e8, top-q8
      - aucilla_rib
      - 4
-     - slew ECO with setup repair on top-r15 (two buffers, one resize, one Vt swap, one pin swap; every net routed again); sign-off slack check PASS; full sign-off not yet run
+     - slew ECO with setup repair on top-r15 (two buffers, one resize, one Vt swap, one pin swap; every net routed again); sign-off slack check PASS; full sign-off stopped at its IR check (top-s11)
      - +7.1 (sign-off)
      - 0
      - +5.3 (sign-off)
      - 0
      - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - top-s11
+     - aucilla_rib
+     - 4
+     - sign-off of the ECO top of top-e8 (commit 1c98a1f), stopped by hand after 17 minutes: IR check FAIL (2.75% on VDD, 1.90% on VSS, against 1.9%) on rails that the grid did not reach; the 18 checks that had ended before passed
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - tile-s15
+     - rib_tile
+     - 4
+     - sign-off of tile-v9 again on the bench with five fixed nearest-neighbour start sets (commit 0f07639): SIGNOFF PASS rib_tile, 27 passed; mutants 29 of 30 (survivor 14); nearest figure 9.14
+     - +14.9 (sign-off)
+     - 0
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 4701.5
+     - `rtl mends <rtl_mends.rst>`_
+   * - top-fp16
+     - aucilla_rib
+     - 4
+     - floorplan with the grid mend of commit d310ada: tiles' grid halo 0.27 um in y, the core's first and last rows removed; every row rail within 5.0 um of an M2-to-M5 via (32.4 um before), grid description GRID PASS
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
      - not recorded
      - `top route <top_route.rst>`_
 

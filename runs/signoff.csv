@@ -21,9 +21,9 @@ aucilla_rib,timed_endpoints,50797
 aucilla_rib,wire_length_um,314915
 rib_tile,bench_cmd_reflect_cycles,6
 rib_tile,bench_cycles_at_peak_pct,0
-rib_tile,bench_delivered_bytes_per_cycle,116.3
+rib_tile,bench_delivered_bytes_per_cycle,106.4
 rib_tile,bench_mean_transfers,10.29
-rib_tile,bench_nearest_neighbor_transfers,9.99
+rib_tile,bench_nearest_neighbor_transfers,9.14
 rib_tile,bench_peak_transfers,11
 rib_tile,bench_workload_window_end_ns,3177
 rib_tile,bench_workload_window_start_ns,341.4
