@@ -935,6 +935,28 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - not routed
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-r16, top-q9a
+     - aucilla_rib
+     - 4
+     - top from the mended floorplan on tile-v9's views; GDS (base); sign-off slack, power and IR checks: IR 1.29% VDD, 1.44% VSS; setup missed on the grant counter
+     - -6.9 (sign-off)
+     - -6.9 (sign-off)
+     - +4.5 (sign-off)
+     - 0
+     - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - top-e9, top-q9
+     - aucilla_rib
+     - 4
+     - slew ECO with setup repair on top-r16 (one buffer on three nets, six resizes of which two Vt swaps; every net routed again); sign-off slack, power and IR checks PASS (142.52 mW, IR 1.29% VDD, 1.44% VSS); full sign-off not yet run
+     - +13.4 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0 router violations
+     - not recorded
+     - `top route <top_route.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.
