@@ -269,6 +269,15 @@ from that copy, not timed, not laid out, and not tried on the current arbiter).
 Checks on the mended RTL
 ------------------------
 
+* rules-w4: ``make test-rules`` on commit 0f07639 (the bench with five fixed nearest-neighbour
+  start sets): ``RULE CHECK PASS``, every rule fault refused; the wait-bound summaries read 8
+  urgent periods in starvation and 1 in stalls, longest urgent 7 cycles, longest from ready 39
+  (starvation) and 12 (nearest), most ahead 6.
+* topfn-2: ``signoff run signoff/aucilla_rib.toml --only lock,design,bench,mutants,coverage`` on
+  commit 0f07639: all five passed; coverage 100% of 719 lines and 99.1% of 232 branches; mutants
+  29 of 30 and 19 of 20, survivors 1 (a row gate's clock inverted) and 103 (a grant ring index
+  reloaded every cycle). Survivor 106 of topfn-1 is caught since the starved-line case runs at
+  every stop (commit 49beb9f).
 * ci-m1: in the main checkout on commit d5650c5, ``make test-function test-rules`` with its own
   build folder. The sign-off command's lock, design, bench and coverage checks passed at both
   levels, and the top's mutants passed with 29 of 30 and 19 of 20 caught (survivors 1, a row

@@ -18,42 +18,50 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 The figures below are of the RTL at commit 6ba6079, the mends after release 1.0 with the
 arbiter's credit order and wait-count urgency (see Status). The tile's layout did not change with
 that commit, since the arbiter is in the top: it is the tile of tile-r11, its timing ECO tile-e7
-and its Vt swap tile-v9, signed off again on the current bench and specification (tile-s14). The
-top was built again from synthesis on it (top-r15) and repaired by its slew ECO with setup repair
-(top-e8, the final top); the sign-off command's slack check ran on it (top-q8), and its full
-sign-off run has not been made. Figures of the top's earlier layout are not carried over. The
-runs are listed in [runs/runs.rst](runs/runs.rst). Slack is the sign-off command's, on its own
-extraction, at SS (0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT
-and FF with 8 ps.
+and its Vt swap tile-v9, signed off again on the current bench and specification (tile-s15). The
+top's sign-off run on its previous layout (top-s11, on top-e8) failed its IR check on rails that
+the grid did not reach. The grid is mended (commit d310ada), and the top was built again from its
+floorplan (top-r16) and repaired by its slew ECO with setup repair (top-e9, the final top); the
+sign-off command's slack, power and IR checks ran on it (top-q9), and its full sign-off run has
+not been made. Figures of the top's earlier layouts are not carried over. The runs are listed in
+[runs/runs.rst](runs/runs.rst). Slack is the sign-off command's, on its own extraction, at SS
+(0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT and FF with 8 ps.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +14.9 ps; top +7.1 ps (sign-off slack check on the final top); flat timing not run on this top | tile-s14, top-q8 |
-| hold | WNS >= 0 at SS, TT and FF | tile +5.4 ps at FF; top +5.3 ps (the same check, worst of SS, TT and FF); flat timing not run on this top | tile-s14, top-q8 |
-| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2, unchanged outline) | tile-s14, top-r15 |
-| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench-a3 |
-| nearest-neighbour concurrency | at least 10 transfers | **missed**: 9.99 to 10.30 over 17 start sets, under 10 at 2 of them (9.992 and 9.996) | bench-a3 |
-| delivered bytes per cycle | 160 | 116.3 to 119.8 over the same start sets (eight 128-bit ports and one grant per cycle allow at most 128) | bench-a3 |
-| command reflection | at most 8 cycles | 6 | bench-a3 |
-| wait at the arbiter | bounded, stated in the specification | at most six other grants to a destination, 158 cycles from ready, 1,288 from the queue head at a full-rate destination (specification, Urgency); longest seen 39 cycles from ready, most ahead 6 | rules-w3 |
-| power at the workload, TT | reported | tile 16.40 mW on one copy's activity; block not yet read on this top | tile-s14 |
-| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | tile alone at 1 x: 0.372% per rail (of 0.5%); top and per instance not yet run on this top | tile-s14 |
+| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +14.9 ps; top +13.4 ps (sign-off slack check on the final top); flat timing not run on this top | tile-s15, top-q9 |
+| hold | WNS >= 0 at SS, TT and FF | tile +5.4 ps at FF; top +4.5 ps (the same check, worst of SS, TT and FF); flat timing not run on this top | tile-s15, top-q9 |
+| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2, unchanged outline) | tile-s15, top-r16 |
+| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench-a4 |
+| nearest-neighbour concurrency | at least 10 transfers | **missed**: 9.14 to 10.30 over the 17 start sets of run nearest, under 10 at 3 of them (9.143, 9.263, 9.990); 9.14 is also the lowest of a sweep of 517 start sets, 24 of them under 10 | bench-a4, bench-w1 |
+| delivered bytes per cycle | 160 | 106.4 to 119.8 over the 17 start sets, 106.4 to 119.9 over the sweep (eight 128-bit ports and one grant per cycle allow at most 128) | bench-a4, bench-w1 |
+| command reflection | at most 8 cycles | 6 | bench-a4 |
+| wait at the arbiter | bounded, stated in the specification | at most six other grants to a destination, 158 cycles from ready, 1,288 from the queue head at a full-rate destination (specification, Urgency); longest seen 7 cycles urgent, 39 cycles from ready, most ahead 6 | rules-w4 |
+| power at the workload, TT | reported | tile 16.40 mW on one copy's activity; block 142.52 mW with each tile at its own run's figure (sign-off power check) | tile-s15, top-q9 |
+| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | at 1 x, as the sign-off check reads it against 0.5% and 1.9%: tile 0.372% per rail; top 1.29% on VDD and 1.44% on VSS; per instance not yet run on this top | tile-s15, top-q9 |
 | SLVT share, clock insertion and skew, flat | at most 32%; 595 ps and 100 ps | not yet run on this top | |
-| sizes | planned: tile 24,000, top 16,000, 208,000 placed | tile 26,956 placed; top 15,668 cells after synthesis (14,652 before the arbiter change), placed count not yet read on this top | tile-s14, top-r15 |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | tile: 12 bench runs and the gate simulations pass, coverage 100% / 100%, mutants 29 of 30 and 20 of 20; top (RTL only, run topfn-1 on commit de69599): bench, coverage and mutants pass, survivors 1, 103 and 106; the bench since commit 49beb9f fails on a copy of the RTL with survivor 106's change (a ready head that never becomes urgent) at stops 1, 4 and 7, and the mutant check has not been repeated | tile-s14, topfn-1 |
+| sizes | planned: tile 24,000, top 16,000, 208,000 placed | tile 26,956 placed; top 15,668 cells after synthesis and 19,114 after placement; the placed total (`make sizes`) not yet read on this top | tile-s15, top-r16 |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | tile: 12 bench runs and the gate simulations pass, coverage 100% / 100%, mutants 29 of 30 and 20 of 20; top (RTL only): bench and coverage pass (100% of 719 lines, 99.1% of 232 branches), mutants 29 of 30 and 19 of 20 (survivors 1 and 103) | tile-s15, topfn-2 |
 | ECC on consecutive beats | errors corrected and counted per the specification | pass on all four ring inputs | ecc-c2, ci-c1 |
-| routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers, LVS 7 of 7; top: 0 router violations in top-r15 and top-e8, sign-off checks not yet run | tile-s14, top-e8 |
-| scan shift | every chain shifts | tile 4 chains, 6,388 flops (same tile layout); block 34 chains, 55,108 flops (SCAN SHIFT PASS, 1,709 s) | scan-r2, scan-r3 |
+| routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers, LVS 7 of 7; top: 0 router violations in top-r16 and top-e9, sign-off checks not yet run on this top | tile-s15, top-e9 |
+| scan shift | every chain shifts | tile 4 chains, 6,388 flops (same tile layout); block 34 chains, 55,108 flops on the final top (SCAN SHIFT PASS, 1,482 s) | scan-r2, scan-r4 |
 | hand-off constraints | one SDC per mode, WNS within 1 ps of sign-off | not yet run on this build | |
-| sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS rib_tile: 27 passed`; aucilla_rib not yet run on this top | tile-s14 |
+| sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS rib_tile: 27 passed`; aucilla_rib not yet run on this top (top-s11 on the previous layout failed its IR check) | tile-s15, top-s11 |
 
 ## Status
 
-- **The tile is signed off on the current RTL, bench and specification (tile-s14). The top was
-  laid out again on the arbiter change (top-r15, slew ECO top-e8) and is not yet signed off:
-  its sign-off run, flat timing, power and IR per instance, resolved constraints and hand-off
-  are the next runs; its views (top-v4) and the scan shift through every chain (scan-r3) have run.** The top's sign-off run takes about five hours, most of it in the
-  routing check (17,506 s in top-s10 on the previous layout).
+- **The tile is signed off on the current RTL, bench and specification (tile-s15). The top is not
+  signed off. Its sign-off run on the previous layout (top-s11) failed its IR check, 2.75% on VDD
+  and 1.90% on VSS against 1.9%, on row rails that the grid reached only from the channels: the
+  first row above each upper tile, and the core's first and last rows under the north and south
+  pins. The grid is mended (commit d310ada: the M5 straps stop one row height short of the rows'
+  halo around the tiles, and the two edge rows are removed), and the top was laid out again from
+  its floorplan (top-r16, slew ECO top-e9). The sign-off command's slack, power and IR checks
+  pass on it (top-q9: setup +13.4 ps, hold +4.5 ps, IR 1.29% on VDD and 1.44% on VSS), its
+  views are written (top-v5) and every scan chain shifts (scan-r4). Its full sign-off run, flat
+  timing, power and IR per instance, resolved constraints and hand-off are the next runs.** The
+  top's sign-off run takes about five hours, most of it in the routing check (17,506 s in
+  top-s10).
 - The mends since release 1.0, each with a bench case that fails on the RTL before it and passes
   after (runs/rtl_mends.rst):
   - a snoop answer in cycle E4 of a ring reset was taken and misaligned later completions
@@ -70,33 +78,37 @@ and FF with 8 ps.
 - Every ECO stage of release 1.0 is a stage of the flow and ran again on the current RTL. The
   top's hold ECO (`make top-hold`) stays in the flow for a layout that misses hold. No script or
   patch is left that only an old layout needs.
-- The sign-off run top-s10 on the previous top layout ended SIGNOFF FAIL on its goals check
-  alone: the nearest-neighbour goal was listed in signoff/pending under a key that the command
-  does not read as a sign-off item (runs/top_route.rst). The row's key is now
-  `aucilla_rib:goals:bench_nearest_neighbor_transfers`, so a run with that miss alone ends
-  SIGNOFF OPEN.
+- The sign-off run top-s10 on an earlier top layout ended SIGNOFF FAIL on its goals check alone:
+  the nearest-neighbour goal was listed in signoff/pending under a key that the command does not
+  read as a sign-off item (runs/top_route.rst). The row's key is now
+  `aucilla_rib:goals:bench_nearest_neighbor_transfers`; no top run has reached its goals check
+  since.
 - Open, each with its figure in [signoff/pending](signoff/pending):
-  `bench_nearest_neighbor_transfers` (the goal of 10 is missed at 2 of 17 start sets, lowest
-  9.99), `nearest_neighbor_target` and `delivered_bytes_per_cycle` (116.3 to 119.8 of 160 bytes
-  per cycle), `workload_peak_transfers` (10.29 on average and 11 at peak against 12),
+  `bench_nearest_neighbor_transfers` (the goal of 10 is missed at 3 of the 17 start sets of run
+  nearest; the lowest, 9.14, is also the lowest of a sweep of 517 start sets),
+  `nearest_neighbor_target` and `delivered_bytes_per_cycle` (106.4 to 119.8 of 160 bytes per
+  cycle), `workload_peak_transfers` (10.29 on average and 11 at peak against 12),
   `handoff_sdc_per_mode` (one resolved SDC per mode and corner).
-- Cause of the nearest-neighbour miss, traced on probe benches outside the project on the RTL
-  before the arbiter change: the loop never refuses an entry there, and every lost grant is a
-  cycle in which the pre-select finds no eligible head, mostly because the credit filter holds
-  every head back. Each stop keeps two buffers receiving, and the credit round trip leaves no
-  slack at one line per 8 cycles. A request queue that presents a request in the cycle it is
-  pushed lifted the lowest of 119 start sets to 10.08 on a copy of that RTL (an estimate from
-  the copy; not timed, not laid out, and not tried on the current arbiter).
+- Cause of the nearest-neighbour miss (specification, Throughput from the reference model; run
+  trace-1): when the rings of one direction have no slot free for the next cycle, the direction
+  filter passes over the heads in that direction, and a head to the same destination from the
+  other side is not offered either while the stop passed over is first in that destination's
+  credit order, because only the first stop of each credit order is offered. At the lowest start
+  set the pre-select has no eligible head for that reason in 312 of the 4,000 counted cycles. A
+  pre-select that offers the first stop of each credit order among those that pass the direction
+  filter has not been tried; it would need the bounds of the Urgency section derived again.
 - Known weaknesses:
   - The tile's mutant check leaves survivor 14, a free-buffer decision that the k-induction miter
     of `make proof-survivor14` shows equivalent on one tile (runs/rule_checks.rst); the top's
-    check on the RTL leaves survivors 1 (a row gate's clock inverted) and 103 (a grant ring index
-    reloaded every cycle), reasoned to change no port behaviour that the specification fixes, not
-    proved. The grant-ring rule check refuses the second.
-  - No bench run makes the grant loop refuse another entry while a stop is urgent, because the
-    pre-select then offers only the urgent stop; a fault that removes that refusal passed every
-    run (runs/rule_checks.rst). The bounds of 14, 158 and 1,288 cycles are derived worst cases:
-    the runs reach 7, 39 and 57 cycles.
+    check on the RTL (topfn-2) leaves survivors 1 (a row gate's clock inverted) and 103 (a grant
+    ring index reloaded every cycle), reasoned to change no port behaviour that the specification
+    fixes, not proved. The grant-ring rule check refuses the second.
+  - No bench run makes the grant loop refuse another entry while a stop is urgent, and a fault
+    that removes that refusal passed every run (runs/rule_checks.rst). The refusal can happen only
+    in the first cycle of an urgency, when the pre-select picked another stop's head in the cycle
+    before; in the bench's runs each of the nine urgent periods began with the loop register empty
+    or holding the urgent stop's own entry (run trace-2). The bounds of 14, 158 and 1,288 cycles
+    are derived worst cases: the runs reach 7, 39 and 57 cycles (rules-w3).
   - The power-on case of the write-commit mend (start-up register values) is checked only by a
     harness outside the project, and one start state commits a write at E0 before the reset
     reaches any flop.
@@ -141,17 +153,18 @@ folder. The other files (netlists, LEF, Liberty, OCV loss files, resolved SDC, i
 and ir_instances.txt) hold neither, so a rebuild with the pinned thread counts repeats them byte
 for byte. This follows from their generators, and no rebuilt set has been compared.
 
-Open items of release 1.0, each with its figure and cause at that release:
+Open items of release 1.0, as they stood at that release:
 
 - `workload_peak_transfers`: the workload holds 10.29 transfers on average and 11 at its peak, 0%
   of cycles at the 12 that the arbiter allows; the round robin's grant order refuses one loop entry
   in seven (specification, Power grid). Power and IR therefore rest on a workload about 14% below
   twelve.
-- `delivered_bytes_per_cycle`: 119.0 of the requirement's 160 (bench run nearest); eight 128-bit
-  element ports and one grant per cycle bound delivery at 128 bytes per cycle.
-- `nearest_neighbor_target`: 10.23 transfers, where the requirement expects about twelve at four
-  buffers; a one-hop transfer holds its segments 11 cycles and one grant per cycle caps the count
-  at 11. The locked goal of 10 is met.
+- `delivered_bytes_per_cycle` and `nearest_neighbor_target`: 160 bytes per cycle is out of reach,
+  since eight 128-bit element ports and one grant per cycle bound delivery at 128, and twelve
+  transfers at four buffers is out of reach, since a one-hop transfer holds its segments 11 cycles
+  and one grant per cycle caps the count at 11. The release's bench measured the nearest-neighbour
+  traffic from a single start, all stops starting together after power-on; that RTL falls below the
+  goal of 10 at other start sets (runs/rtl_mends.rst, Nearest-neighbour traffic over start sets).
 - `handoff_sdc_per_mode`: the resolved hand-off SDC is one file per mode and corner (nine per
   level), because the port offsets scale by corner and no single reference pin holds all three
   corners within 1 ps (runs/handoff_sdc.rst). Each file gives its corner's sign-off WNS within
