@@ -94,43 +94,43 @@ which also splits it into internal, switching and leakage power). Each copy's
 figure comes from its own activity in the workload bench run, which holds 10.29
 transfers on average and 11 at its peak against the 12 that the arbiter allows
 (the specification derives why), so these figures sit about 14% below the
-arbiter-limited peak. The table is run power-i5 (``make instance-power``) on the
-signed-off tile (tile-s12): the workload's activity of each copy on the final
+arbiter-limited peak. The table is run power-i6 (``make instance-power``) on the
+signed-off tile (tile-s15): the workload's activity of each copy on the final
 tile's netlist and SPEF at TT, the corner of the IR analysis. The copies lie
-within 0.33% of each other. u_tile_6 is the highest, 0.013 mW above u_tile_2,
-whose activity the tile's own power and IR runs take; the IR check of every
-instance scales each copy by its own figure.
+within 0.85% of each other. u_tile_2 is the highest, and its activity is the one
+that the tile's own power and IR runs take; the IR check of every instance
+scales each copy by its own figure.
 
-.. list-table:: Power per tile instance at the workload, TT (run power-i5)
+.. list-table:: Power per tile instance at the workload, TT (run power-i6)
    :header-rows: 1
 
    * - Instance
      - Power (mW)
      - At 1.25 times (mW)
    * - ``u_tile_0``
-     - 16.389
-     - 20.487
-   * - ``u_tile_1``
-     - 16.375
-     - 20.469
-   * - ``u_tile_2``
-     - 16.392
-     - 20.491
-   * - ``u_tile_3``
-     - 16.369
-     - 20.461
-   * - ``u_tile_4``
-     - 16.386
-     - 20.483
-   * - ``u_tile_5``
-     - 16.361
-     - 20.451
-   * - ``u_tile_6``
-     - 16.405
-     - 20.507
-   * - ``u_tile_7``
-     - 16.352
+     - 16.351
      - 20.439
+   * - ``u_tile_1``
+     - 16.265
+     - 20.331
+   * - ``u_tile_2``
+     - 16.403
+     - 20.503
+   * - ``u_tile_3``
+     - 16.269
+     - 20.337
+   * - ``u_tile_4``
+     - 16.346
+     - 20.433
+   * - ``u_tile_5``
+     - 16.279
+     - 20.349
+   * - ``u_tile_6``
+     - 16.345
+     - 20.432
+   * - ``u_tile_7``
+     - 16.269
+     - 20.336
 
 Resets
 ~~~~~~
@@ -272,10 +272,10 @@ What the views leave out
   so the outputs keep their arcs without derate, and their losses (up to about 32 ps at SS on the
   tile's ring outputs) are listed only. Timing across the levels is signed off flat (``make
   flat-timing``), with every level's netlist and SPEF and the derates on every cell.
-* On the final top, the top's views agree with flat timing within 1.3 ps on the element input
+* On the final top, the top's views agree with flat timing within 1.2 ps on the element input
   elem_rx_ready[7] and within 0.2 ps on the AXI input s_axi_wdata[18] at SS and FF, but over all
-  1,672 element inputs they are up to 4.6 ps optimistic in setup and 8.5 ps in hold at SS (7.8 ps
-  at FF), run view-f2 (runs/release.rst). The chip should keep that margin at the element inputs
+  1,672 element inputs they are up to 4.6 ps optimistic in setup and 12.6 ps in hold at SS (10.9 ps
+  at FF), run view-f3 (runs/top_route.rst). The chip should keep that margin at the element inputs
   when it times the block through its views, or time that boundary flat.
 * The netlists leave out the physical-only cells (taps and fillers) and the supply connections.
 * The top's SPEF holds the top's own nets, with each tile by its pins. The tile's SPEF serves all
@@ -296,13 +296,13 @@ The RTL carries four mends made after release 1.0 and a new arbiter rule made af
 (runs/rtl_mends.rst). They change the tile's command port and buffer pool, and the top's
 pre-select, grant loop and ring counters. The ports, pins, outline and constraints are unchanged.
 
-* ``rib_tile`` is unchanged by the arbiter rule, which is in the top. Its layout is that of runs
-  tile-r11, tile-e7 and tile-v9, and it was signed off again on the current bench and
-  specification (see the README for the run and its figures).
-* ``aucilla_rib`` is not yet signed off on the current RTL. It was built again from synthesis on
-  that tile (top-r15) and repaired by its slew ECO (top-e8); its sign-off run, flat timing, power
-  and IR per instance, resolved constraints and hand-off remain to be run. The power per instance
-  above (power-i5) is of the top before the arbiter rule changed.
+* ``rib_tile`` is signed off on the current RTL and bench (tile-s15). Its layout is
+  that of runs tile-r11, tile-e7 and tile-v9.
+* ``aucilla_rib`` was built again on that tile and on the mended top grid (top-r16, slew ECO
+  top-e9). Its sign-off run (top-s12) passed every check but the goals check, which misses the
+  nearest-neighbour goal listed in signoff/pending, so its verdict is SIGNOFF OPEN and the block
+  is not signed off (see the README). The flat timing, power and IR per instance, resolved
+  constraints and hand-off of this note are of that build.
 * Release 1.0 (commit 426d6bb) was signed off at both levels and its hand-off set was written
   (runs/release.rst), but its RTL has the defects mended since.
 

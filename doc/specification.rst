@@ -1093,8 +1093,8 @@ own cells, with the tile as a black box and the ORFS abc script, are about
 The estimates were counts of synthesized cells, while the requirement's
 placed total counts what the flow adds too. The planned sizes are therefore
 corrected to the measured ones below (tile run tile-r11 with its timing ECO tile-e7
-and Vt swap tile-v9, signed off as tile-s12; top run top-r14 with its slew ECO
-top-e7), counted by ``make sizes`` without taps, fill and decap (run size-r2). The
+and Vt swap tile-v9, signed off as tile-s15; top run top-r16 with its slew ECO
+top-e9), counted by ``make sizes`` without taps, fill and decap (run size-r3). The
 script names each added cell by the name that its tool gives it, and the top's
 count leaves the tiles out.
 
@@ -1113,14 +1113,14 @@ count leaves the tiles out.
      - +5,458 (+25.4%)
    * - ``aucilla_rib`` (the top's own cells)
      - 16,000
-     - 14,652
-     - 24,877
-     - +10,225 (+69.8%)
+     - 15,660
+     - 28,055
+     - +12,395 (+79.2%)
    * - block (eight tiles and the top)
      - 208,000
-     - 186,636
-     - 240,525
-     - +53,889 (+28.9%)
+     - 187,644
+     - 243,703
+     - +56,059 (+29.9%)
 
 .. list-table:: Growth from synthesis to the final netlist, by cause
    :header-rows: 1
@@ -1130,16 +1130,16 @@ count leaves the tiles out.
      - ``aucilla_rib``
    * - hold buffers in the flow's repair
      - +2,087
-     - +6,179
+     - +8,161
    * - port buffers
      - +1,804
      - +3,495
    * - repeaters, resizer clones and repair buffers
      - +1,885
-     - +580
+     - +832
    * - clock tree and root delay stages
      - +1,395
-     - +764
+     - +777
    * - scan link buffers and lockup latches
      - +12
      - +4
@@ -1148,25 +1148,27 @@ count leaves the tiles out.
      - +29
    * - synthesis buffers removed by the flow
      - -2,013
-     - -826
-   * - hold buffers of the tile's timing ECO
+     - -904
+   * - cells added by the level's ECO
      - +288
-     - 0
+     - +1
    * - final
      - 26,956
-     - 24,877
+     - 28,055
 
-The top's slew ECO only changed the threshold voltage of 18 cells, so it adds
-none. Of the hold buffers in the final netlists, the tile has 1,085 after input
-ports (mostly the ring inputs, whose hold budget is the whole ring link), 414
-before output ports, 277 on scan links and 598 on other paths; the top has 3,569
-on scan links (its chains 32 and 33 and the links between tile chains), 1,383
-after input ports and 1,227 on other paths. Hold buffers (tile 2,374, top 6,179)
-are the largest cause at both levels, then port buffers and, on the tile,
-repeaters. The corrected sizes are thus about 27,000 cells per tile, 24,900 in
-the top and 240,500 placed in all, which replace the planned 24,000, 16,000 and
-208,000. The function is unchanged: no logic was added or removed to meet a
-size.
+The tile's ECO added hold buffers, and the top's slew ECO one buffer. Of the
+hold buffers in the final netlists, the tile has 1,085 after input ports
+(mostly the ring inputs, whose hold budget is the whole ring link), 414 before
+output ports, 277 on scan links and 598 on other paths; the top has 4,042 after
+input ports, 3,308 on scan links (its chains 32 and 33 and the links between
+tile chains) and 811 on other paths. The top's hold buffers after input ports
+were 1,383 in top-r14 and 4,109 in top-r15 with its ECO top-e8, the first top on the RTL of the
+arbiter's credit order; the cause of that rise was not traced. Hold buffers
+(tile 2,374, top 8,161) are the largest cause at both levels, then port buffers
+and, on the tile, repeaters. The corrected sizes are thus about 27,000 cells per
+tile, 28,100 in the top and 243,700 placed in all, which replace the planned
+24,000, 16,000 and 208,000. The function is unchanged: no logic was added or
+removed to meet a size.
 
 LVT is the main flavour, SLVT is used on critical paths up to 32% of cells,
 and RVT may be used for hold buffers and leakage.

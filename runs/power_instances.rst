@@ -133,40 +133,41 @@ the highest copy (16.511 mW).
 IR maps
 -------
 
-Sign-off's IR check on tile-s6 already runs at u_tile_2's power: 0.396% on VDD and 0.397% on VSS,
-at clkbuf_leaf_2_clk_regs (4.05, 18.09 um). ``make ir-instances`` scales the tile's map by 1.25 and
-by the highest copy's power against the tile run's (1.0000 here), and ``make ir-maps`` draws each
-rail, with the largest drop in each bin and the worst point marked:
+The pictures are of run ir-i6: ``make ir-instances ir-maps`` on the sign-off runs tile-s15 and
+top-s12, with the power per copy of run power-i6. Sign-off's IR check on tile-s15 runs at
+u_tile_2's power (16.403 mW), which is also the highest copy's, and reads 0.372% on each rail.
+``make ir-instances`` scales the tile's map by 1.25 and by each copy's power against the tile
+run's, and ``make ir-maps`` draws each rail, with the largest drop in each bin and the worst point
+marked:
 
 .. image:: ir_rib_tile_VDD.png
 
 .. image:: ir_rib_tile_VSS.png
 
-The top's sign-off run on its final (eco) layout had not run. The top's maps below come from the
-sign-off command's power and ir checks alone (``--only power,ir``, scratch output folder) on the
-routed top (variant base) with tile-s6, where every copy counts with tile-s6's 16.56 mW and the
-block draws 142.76 mW. The copies show as blank areas with the point where their current enters
-the top's grid. These two pictures must be drawn again from the top's sign-off run.
+The top's maps come from top-s12's IR check, in which every copy counts with its own run's power
+and the block draws 142.52 mW. The copies show as blank areas with the points where their current
+enters the top's grid.
 
 .. image:: ir_aucilla_rib_VDD.png
 
 .. image:: ir_aucilla_rib_VSS.png
 
-``make ir-instances`` on tile-s6 and that top run, with this table:
+The table of run ir-i6, at 1 and 1.25 times the workload's power (highest copy and the top):
 
 .. code-block:: text
 
-   u_tile_2        16.559 VDD       0.396     0.496    0.625
-   u_tile_2        16.559 VSS       0.397     0.497    0.625
-   u_tile_7        16.482 VSS       0.395     0.494    0.625
-   top            142.760 VDD       1.379     1.724    2.375
-   top            142.760 VSS       1.464     1.830    2.375
-   worst tile and top drops add to 2.327 % at 1.25x, against 3 %
+   u_tile_2        16.403 VDD       0.372     0.465    0.625
+   u_tile_2        16.403 VSS       0.372     0.465    0.625
+   top            142.524 VDD       1.287     1.609    2.375
+   top            142.524 VSS       1.437     1.796    2.375
+   worst tile and top drops add to 2.261 % at 1.25x, against 3 %
    IR PASS
 
-The worst tile drop at 1.25 times is 0.497% (3.48 mV, VSS), against the tile's share of 0.625%. It
-lies at a clock leaf buffer near the tile's left edge, 18 um above its lower edge. The top's worst
-is 1.831% (12.81 mV, VSS) at u_tile_1's feed point in the upper row.
+The worst tile drop at 1.25 times is 0.465% (3.26 mV), against the tile's share of 0.625%, on VDD
+at (52.326, 20.79) um and on VSS at (4.455, 39.42) um. The top's worst is 1.796% (12.57 mV, VSS) at
+u_tile_1's feed point, and 1.609% (11.26 mV) on VDD at the clock buffer clock_delay_1_3 at
+(118.746, 162.54) um, in the spine. On earlier layouts (tile-s6 with a routed top of that time)
+the same check read 0.497% in the tile and 1.83% in the top.
 
 Refusals
 --------

@@ -259,12 +259,40 @@ layout top-r15 is built from.
        .path_room(path_room), .path_ccw(path_ccw), .first(first), .eligible(eligible), .loop_source(loop_source),
        .urgent(urgent), .direction_room(direction_room), .credit_room(credit_room));
 
-The change that would offer, for each destination, the first stop of its credit order among those
-that pass the direction filter has not been tried: it lets a stop passed over by the direction
-filter lose credits to the other side, so the bounds of the specification's Urgency section would
-have to be derived again. A request queue that presents a request in the cycle it is pushed lifted
-the lowest of 119 start sets to 10.08 on a copy of the RTL before the credit order (an estimate
-from that copy, not timed, not laid out, and not tried on the current arbiter).
+The change that offers, for each destination, the first stop of its credit order among those that
+pass the direction filter was tried on a copy of the RTL of commit 57dcdf3 (run probe-n1; the copy
+is not part of the project, and the change was not synthesized, timed or laid out). In
+``rib_preselect.sv`` a head counts as waiting in its destination's credit order only while its
+direction has room, unless its stop is in the loop register or urgent:
+
+.. code-block:: systemverilog
+
+   assign waiting[stop] = head_valid[stop] && (head_dest[stop] == DEST_W'(dest)) &&
+                          (direction_room[path_ccw[stop]] || loop_source[stop] || urgent[stop]);
+
+* The twelve bench runs pass at seed 1. Run nearest reads 10.060 to 10.299 transfers (117.1 to
+  119.8 bytes per cycle) over its 17 start sets, none under 10. The starvation and stalls runs give
+  the same lines and waits as the current RTL (128 lines each from stops 1, 2 and 7 to stop 0,
+  longest head wait 28 cycles; 68 or 69 lines each to stop 2, longest 57 cycles).
+* The sweep of bench-w1 (seeds 2 to 11 with ``+nearest_sets=55``; 517 distinct start sets) reads a
+  lowest of 9.263 (first lines at 5 0 1 8 0 10 10 13), and 2 sets under 10 (9.263 and 9.876),
+  against 24 on the current RTL.
+* With the print module above bound into the copy, the lowest set (seed 8, set 34) has no pick in
+  631 of its 4,000 counted cycles. In each of them the counter-clockwise rings have no slot free
+  for the next cycle, and of the two heads waiting outside the loop register one is passed over by
+  the direction filter and the other by the credit filter. So the change removes the cycles held
+  by the credit order, and the lowest sets are then held by the room filters alone.
+* The block bench of ``make rule-check`` (its seven runs at seed 1, with ``tb/rule_checks.sv``)
+  passes on the copy, the wait-bound check included: 0 mismatches, longest wait from ready 39
+  cycles (starvation), at most 6 lines ahead, 8 urgent periods of at most 7 cycles. The tile bench
+  of the rule check was not run on it, since the change is in the top.
+* Not done: the bounds of the specification's Urgency section were not derived again. A stop passed
+  over by the direction filter no longer holds its place in its destination's credit order, so the
+  other side can take those credits while its direction is full, and the runs above bound nothing.
+
+A request queue that presents a request in the cycle it is pushed lifted the lowest of 119 start
+sets to 10.08 on a copy of the RTL before the credit order (an estimate from that copy, not timed,
+not laid out, and not tried on the current arbiter).
 
 Checks on the mended RTL
 ------------------------

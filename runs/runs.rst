@@ -949,7 +949,7 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
    * - top-e9, top-q9
      - aucilla_rib
      - 4
-     - slew ECO with setup repair on top-r16 (one buffer on three nets, six resizes of which two Vt swaps; every net routed again); sign-off slack, power and IR checks PASS (142.52 mW, IR 1.29% VDD, 1.44% VSS); full sign-off not yet run
+     - slew ECO with setup repair on top-r16 (one buffer on three nets, six resizes of which two Vt swaps; every net routed again); sign-off slack, power and IR checks PASS (142.52 mW, IR 1.29% VDD, 1.44% VSS); full sign-off in top-s12
      - +13.4 (sign-off)
      - 0
      - +4.5 (sign-off)
@@ -957,6 +957,61 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
      - 0 router violations
      - not recorded
      - `top route <top_route.rst>`_
+   * - top-s12
+     - aucilla_rib
+     - 4
+     - sign-off of the ECO top of top-e9 with the tile of tile-s15 (``make -k signoff``): SIGNOFF OPEN aucilla_rib (not signed off), 28 passed, open: goals (the listed nearest-neighbour goal, 9.14 against 10); routing check 17,856 s; IR 1.29% VDD, 1.44% VSS; 142.52 mW; mutants 29 of 30 and 19 of 20
+     - +13.4 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0
+     - 0 routing violations, DRC 0 judged, LVS 7 of 7 (sign-off)
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - flat-t11, power-i6, ir-i6, size-r3
+     - block, flat
+     - 4
+     - project checks on tile-s15 and top-s12: flat timing, clock tree (579.2 ps, 60.7 ps skew), per-copy power (16.265 to 16.403 mW), SLVT share (4.12%) PASS; IR per instance at 1.25 times PASS (tile 0.465%, top 1.609% VDD and 1.796% VSS, 2.261% of 3%); ``make sizes``: 243,703 cells
+     - +13.2 (flat)
+     - 0
+     - +4.5 (flat, FF)
+     - n/a
+     - n/a
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - view-f3
+     - aucilla_rib views
+     - 4
+     - top views of top-v5 against flat timing on the sign-off runs' netlists and SPEF: up to 4.6 ps optimistic in setup and 12.6 ps in hold at SS over 1,672 element inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - hsdc-t6, hsdc-a2, handoff-h2
+     - both
+     - 4
+     - resolved constraints of tile-s15 and top-s12 (HANDOFF SDC PASS at both levels, each mode and corner file within 0.01 ps of sign-off, 0 endpoints more than 1 ps apart) and the hand-off set written from this build (see the record)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - `top route <top_route.rst>`_
+   * - probe-n1
+     - RTL copy
+     - 4
+     - pre-select offering the first stop of each credit order among those that pass the direction filter, on a copy of the RTL (bench only): nearest 10.06 lowest over 17 start sets, 9.26 over 517; not in the design
+     - not synthesized
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+     - `rtl mends <rtl_mends.rst>`_
 
 The sizing and buffer-rule decisions that changed the tile between these runs are in
 `line buffers <line_buffers.rst>`_.

@@ -1,24 +1,24 @@
 name,figure,value
 aucilla_rib,bench_cmd_reflect_cycles,6
 aucilla_rib,bench_cycles_at_peak_pct,0
-aucilla_rib,bench_delivered_bytes_per_cycle,115.1
+aucilla_rib,bench_delivered_bytes_per_cycle,106.4
 aucilla_rib,bench_mean_transfers,10.29
-aucilla_rib,bench_nearest_neighbor_transfers,9.89
+aucilla_rib,bench_nearest_neighbor_transfers,9.14
 aucilla_rib,bench_peak_transfers,11
 aucilla_rib,bench_workload_window_end_ns,3177
 aucilla_rib,bench_workload_window_start_ns,341.4
-aucilla_rib,cell_area_um2,3324.87
+aucilla_rib,cell_area_um2,3608.97
 aucilla_rib,core_area_um2,97630
 aucilla_rib,die_area_um2,97794.6
 aucilla_rib,excepted_endpoints,0
 aucilla_rib,exceptions,6
-aucilla_rib,hold_slack_ns,0.004129
+aucilla_rib,hold_slack_ns,0.004482
 aucilla_rib,period_ns,0.943
-aucilla_rib,power_mw,141.541
-aucilla_rib,setup_slack_ns,0.021223
-aucilla_rib,synth_cells,14652
-aucilla_rib,timed_endpoints,50797
-aucilla_rib,wire_length_um,314915
+aucilla_rib,power_mw,142.524
+aucilla_rib,setup_slack_ns,0.013385
+aucilla_rib,synth_cells,15660
+aucilla_rib,timed_endpoints,51277
+aucilla_rib,wire_length_um,323095
 rib_tile,bench_cmd_reflect_cycles,6
 rib_tile,bench_cycles_at_peak_pct,0
 rib_tile,bench_delivered_bytes_per_cycle,106.4

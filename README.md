@@ -16,52 +16,54 @@ registers are in [doc/interface.rst](doc/interface.rst), and the notes for chip 
 ## Targets
 
 The figures below are of the RTL at commit 6ba6079, the mends after release 1.0 with the
-arbiter's credit order and wait-count urgency (see Status). The tile's layout did not change with
-that commit, since the arbiter is in the top: it is the tile of tile-r11, its timing ECO tile-e7
-and its Vt swap tile-v9, signed off again on the current bench and specification (tile-s15). The
-top's sign-off run on its previous layout (top-s11, on top-e8) failed its IR check on rails that
-the grid did not reach. The grid is mended (commit d310ada), and the top was built again from its
-floorplan (top-r16) and repaired by its slew ECO with setup repair (top-e9, the final top); the
-sign-off command's slack, power and IR checks ran on it (top-q9), and its full sign-off run has
-not been made. Figures of the top's earlier layouts are not carried over. The runs are listed in
+arbiter's credit order and wait-count urgency (see Status). The tile's layout is that of tile-r11,
+its timing ECO tile-e7 and its Vt swap tile-v9, signed off on the current RTL and bench
+(tile-s15). The top is the layout of top-r16 on the mended grid (commit d310ada) with its slew ECO
+with setup repair top-e9; its sign-off run is top-s12, followed by the project's checks and the
+hand-off on the same build. Both sign-off runs read the specification before its size section
+took this build's counts, its only change since. The runs are listed in
 [runs/runs.rst](runs/runs.rst). Slack is the sign-off command's, on its own extraction, at SS
-(0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT and FF with 8 ps.
+(0.63 V, 100 C) with 5% OCV and 28 ps setup uncertainty, and hold at SS, TT and FF with 8 ps;
+flat timing reads every tile copy with its own SPEF under the top.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +14.9 ps; top +13.4 ps (sign-off slack check on the final top); flat timing not run on this top | tile-s15, top-q9 |
-| hold | WNS >= 0 at SS, TT and FF | tile +5.4 ps at FF; top +4.5 ps (the same check, worst of SS, TT and FF); flat timing not run on this top | tile-s15, top-q9 |
-| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2, unchanged outline) | tile-s15, top-r16 |
-| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | bench-a4 |
-| nearest-neighbour concurrency | at least 10 transfers | **missed**: 9.14 to 10.30 over the 17 start sets of run nearest, under 10 at 3 of them (9.143, 9.263, 9.990); 9.14 is also the lowest of a sweep of 517 start sets, 24 of them under 10 | bench-a4, bench-w1 |
-| delivered bytes per cycle | 160 | 106.4 to 119.8 over the 17 start sets, 106.4 to 119.9 over the sweep (eight 128-bit ports and one grant per cycle allow at most 128) | bench-a4, bench-w1 |
-| command reflection | at most 8 cycles | 6 | bench-a4 |
+| ring clock, setup | 943 ps, WNS >= 0 at SS | tile +14.9 ps; top +13.4 ps; flat +13.2 ps in func | tile-s15, top-s12, flat-t11 |
+| hold | WNS >= 0 at SS, TT and FF | tile +5.4 ps at FF; top +4.5 (worst of SS, TT and FF) ps; flat +4.5 ps at FF | tile-s15, top-s12, flat-t11 |
+| outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2) | tile-s15, top-s12 |
+| peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | top-s12 |
+| nearest-neighbour concurrency | at least 10 transfers | **missed**: 9.14 to 10.30 over the 17 start sets of run nearest, under 10 at 3 of them (9.143, 9.263, 9.990); 9.14 is also the lowest of a sweep of 517 start sets, 24 of them under 10 | top-s12, bench-w1 |
+| delivered bytes per cycle | 160 | 106.4 to 119.8 over the 17 start sets, 106.4 to 119.9 over the sweep (eight 128-bit ports and one grant per cycle allow at most 128) | top-s12, bench-w1 |
+| command reflection | at most 8 cycles | 6 | top-s12 |
 | wait at the arbiter | bounded, stated in the specification | at most six other grants to a destination, 158 cycles from ready, 1,288 from the queue head at a full-rate destination (specification, Urgency); longest seen 7 cycles urgent, 39 cycles from ready, most ahead 6 | rules-w4 |
-| power at the workload, TT | reported | tile 16.40 mW on one copy's activity; block 142.52 mW with each tile at its own run's figure (sign-off power check) | tile-s15, top-q9 |
-| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | at 1 x, as the sign-off check reads it against 0.5% and 1.9%: tile 0.372% per rail; top 1.29% on VDD and 1.44% on VSS; per instance not yet run on this top | tile-s15, top-q9 |
-| SLVT share, clock insertion and skew, flat | at most 32%; 595 ps and 100 ps | not yet run on this top | |
-| sizes | planned: tile 24,000, top 16,000, 208,000 placed | tile 26,956 placed; top 15,668 cells after synthesis and 19,114 after placement; the placed total (`make sizes`) not yet read on this top | tile-s15, top-r16 |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | tile: 12 bench runs and the gate simulations pass, coverage 100% / 100%, mutants 29 of 30 and 20 of 20; top (RTL only): bench and coverage pass (100% of 719 lines, 99.1% of 232 branches), mutants 29 of 30 and 19 of 20 (survivors 1 and 103) | tile-s15, topfn-2 |
+| power at the workload, TT | reported | tile 16.40 mW on one copy's activity; block 142.52 mW with each tile at its own run's figure; per copy 16.27 to 16.40 mW | tile-s15, top-s12, power-i6 |
+| static IR drop at 1.25 x power | 3% per rail (tile 0.625%, top 2.375%) | tile copies 0.461% to 0.465% per rail, top 1.609% on VDD and 1.796% on VSS, 2.261% together; at 1 x, as the sign-off check reads it against 0.5% and 1.9%: tile 0.372%, top 1.29% on VDD and 1.44% on VSS | ir-i6, tile-s15, top-s12 |
+| SLVT share | at most 32% | 4.12% of 243,703 cells (tile 4.19%, top 3.59%) | flat-t11 |
+| clock insertion and skew | 595 ps and 100 ps | 579.2 ps and 60.7 ps over 54,995 flops at SS | flat-t11 |
+| sizes | planned: tile 24,000, top 16,000, 208,000 placed | tile 26,956, top 28,055, 243,703 placed (specification, Size and threshold voltage) | size-r3 |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% of 30 and 70% of 20 | tile: 12 bench runs and the gate simulations pass, coverage 100% / 100%, mutants 29 of 30 and 20 of 20; top: bench and gate simulations pass, coverage 100% of 719 lines and 99.1% of 232 branches, mutants 29 of 30 and 19 of 20 (survivors 1 and 103) | tile-s15, top-s12 |
 | ECC on consecutive beats | errors corrected and counted per the specification | pass on all four ring inputs | ecc-c2, ci-c1 |
-| routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers, LVS 7 of 7; top: 0 router violations in top-r16 and top-e9, sign-off checks not yet run on this top | tile-s15, top-e9 |
-| scan shift | every chain shifts | tile 4 chains, 6,388 flops (same tile layout); block 34 chains, 55,108 flops on the final top (SCAN SHIFT PASS, 1,482 s) | scan-r2, scan-r4 |
-| hand-off constraints | one SDC per mode, WNS within 1 ps of sign-off | not yet run on this build | |
-| sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS rib_tile: 27 passed`; aucilla_rib not yet run on this top (top-s11 on the previous layout failed its IR check) | tile-s15, top-s11 |
+| routing, DRC, LVS | clean | tile: routing 0 violations, DRC 0 judged markers, LVS 7 of 7; top: routing 0 violations (6 of 6 items, 17,856 s), DRC 0 judged markers on 205 of 1,023 windows, LVS 7 of 7 | tile-s15, top-s12 |
+| scan shift | every chain shifts | tile 4 chains, 6,388 flops (same tile layout); block 34 chains, 55,108 flops on the final top | scan-r2, scan-r4 |
+| hand-off constraints | one SDC per mode, WNS within 1 ps of sign-off | one file per mode and corner (listed in signoff/pending): HANDOFF SDC PASS at both levels, each file within 0.01 ps of its corner's sign-off WNS and no endpoint more than 1 ps apart | hsdc-t6, hsdc-a2 |
+| sign-off | SIGNOFF PASS at both levels | `SIGNOFF PASS rib_tile: 27 passed`; `SIGNOFF OPEN aucilla_rib (not signed off): 28 passed; open: goals` (the nearest-neighbour goal alone); **the block is not signed off** | tile-s15, top-s12 |
 
 ## Status
 
-- **The tile is signed off on the current RTL, bench and specification (tile-s15). The top is not
-  signed off. Its sign-off run on the previous layout (top-s11) failed its IR check, 2.75% on VDD
-  and 1.90% on VSS against 1.9%, on row rails that the grid reached only from the channels: the
-  first row above each upper tile, and the core's first and last rows under the north and south
-  pins. The grid is mended (commit d310ada: the M5 straps stop one row height short of the rows'
-  halo around the tiles, and the two edge rows are removed), and the top was laid out again from
-  its floorplan (top-r16, slew ECO top-e9). The sign-off command's slack, power and IR checks
-  pass on it (top-q9: setup +13.4 ps, hold +4.5 ps, IR 1.29% on VDD and 1.44% on VSS), its
-  views are written (top-v5) and every scan chain shifts (scan-r4). Its full sign-off run, flat
-  timing, power and IR per instance, resolved constraints and hand-off are the next runs.** The
-  top's sign-off run takes about five hours, most of it in the routing check (17,506 s in
-  top-s10).
+- **The tile is signed off on the current RTL and bench (tile-s15). The block is not signed
+  off: the top's sign-off run on its final layout (top-s12) passed every check but the
+  goals check, which misses the nearest-neighbour goal (9.14 transfers at the lowest start set
+  against 10), an item listed in signoff/pending, so its verdict is `SIGNOFF OPEN`. The top is the
+  layout of top-r16 on the mended grid with its slew ECO top-e9: setup +13.4 ps, hold +4.5 ps, IR
+  1.29% on VDD and 1.44% on VSS against 1.9%, routing, DRC and LVS clean. The project's checks
+  pass on it (flat timing, clock tree, power and IR per instance, VT share; flat-t11, power-i6,
+  ir-i6), and its resolved constraints and hand-off set are written from this build (hsdc-t6,
+  hsdc-a2, handoff-h2).** The top's sign-off run takes about five hours, most of it in the routing
+  check (17,856 s in top-s12).
+- The top's sign-off run on the previous layout (top-s11) failed its IR check, 2.75% on VDD and
+  1.90% on VSS against 1.9%, on row rails that the grid reached only from the channels. The grid
+  was mended (commit d310ada: the M5 straps stop one row height short of the rows' halo around
+  the tiles, and the core's first and last rows are removed) before the top was laid out again.
 - The mends since release 1.0, each with a bench case that fails on the RTL before it and passes
   after (runs/rtl_mends.rst):
   - a snoop answer in cycle E4 of a ring reset was taken and misaligned later completions
@@ -78,11 +80,10 @@ not been made. Figures of the top's earlier layouts are not carried over. The ru
 - Every ECO stage of release 1.0 is a stage of the flow and ran again on the current RTL. The
   top's hold ECO (`make top-hold`) stays in the flow for a layout that misses hold. No script or
   patch is left that only an old layout needs.
-- The sign-off run top-s10 on an earlier top layout ended SIGNOFF FAIL on its goals check alone:
-  the nearest-neighbour goal was listed in signoff/pending under a key that the command does not
-  read as a sign-off item (runs/top_route.rst). The row's key is now
-  `aucilla_rib:goals:bench_nearest_neighbor_transfers`; no top run has reached its goals check
-  since.
+- The sign-off run top-s10 on an earlier top layout ended SIGNOFF FAIL on its goals check alone,
+  because the nearest-neighbour goal was listed in signoff/pending under a key that the command
+  does not read as a sign-off item (runs/top_route.rst). Under the key
+  `aucilla_rib:goals:bench_nearest_neighbor_transfers`, top-s12 reads the miss as open.
 - Open, each with its figure in [signoff/pending](signoff/pending):
   `bench_nearest_neighbor_transfers` (the goal of 10 is missed at 3 of the 17 start sets of run
   nearest; the lowest, 9.14, is also the lowest of a sweep of 517 start sets),
@@ -96,11 +97,14 @@ not been made. Figures of the top's earlier layouts are not carried over. The ru
   credit order, because only the first stop of each credit order is offered. At the lowest start
   set the pre-select has no eligible head for that reason in 312 of the 4,000 counted cycles. A
   pre-select that offers the first stop of each credit order among those that pass the direction
-  filter has not been tried; it would need the bounds of the Urgency section derived again.
+  filter was tried on a copy of the RTL only (probe-n1, runs/rtl_mends.rst): 10.06 lowest over the
+  17 start sets, 9.26 lowest over the 517 of the sweep with 2 under 10, every bench run and the
+  block's rule checks passing. It is not in the design: the bounds of the Urgency section were not
+  derived again for it, and it would need a new layout of the top.
 - Known weaknesses:
   - The tile's mutant check leaves survivor 14, a free-buffer decision that the k-induction miter
     of `make proof-survivor14` shows equivalent on one tile (runs/rule_checks.rst); the top's
-    check on the RTL (topfn-2) leaves survivors 1 (a row gate's clock inverted) and 103 (a grant
+    check (topfn-2 on the RTL, and top-s12) leaves survivors 1 (a row gate's clock inverted) and 103 (a grant
     ring index reloaded every cycle), reasoned to change no port behaviour that the specification
     fixes, not proved. The grant-ring rule check refuses the second.
   - No bench run makes the grant loop refuse another entry while a stop is urgent, and a fault
@@ -118,8 +122,9 @@ not been made. Figures of the top's earlier layouts are not carried over. The ru
   - The bench estimates each grant's cycle from the first beat on elem_rx, which is wrong while
     the receive port is still busy (the nearest run can print a peak of 13). The workload run's
     one-grant-per-cycle check rests on that estimate, so it can fail on a correct design.
-  - The top's Liberty views were up to 4.6 ps optimistic in setup and 8.5 ps in hold at some
-    element inputs against flat timing in release 1.0 (view-f2); not measured again on this build.
+  - The top's Liberty views are up to 4.6 ps optimistic in setup and 12.6 ps in hold at SS at
+    some element inputs against flat timing (view-f3; 8.5 ps in hold in release 1.0). The derates
+    compose and the extraction is not the cause; the cause was not found (runs/top_route.rst).
 
 ## Release 1.0
 
@@ -130,6 +135,11 @@ top's full sign-off run and ended without error at 2026-12-23 06:46 UTC, after t
 checks, the resolved constraints and the hand-off. The runs are described in
 [runs/release.rst](runs/release.rst). The release is superseded: its RTL has the defects
 mended since (Status), and its figures and hand-off set are of that RTL.
+
+No release has been built from the current RTL, whose block is not signed off (Status). The
+hand-off set of the current layouts was written by `make handoff` in the working build folder
+(run handoff-h2, see Status), not by a release build from a fresh clone; `runs/handoff.sha256`
+holds release 1.0's checksums only.
 
 | run | what | verdict |
 |---|---|---|
