@@ -993,7 +993,7 @@ runs' main figures are recorded in runs/signoff.csv, which ``signoff run --recor
    * - hsdc-t6, hsdc-a2, handoff-h2
      - both
      - 4
-     - resolved constraints of tile-s15 and top-s12 (HANDOFF SDC PASS at both levels, each mode and corner file within 0.01 ps of sign-off, 0 endpoints more than 1 ps apart) and the hand-off set written from this build (see the record)
+     - resolved constraints of tile-s15 and top-s12 (HANDOFF SDC PASS at both levels, each mode and corner file within 0.01 ps of sign-off, 0 endpoints more than 1 ps apart) and the hand-off set written from checkout fd88cdc (23 and 25 files with SHA256SUMS and SOURCES; MANIFEST verdicts PASS and OPEN)
      - n/a
      - n/a
      - n/a

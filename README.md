@@ -29,7 +29,7 @@ flat timing reads every tile copy with its own SPEF under the top.
 | target | requirement | measured | run |
 |---|---|---|---|
 | ring clock, setup | 943 ps, WNS >= 0 at SS | tile +14.9 ps; top +13.4 ps; flat +13.2 ps in func | tile-s15, top-s12, flat-t11 |
-| hold | WNS >= 0 at SS, TT and FF | tile +5.4 ps at FF; top +4.5 (worst of SS, TT and FF) ps; flat +4.5 ps at FF | tile-s15, top-s12, flat-t11 |
+| hold | WNS >= 0 at SS, TT and FF | tile +5.4 ps at FF; top +4.5 ps (worst of SS, TT and FF); flat +4.5 ps at FF | tile-s15, top-s12, flat-t11 |
 | outline | tile 8,714 um2, block 97,795 um2 | tile 60.210 x 144.720 um (8,713.6 um2); block 304.884 x 320.760 um (97,795 um2) | tile-s15, top-s12 |
 | peak workload | 12 transfers (three per ring) | mean 10.29, peak 11, 0% of cycles at 12 (the round robin refuses one grant in seven) | top-s12 |
 | nearest-neighbour concurrency | at least 10 transfers | **missed**: 9.14 to 10.30 over the 17 start sets of run nearest, under 10 at 3 of them (9.143, 9.263, 9.990); 9.14 is also the lowest of a sweep of 517 start sets, 24 of them under 10 | top-s12, bench-w1 |
@@ -58,7 +58,9 @@ flat timing reads every tile copy with its own SPEF under the top.
   1.29% on VDD and 1.44% on VSS against 1.9%, routing, DRC and LVS clean. The project's checks
   pass on it (flat timing, clock tree, power and IR per instance, VT share; flat-t11, power-i6,
   ir-i6), and its resolved constraints and hand-off set are written from this build (hsdc-t6,
-  hsdc-a2, handoff-h2).** The top's sign-off run takes about five hours, most of it in the routing
+  hsdc-a2; handoff-h2: build/handoff/rib_tile, 23 files, and build/handoff/aucilla_rib, 25 files,
+  each with SHA256SUMS and SOURCES, MANIFEST "written 2026-12-25 09:16 UTC from checkout fd88cdc",
+  verdicts PASS and OPEN).** The top's sign-off run takes about five hours, most of it in the routing
   check (17,856 s in top-s12).
 - The top's sign-off run on the previous layout (top-s11) failed its IR check, 2.75% on VDD and
   1.90% on VSS against 1.9%, on row rails that the grid reached only from the channels. The grid
